@@ -1,0 +1,446 @@
+Specification of the pyramid patch cache
+========================================
+
+The pyramid patch cache feeds the six tracker lanes of the optical-flow
+accelerator with bilinear samples from image pyramids in LPDDR5X. It is built
+in ASAP7 at 1.2 GHz as six identical hardened slices (``ppc_slice``,
+instances ``u_slice0`` to ``u_slice5``), one per lane, and a top level
+(``ppc_top``). Each slice caches 64 lines of 16 x 4 pixels in four SRAMs and
+returns one sample a cycle while its requests hit. The top holds the tracker
+interface, the miss coalescer, the AXI4 read port, the fill broadcast and the
+register port.
+
+What is seen at the ports and registers is given in the interface document
+(*Interface of the pyramid patch cache*). This document describes how the
+block is built, and derives its sizes and margins.
+
+Terms
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Meaning
+   * - quad
+     - The 2 x 2 pixels at (``x0``, ``y0``), (``x1``, ``y0``), (``x0``,
+       ``y1``), (``x1``, ``y1``) with ``x1 = x0+1`` and ``y1 = y0+1``.
+   * - line
+     - One tile of 16 x 4 pixels, 64 bytes. A line is named by its line ID
+       ``{image[1:0], level[2:0], tile_x[7:0], tile_y[9:0]}`` (23 bits),
+       where ``tile_x = x[11:4]`` and ``tile_y = y[11:2]``.
+   * - corner
+     - One of the four corner tiles of a quad, numbered ``c = {rsel, csel}``.
+       Corner ``c`` holds pixel column ``csel ? x1 : x0`` and row ``rsel ? y1
+       : y0``.
+   * - set, way
+     - Set ``{tile_y[1:0], tile_x[1:0]}`` (16 sets) and way 0 to 3 of the
+       tag array. The line index ``{set, way}`` (6 bits) names a line's place
+       in the SRAMs.
+   * - bank
+     - SRAM ``b = {r, w}`` holds the pixel rows with ``y[0] = r`` and the
+       8-pixel words with ``x[3] = w``.
+   * - MSHR
+     - Miss status holding register. A slice has eight.
+   * - PFB
+     - Pending-fetch buffer: requests that wait for a line or for an older
+       request of their track. A slice has ``PFB_DEPTH`` entries.
+
+Line layout in the SRAMs
+------------------------
+
+Bank ``{r, w}`` holds, at address ``{line index[5:0], y[1]}``, the 8 pixels
+of row ``y`` (with ``y[0] = r``) and word ``w`` of the line. Pixel ``x[2:0]``
+of the word sits in bits ``[8*x[2:0] +: 8]``. A line fills eight words, two
+in each bank.
+
+The two rows of a quad have different ``y[0]``, and its two columns lie
+either in one word or in the two words ``w = 0`` and ``w = 1``. A quad
+therefore reads each bank at most once. For the row of parity ``r`` and the
+word parity ``w``, bank ``{r, w}`` reads corner ``{rsel, csel}`` with
+``rsel = (r != y0[0])`` and ``csel = (x0[3] != w)``. The bank is not needed
+when ``csel = 1`` and ``x0[2:0] != 7``, because both columns then lie in word
+``x0[3]``.
+
+The fill data bus carries byte ``k`` of the line, ``k = 16*row + column``, in
+bits ``[8k+7:8k]``. Fill cycle ``h`` (0 or 1) writes rows ``2h`` and
+``2h+1``: bank ``{r, w}`` takes bits ``[8*(16*(2h+r) + 8w) +: 64]`` at
+address ``{line index, h}``.
+
+Slice
+-----
+
+Each slice serves one lane. Its inputs and outputs are registered at its
+boundary. A request goes through the input FIFO and then through one stage a
+cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - I
+     - input register and FIFO
+     - Boundary register; 4-entry FIFO that passes a request straight to C
+       when empty; one ``req_credit`` pulse for each request that leaves for C.
+   * - C
+     - coordinate unit
+     - Looks up width and height by ``{image, level}``, splits x and y, forms
+       the four corner lines, sets and bank selects, checks the outside rule.
+   * - T
+     - tag lookup
+     - Reads the four sets from the tag flops and compares the four corner
+       tags.
+   * - D
+     - miss unit
+     - Hit or miss per corner, MSHR merge or allocate, same-track check
+       against the PFB, victim choice, bank addresses.
+   * - A
+     - bank address
+     - Arbitration of fill, replay and new request into the SRAM pins. The
+       SRAM's input latch is this stage's register.
+   * - R
+     - bank output
+     - SRAM read data into the bank output registers beside the macros.
+   * - X
+     - texel select
+     - Four pixels out of the four bank words.
+   * - F1
+     - filter
+     - Horizontal multiply-add: ``h0`` and ``h1``.
+   * - F2
+     - filter
+     - Vertical multiply-add and rounding.
+   * - O
+     - output
+     - Slice return register.
+
+Stages C, T and D can hold. Stages A to O never stall.
+
+Coordinate unit
+~~~~~~~~~~~~~~~
+
+The width and height table has 32 entries of 13 bits each, written through
+``ctl_wr_*`` from the register bridge. Stage C computes:
+
+* ``outside = (x0 >= width) | (y0 >= height)``.
+* The corner lines. ``tile_x`` of ``x0`` and of ``x1`` differ only when
+  ``x0[3:0] = 15``, and ``tile_y`` of ``y0`` and ``y1`` only when ``y0[1:0] =
+  3``. Corners that name the same line are one lookup.
+* The corners needed. In revision A, corner ``{rsel, csel}`` is needed
+  unless its line equals that of a corner with a lower number. An outside
+  quad needs no corner.
+* The bank selects and the row bit ``y[1]`` of each bank, as in the line
+  layout above, and the sideband for stage X (``x0[3:0]``, ``y0[0]``,
+  ``fx``, ``fy``).
+
+Tag array
+~~~~~~~~~
+
+Sixteen sets of four ways, each with a valid bit and a 19-bit tag
+``{image, level, tile_x[7:2], tile_y[9:2]}``, all in flip-flops. Stage T
+reads the four sets of its request's corners and compares their tags, which
+gives for each corner a hit and a way. Because corners with different lines
+differ in ``tile_x[1:0]`` or ``tile_y[1:0]``, their sets differ.
+
+The tags change in only two ways:
+
+* A fill writes its line's tag and sets valid in its first stage A cycle.
+* MSHR allocation in stage D clears the victim way's valid bit.
+* ``ctl_invalidate`` clears every valid bit. It is only given while the slice
+  is idle.
+
+Tag updates forward. A lookup in T sees the tag array at the start of its
+cycle. At the edge that moves it into D, or keeps it in T, the result is
+corrected for the tag write and the victim invalidation made in that same
+cycle. A request held in T repeats its lookup every cycle, and the corner
+state of a request held in D is corrected in the same way every cycle. So a
+request never acts on a tag that has changed since its lookup.
+
+Miss unit
+~~~~~~~~~
+
+Stage D holds one request and, for each needed corner, knows whether it hits
+(with its way) or misses. It takes one of four actions each cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Action
+     - Condition
+   * - issue
+     - Every needed corner hits, the PFB holds no entry of the request's
+       track, stage A is free this cycle, and a return credit is held.
+   * - allocate
+     - Some needed corner misses on a line that no MSHR holds. D allocates
+       one MSHR for the lowest such corner, if an MSHR is free and its set
+       has a way that is not pinned. It stays in D.
+   * - enqueue
+     - Some needed corner misses and every missing line has an MSHR, or the
+       PFB holds an older entry of the track. The request enters the PFB, if
+       an entry is free.
+   * - hold
+     - None of the above can be done this cycle.
+
+An outside quad has no needed corner. It issues, or enqueues behind an older
+entry of its track, like a hit.
+
+MSHRs. Each of the eight MSHRs holds its line ID and its target line index
+``{set, way}``. A missing corner merges into an MSHR whose line ID equals its
+own. The comparison is made every cycle against every valid MSHR, so an MSHR
+allocated in the previous cycle is seen, and back-to-back misses to one line
+make one fetch. At most one MSHR is allocated a cycle, so a request that
+misses on two new lines stays in D for two cycles and merges its first line in
+the second.
+
+Victim choice. In the set of the missing corner, D takes the lowest invalid
+way that is not pinned, else the lowest valid way that is not pinned. A way
+is pinned while any PFB entry or MSHR refers to it. Allocation clears the
+victim's valid bit at the same edge at which the MSHR becomes valid, and the
+miss is queued for the miss port.
+
+Pending-fetch buffer. A PFB entry keeps the request's sideband, its bank
+addresses, the line index of each needed corner, a wait mask of MSHRs, a link
+to the previous entry of its track and a tail bit. On enqueue:
+
+* The wait mask has a bit for each MSHR that a needed corner merged into,
+  except an MSHR whose waiters are woken in this cycle.
+* If an entry of the same track has its tail bit set, the new entry links to
+  it, unless that entry replays in this cycle. The new entry becomes the
+  track's tail.
+
+An entry is ready when its wait mask is empty and it has no link. The
+lowest ready entry replays when stage A is free of fills and a return credit
+is held. A replay takes stage A ahead of a new request. When an entry
+replays, links to it are cleared.
+
+Fills. The slice registers ``fill_valid``, ``fill_mshr`` and ``fill_data``
+at its boundary. A fill takes stage A in the next two cycles, ahead of
+everything else. In the first it writes rows 0 and 1 and the tag. In the
+second it writes rows 2 and 3, frees its MSHR and clears that MSHR's bit in
+every wait mask. A merge into that MSHR in the same cycle joins the wake-up.
+So a woken replay reads the line no earlier than the cycle after both halves
+are written. The top never sends two fills to one slice in consecutive cycles.
+
+Credits. The slice holds ``RSP_CREDITS`` = 12 return credits, one for each
+entry of the lane's return FIFO in the west strip. Every read that enters
+stage A, replay or new, takes one at the stage A arbitration, and each
+``rsp_credit`` pulse returns one. Requests that enter the PFB take none until
+they replay. The miss port holds ``MISS_CREDITS`` = 4 credits for the
+slice's miss FIFO in the east strip, and sends one queued miss a cycle while
+it holds one. Each ``miss_credit`` pulse returns one.
+
+Deadlock. A request held in D waits only for an MSHR, a free way, a PFB entry,
+stage A or a return credit. MSHRs and ways are freed by fills, which the top
+completes whatever the slice does. PFB entries are freed by replays, which
+need only return credits, which the tracker returns. So every hold ends.
+
+Data path
+~~~~~~~~~
+
+Four ``fakeram7_128x64`` SRAMs behind the wrapper ``ppc_sram``. Stage A drives
+each bank's chip enable, write enable, address and write data. The SRAM read
+data (0.218 ns after the clock in its typical view) is registered in stage R.
+Stage X picks ``p00`` from bank ``{y0[0], x0[3]}`` byte ``x0[2:0]``, ``p10``
+from bank ``{y0[0], x1[3]}`` byte ``x1[2:0]``, and ``p01`` and ``p11`` from
+the banks with ``r = ~y0[0]``. F1 forms ``h0`` and ``h1`` and F2 forms the
+rounded sample, as in the interface document. An outside quad returns 0.
+
+Slice ports
+~~~~~~~~~~~
+
+All ports are on ``clk`` and registered inside the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - Clock and synchronous reset, active low, from a top register.
+   * - ``req_valid``, ``req_track``, ``req_image``, ``req_level``, ``req_x``,
+       ``req_y``
+     - 1, 8, 2, 3, 20, 20
+     - in
+     - Request.
+   * - ``req_credit``
+     - 1
+     - out
+     - One pulse for each request that leaves the input FIFO.
+   * - ``rsp_valid``, ``rsp_track``, ``rsp_sample``, ``rsp_outside``
+     - 1, 8, 16, 1
+     - out
+     - Return.
+   * - ``rsp_credit``
+     - 1
+     - in
+     - One pulse for each entry that leaves the lane's return FIFO.
+   * - ``miss_valid``, ``miss_line``, ``miss_mshr``
+     - 1, 23, 3
+     - out
+     - Miss request: line ID and MSHR number.
+   * - ``miss_credit``
+     - 1
+     - in
+     - One pulse for each entry that leaves the slice's miss FIFO.
+   * - ``fill_valid``, ``fill_mshr``
+     - 1, 3
+     - in
+     - Fill of the line of that MSHR.
+   * - ``fill_data``
+     - 512
+     - in
+     - Line data, shared by the six slices.
+   * - ``ctl_wr_valid``, ``ctl_wr_index``, ``ctl_wr_width``,
+       ``ctl_wr_height``
+     - 1, 5, 13, 13
+     - in
+     - Write of one width and height table entry.
+   * - ``ctl_invalidate``
+     - 1
+     - in
+     - Clears every valid bit of the tags.
+   * - ``sts_idle``
+     - 1
+     - out
+     - No request, PFB entry, MSHR or fill in the slice.
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 8, 8
+     - in, in, out
+     - Scan.
+
+The plan's ``miss_ready`` is replaced by ``miss_credit``. With a registered
+ready at both ends of the port, a miss that the slice shows for two cycles
+can be taken twice while the next one is lost, and its tracks then wait
+forever.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Work
+   * - lane interface
+     - west strip
+     - For each lane a pin register, a two-entry skid buffer that passes
+       straight through when empty, a credit counter for the slice input
+       FIFO (4), and the 12-entry return FIFO whose head is the return pin
+       register.
+   * - miss arbiter and coalescer
+     - east strip
+     - A 4-entry miss FIFO for each slice, round-robin over the six, one
+       accept a cycle. A 48-entry table of outstanding lines, each with a
+       requester mask and each requester's MSHR number. A miss on a line
+       already outstanding joins its entry.
+   * - line address generator
+     - east strip
+     - ``base + (tile_y * stride + tile_x) * 64``, pipelined.
+   * - AXI read
+     - east strip
+     - AR issue, R pin registers, 32-entry in-order table of issued lines.
+   * - line assembly and fill broadcast
+     - east strip
+     - Two beats into 512 bits and one broadcast register. Each slice gets
+       ``fill_valid`` and its MSHR number on its own wires and the data on
+       the shared bus. The entry is freed when its broadcast is registered.
+   * - register bridge
+     - east strip, south end
+     - ``clk_cfg`` side handshake, two-flop synchronizers on request and
+       acknowledge, qualified data, register file in the ``clk`` domain.
+
+A miss that finds its line in the entry being broadcast in the same cycle
+allocates a new entry. Every slice MSHR refers to at most one entry, so 48
+entries never run out.
+
+Hit latency
+-----------
+
+Counted in ``clk`` edges from the edge that takes the request at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - west strip pin register
+   * - 1
+     - slice input register
+   * - 2
+     - C
+   * - 3
+     - T
+   * - 4
+     - D
+   * - 5
+     - SRAM input latch (A)
+   * - 6
+     - bank output register (R)
+   * - 7
+     - X
+   * - 8
+     - F1
+   * - 9
+     - F2
+   * - 10
+     - O, the slice return register
+   * - 11
+     - return FIFO head, which drives the return pins
+   * - 12
+     - the tracker takes the sample
+
+A hit therefore takes 12 cycles against the limit of 16. The skid buffer, the
+input FIFO and the return FIFO pass straight through when empty. The four
+spare cycles allow at most two repeater register pairs.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (0.833 ns) clocks everything but the ``clk_cfg`` side of the register
+bridge, which ``clk_cfg`` (10 ns) clocks. In scan shift mode both clocks run
+at 10 ns with ``scan_en`` high.
+
+Each reset passes a two-flop synchronizer (``ppc_sync``) in its own domain and
+is then synchronous. The ``clk`` reset reaches the slices through one more
+register. A synchronized reset is active for as many cycles as the pin was
+low, give or take one.
+
+``rst_n`` must be low for at least 8 ``clk`` cycles. Two cycles let the
+synchronizer see it even when the first sample is lost, one more carries it
+through the register to the slices, and every register is then cleared at the
+next edge. The other four are margin for a slow reset edge. Since the
+``clk_cfg`` side of the register port does not depend on the length of
+``rst_n``, nothing longer is needed.
+
+``rst_cfg_n`` must be low for at least 3 ``clk_cfg`` cycles: two to be
+sampled by the synchronizer and one for its registers to clear. While the
+``clk_cfg`` side is in reset its request is low, and the ``clk`` side drops
+its acknowledge within four ``clk`` cycles, well before the ``clk_cfg`` side
+leaves reset.
+
+Every flip-flop is a scan flip-flop. Clock gates (``ppc_clock_gate``, an ICG
+cell with ``scan_en`` on its test enable) sit on the PFB entries, tag sets,
+MSHRs, tables, the fill register and the pipeline stages. The chains are per
+clock domain: 8 in each slice, 16 ``clk`` chains at the top (chain ``j``
+passes its top segment and then chain ``j mod 8`` of slices 0 to 2 for ``j <
+8`` or 3 to 5 for ``j >= 8``), and one ``clk_cfg`` chain.
+
+Revision B
+----------
+
+Revision B applies the edge-replicate rule of the interface document as an
+ECO on the routed slice. In stage C, ``x1 = width`` forces ``fx`` to 0 and
+``y1 = height`` forces ``fy`` to 0. A corner with ``csel = 1`` is not needed
+when ``fx = 0``, nor one with ``rsel = 1`` when ``fy = 0``. Stage X takes
+``p10 = p00`` and ``p11 = p01`` when ``fx = 0``, then ``p01 = p00`` and ``p11
+= p10`` when ``fy = 0``. The forced weights travel with the request through
+the PFB. In revision A the same select changes no sample, because a zero
+weight already removes those pixels.

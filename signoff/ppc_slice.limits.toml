@@ -1,0 +1,27 @@
+# Pyramid patch cache, slice partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 92000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[goal]]
+figure = "bench_slice_quads_per_cycle"
+min = 1.0
