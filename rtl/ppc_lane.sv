@@ -1,0 +1,250 @@
+// Tracker lane interface in the west strip, one per lane.
+// Requests are registered at the pins and go to the slice while a credit for its input
+// FIFO is held, and a two-entry skid buffer catches what arrives while they cannot.
+// Samples from the slice pass through a 12-entry return FIFO whose head is the return
+// pin register, and each sample the tracker takes returns one credit to the slice.
+
+module ppc_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        trk_req_valid,
+  output logic        trk_req_ready,
+  input  logic [7:0]  trk_req_track,
+  input  logic [1:0]  trk_req_image,
+  input  logic [2:0]  trk_req_level,
+  input  logic [19:0] trk_req_x,
+  input  logic [19:0] trk_req_y,
+
+  output logic        trk_rsp_valid,
+  input  logic        trk_rsp_ready,
+  output logic [7:0]  trk_rsp_track,
+  output logic [15:0] trk_rsp_sample,
+  output logic        trk_rsp_outside,
+
+  output logic        slc_req_valid,
+  output logic [7:0]  slc_req_track,
+  output logic [1:0]  slc_req_image,
+  output logic [2:0]  slc_req_level,
+  output logic [19:0] slc_req_x,
+  output logic [19:0] slc_req_y,
+  input  logic        slc_req_credit,
+
+  input  logic        slc_rsp_valid,
+  input  logic [7:0]  slc_rsp_track,
+  input  logic [15:0] slc_rsp_sample,
+  input  logic        slc_rsp_outside,
+  output logic        slc_rsp_credit,
+
+  output logic        idle
+);
+
+  localparam int REQUEST_BITS = 53;
+  localparam int SAMPLE_BITS = 25;
+  localparam int SKID_DEPTH = 2;
+  localparam int INPUT_CREDITS = 4;
+  localparam int RETURN_DEPTH = 12;
+  localparam int BODY_DEPTH = RETURN_DEPTH - 1;
+
+  // Pin register
+  logic                    pin_load;
+  logic                    pin_clk;
+  logic                    pin_valid;
+  logic [REQUEST_BITS-1:0] pin_request;
+  logic                    ready_q;
+
+  assign pin_load = trk_req_valid & ready_q;
+
+  ppc_clock_gate u_pin_gate (
+    .clk         (clk),
+    .enable      (pin_load),
+    .test_enable (scan_en),
+    .gated_clk   (pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_request <= {trk_req_track, trk_req_image, trk_req_level, trk_req_x, trk_req_y};
+  end
+
+  // Request to the slice, from the skid head if the buffer holds any
+  logic [2:0]              credit_count;
+  logic                    has_credit;
+  logic [1:0]              skid_count;
+  logic                    skid_empty;
+  logic                    skid_write_ptr;
+  logic                    skid_read_ptr;
+  logic [REQUEST_BITS-1:0] skid_entry [SKID_DEPTH];
+  logic [REQUEST_BITS-1:0] request_out;
+  logic                    skid_push;
+  logic                    skid_pop;
+
+  assign has_credit = credit_count != 3'd0;
+  assign skid_empty = skid_count == 2'd0;
+
+  assign slc_req_valid = (pin_valid | !skid_empty) & has_credit;
+  assign request_out = skid_empty ? pin_request : skid_entry[skid_read_ptr];
+  assign {slc_req_track, slc_req_image, slc_req_level, slc_req_x, slc_req_y} = request_out;
+
+  assign skid_pop = !skid_empty & has_credit;
+  assign skid_push = pin_valid & !(skid_empty & has_credit);
+
+  // Skid buffer entries
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : gen_skid
+    logic                    entry_clk;
+    logic [REQUEST_BITS-1:0] entry;
+
+    ppc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (skid_push && skid_write_ptr == 1'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= pin_request;
+    end
+
+    assign skid_entry[i] = entry;
+  end
+
+  // Ready looks one edge ahead. It stays high only if the skid buffer and the pin
+  // register together hold at most one request after this edge, so the request that
+  // may arrive under it can always be stored even if no credit comes back.
+  logic [1:0] skid_count_next;
+  logic       ready_next;
+
+  assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
+  assign ready_next = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !pin_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      ready_q <= 1'b0;
+      skid_count <= '0;
+      skid_write_ptr <= 1'b0;
+      skid_read_ptr <= 1'b0;
+      credit_count <= 3'(INPUT_CREDITS);
+    end else begin
+      pin_valid <= pin_load;
+      ready_q <= ready_next;
+      skid_count <= skid_count_next;
+      if (skid_push) begin
+        skid_write_ptr <= !skid_write_ptr;
+      end
+      if (skid_pop) begin
+        skid_read_ptr <= !skid_read_ptr;
+      end
+      credit_count <= credit_count + 3'(slc_req_credit) - 3'(slc_req_valid);
+    end
+  end
+
+  assign trk_req_ready = ready_q;
+
+  // Return FIFO: head register at the pins and a body of the other entries
+  logic                   head_free;
+  logic                   head_load;
+  logic                   head_clk;
+  logic [3:0]             body_count;
+  logic                   body_empty;
+  logic [3:0]             body_write_ptr;
+  logic [3:0]             body_read_ptr;
+  logic [SAMPLE_BITS-1:0] body_entry [BODY_DEPTH];
+  logic [SAMPLE_BITS-1:0] body_head;
+  logic [SAMPLE_BITS-1:0] slice_sample;
+  logic                   body_push;
+  logic                   body_pop;
+
+  assign slice_sample = {slc_rsp_track, slc_rsp_sample, slc_rsp_outside};
+  assign body_empty = body_count == 4'd0;
+
+  // trk_rsp_ready arrives late in the cycle, so every next state below is formed
+  // for both values of head_free and head_free only selects at the end.
+  assign head_free = !trk_rsp_valid | trk_rsp_ready;
+  assign head_load = head_free & (!body_empty | slc_rsp_valid);
+  assign body_pop = head_free & !body_empty;
+  assign body_push = slc_rsp_valid & (!head_free | !body_empty);
+
+  logic [3:0] count_if_held;
+  logic [3:0] count_if_free;
+  logic [3:0] write_ptr_step;
+  logic [3:0] write_ptr_if_held;
+  logic [3:0] write_ptr_if_free;
+  logic [3:0] read_ptr_step;
+
+  assign count_if_held = body_count + 4'(slc_rsp_valid);
+  assign count_if_free = body_empty ? 4'd0 : body_count - 4'd1 + 4'(slc_rsp_valid);
+  assign write_ptr_step = body_write_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_write_ptr + 4'd1;
+  assign write_ptr_if_held = slc_rsp_valid ? write_ptr_step : body_write_ptr;
+  assign write_ptr_if_free = slc_rsp_valid && !body_empty ? write_ptr_step : body_write_ptr;
+  assign read_ptr_step = body_read_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_read_ptr + 4'd1;
+
+  // Body entries. Every sample from the slice is written at the write pointer, which
+  // only advances if the sample stays in the body. This keeps trk_rsp_ready off the
+  // clock gate enables.
+  for (genvar i = 0; i < BODY_DEPTH; i++) begin : gen_body
+    logic                   entry_clk;
+    logic [SAMPLE_BITS-1:0] entry;
+
+    ppc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slc_rsp_valid && body_write_ptr == 4'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= slice_sample;
+    end
+
+    assign body_entry[i] = entry;
+  end
+
+  always_comb begin
+    body_head = body_entry[0];
+    for (int i = 1; i < BODY_DEPTH; i++) begin
+      if (body_read_ptr == 4'(i)) begin
+        body_head = body_entry[i];
+      end
+    end
+  end
+
+  // Head register, loaded straight from the slice when the body is empty
+  ppc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    {trk_rsp_track, trk_rsp_sample, trk_rsp_outside} <= body_empty ? slice_sample : body_head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trk_rsp_valid <= 1'b0;
+      slc_rsp_credit <= 1'b0;
+      body_count <= '0;
+      body_write_ptr <= '0;
+      body_read_ptr <= '0;
+    end else begin
+      trk_rsp_valid <= !head_free | !body_empty | slc_rsp_valid;
+      slc_rsp_credit <= trk_rsp_valid & trk_rsp_ready;
+      body_count <= head_free ? count_if_free : count_if_held;
+      body_write_ptr <= head_free ? write_ptr_if_free : write_ptr_if_held;
+      if (body_pop) begin
+        body_read_ptr <= read_ptr_step;
+      end
+    end
+  end
+
+  assign idle = !pin_valid & skid_empty & !trk_rsp_valid & body_empty;
+
+  // Checks
+  skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
+  return_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(body_push && !body_pop && body_count == 4'(BODY_DEPTH)));
+  credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_count <= 3'(INPUT_CREDITS));
+  credit_no_excess: assert property (@(posedge clk) disable iff (!rst_n) !(slc_req_credit && !slc_req_valid && credit_count == 3'(INPUT_CREDITS)));
+
+endmodule
