@@ -1,0 +1,101 @@
+// Queue of allocated misses and the miss port with its four credits.
+//
+// Every allocation pushes its MSHR number, and the oldest queued miss is sent
+// from the boundary register while a miss credit is held. The line ID is read
+// from the MSHR when the miss is sent. Eight MSHRs bound the queue.
+
+module ppc_miss_port (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         push_valid,
+  input  logic [2:0]   push_mshr,
+  input  logic [183:0] mshr_line,
+
+  input  logic         miss_credit,
+  output logic         miss_valid,
+  output logic [22:0]  miss_line,
+  output logic [2:0]   miss_mshr,
+
+  output logic         empty
+);
+
+  localparam int DEPTH        = 8;
+  localparam int MISS_CREDITS = 4;
+
+  // Queue
+  logic [2:0] entry [DEPTH];
+  logic [2:0] read_pointer;
+  logic [2:0] write_pointer;
+  logic [3:0] count;
+  logic       send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer  <= '0;
+      write_pointer <= '0;
+      count         <= '0;
+    end else begin
+      if (send)
+        read_pointer <= read_pointer + 3'd1;
+      if (push_valid)
+        write_pointer <= write_pointer + 3'd1;
+      count <= count + {3'b0, push_valid} - {3'b0, send};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_valid)
+      entry[write_pointer] <= push_mshr;
+  end
+
+  // Credits
+  logic [2:0] credits;
+
+  assign send = (count != 4'd0) && (credits != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= 3'(MISS_CREDITS);
+    else
+      credits <= credits + {2'b0, miss_credit} - {2'b0, send};
+  end
+
+  // Boundary register
+  logic [2:0] head;
+  logic       port_clk;
+
+  assign head = entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      miss_valid <= 1'b0;
+    else
+      miss_valid <= send;
+  end
+
+  ppc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    miss_line <= mshr_line[23*head +: 23];
+    miss_mshr <= head;
+  end
+
+  assign empty = (count == 4'd0) && !miss_valid;
+
+  // Checks
+  a_miss_queue_overflow: assert property (
+    @(posedge clk) disable iff (!rst_n) !(push_valid && !send && count == 4'(DEPTH))
+  );
+
+  a_miss_credit_range: assert property (
+    @(posedge clk) disable iff (!rst_n) credits <= 3'(MISS_CREDITS)
+  );
+
+endmodule

@@ -1,0 +1,113 @@
+// Eight miss status holding registers with their line compare.
+
+module ppc_mshr_file (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [91:0]  lookup_line,
+  output logic [31:0]  lookup_match,
+
+  input  logic         allocate_valid,
+  input  logic [22:0]  allocate_line,
+  input  logic [5:0]   allocate_index,
+  output logic         free_any,
+  output logic [2:0]   free_mshr,
+
+  input  logic [2:0]   fill_mshr,
+  output logic [22:0]  fill_line,
+  output logic [5:0]   fill_index,
+
+  input  logic         release_valid,
+  input  logic [2:0]   release_mshr,
+
+  output logic [7:0]   mshr_valid,
+  output logic [47:0]  mshr_index,
+  output logic [183:0] mshr_line
+);
+
+  localparam int MSHRS = 8;
+
+  logic [22:0] line  [MSHRS];
+  logic [5:0]  index [MSHRS];
+
+  // Lowest free MSHR
+  logic [7:0] free_onehot;
+
+  assign free_onehot = ~mshr_valid & (mshr_valid + 8'd1);
+  assign free_any    = !(&mshr_valid);
+
+  always_comb begin
+    free_mshr = '0;
+    for (int m = 0; m < MSHRS; m++) begin
+      if (free_onehot[m])
+        free_mshr = 3'(m);
+    end
+  end
+
+  // Valid bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mshr_valid <= '0;
+    end else begin
+      if (release_valid)
+        mshr_valid[release_mshr] <= 1'b0;
+      if (allocate_valid)
+        mshr_valid[free_mshr] <= 1'b1;
+    end
+  end
+
+  // Line and target of each MSHR
+  for (genvar m = 0; m < MSHRS; m++) begin : g_mshr
+    logic        mshr_clk;
+    logic [22:0] mshr_line_id;
+    logic [5:0]  mshr_target;
+
+    ppc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (allocate_valid && free_onehot[m]),
+      .test_enable (scan_en),
+      .gated_clk   (mshr_clk)
+    );
+
+    always_ff @(posedge mshr_clk) begin
+      mshr_line_id <= allocate_line;
+      mshr_target  <= allocate_index;
+    end
+
+    assign line[m]  = mshr_line_id;
+    assign index[m] = mshr_target;
+
+    assign mshr_index[6*m +: 6]  = index[m];
+    assign mshr_line[23*m +: 23] = line[m];
+  end
+
+  // Line compare, corner c against MSHR m in bit 8*c + m
+  for (genvar c = 0; c < 4; c++) begin : g_corner
+    for (genvar m = 0; m < MSHRS; m++) begin : g_mshr
+      assign lookup_match[8*c + m] = mshr_valid[m] && line[m] == lookup_line[23*c +: 23];
+    end
+  end
+
+  assign fill_line  = line[fill_mshr];
+  assign fill_index = index[fill_mshr];
+
+  // Checks
+  for (genvar m = 0; m < MSHRS - 1; m++) begin : g_check
+    for (genvar n = m + 1; n < MSHRS; n++) begin : g_other
+      a_mshr_line_unique: assert property (
+        @(posedge clk) disable iff (!rst_n)
+        !(mshr_valid[m] && mshr_valid[n] && line[m] == line[n])
+      );
+    end
+  end
+
+  a_mshr_allocate_free: assert property (
+    @(posedge clk) disable iff (!rst_n) allocate_valid |-> free_any
+  );
+
+  a_mshr_release_valid: assert property (
+    @(posedge clk) disable iff (!rst_n) release_valid |-> mshr_valid[release_mshr]
+  );
+
+endmodule
