@@ -1,0 +1,1687 @@
+// Self-checking top-level testbench of the pyramid patch cache. Every accepted
+// request is checked against the reference model when it returns, the AXI
+// port is checked against the protocol and the line address formula, and each
+// run (+test=NAME) drives one group of directed or random cases.
+`timescale 1ns/1ps
+module ppc_tb;
+  import ppc_model::*;
+  import ppc_bench_pkg::*;
+
+  localparam int LANES = 6;
+
+`ifdef PPC_REVISION_B
+  localparam bit REVISION_B = 1'b1;
+`else
+  localparam bit REVISION_B = 1'b0;
+`endif
+
+  localparam logic [11:0] ADDR_ID          = 12'h000;
+  localparam logic [11:0] ADDR_STATUS      = 12'h004;
+  localparam logic [11:0] ADDR_COMMAND     = 12'h008;
+  localparam logic [11:0] ADDR_AXI_ERR_LO  = 12'h00C;
+  localparam logic [11:0] ADDR_AXI_ERR_HI  = 12'h010;
+  localparam int FIELD_BASE_LO = 0;
+  localparam int FIELD_BASE_HI = 1;
+  localparam int FIELD_SIZE    = 2;
+  localparam int FIELD_STRIDE  = 3;
+
+  localparam logic [31:0] STATUS_IDLE      = 32'h1;
+  localparam logic [31:0] STATUS_RANGE_ERR = 32'h2;
+  localparam logic [31:0] STATUS_BUSY_ERR  = 32'h4;
+  localparam logic [31:0] STATUS_AXI_ERR   = 32'h8;
+
+  localparam int RST_N_CYCLES     = 8;
+  localparam int RST_CFG_N_CYCLES = 3;
+  localparam real CFG_PERIOD_NS   = 10.0;
+
+  // Run options
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real period_ns = 0.833;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic clk_cfg = 1'b0;
+
+  initial begin
+    string text;
+    real high_ns;
+    if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  always #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
+
+  // Design ports
+  logic                 rst_n = 1'b0;
+  logic                 rst_cfg_n = 1'b0;
+
+  logic [LANES-1:0]     trk_req_valid = '0;
+  logic [LANES-1:0]     trk_req_ready;
+  logic [8*LANES-1:0]   trk_req_track = '0;
+  logic [2*LANES-1:0]   trk_req_image = '0;
+  logic [3*LANES-1:0]   trk_req_level = '0;
+  logic [20*LANES-1:0]  trk_req_x = '0;
+  logic [20*LANES-1:0]  trk_req_y = '0;
+  logic [LANES-1:0]     trk_rsp_valid;
+  logic [LANES-1:0]     trk_rsp_ready = '0;
+  logic [8*LANES-1:0]   trk_rsp_track;
+  logic [16*LANES-1:0]  trk_rsp_sample;
+  logic [LANES-1:0]     trk_rsp_outside;
+
+  logic                 axi_arvalid;
+  logic                 axi_arready;
+  logic [39:0]          axi_araddr;
+  logic [7:0]           axi_arlen;
+  logic [2:0]           axi_arsize;
+  logic [1:0]           axi_arburst;
+  logic [3:0]           axi_arcache;
+  logic [2:0]           axi_arprot;
+  logic                 axi_rvalid;
+  logic                 axi_rready;
+  logic [255:0]         axi_rdata;
+  logic [1:0]           axi_rresp;
+  logic                 axi_rlast;
+
+  logic                 cfg_req = 1'b0;
+  logic                 cfg_ack;
+  logic                 cfg_write = 1'b0;
+  logic [11:0]          cfg_addr = '0;
+  logic [31:0]          cfg_wdata = '0;
+  logic [31:0]          cfg_rdata;
+
+  logic                 scan_en = 1'b0;
+  logic [15:0]          scan_in = '0;
+  logic [15:0]          scan_out;
+  logic                 scan_cfg_in = 1'b0;
+  logic                 scan_cfg_out;
+
+  ppc_top dut (
+    .clk             (clk),
+    .clk_cfg         (clk_cfg),
+    .rst_n           (rst_n),
+    .rst_cfg_n       (rst_cfg_n),
+    .trk_req_valid   (trk_req_valid),
+    .trk_req_ready   (trk_req_ready),
+    .trk_req_track   (trk_req_track),
+    .trk_req_image   (trk_req_image),
+    .trk_req_level   (trk_req_level),
+    .trk_req_x       (trk_req_x),
+    .trk_req_y       (trk_req_y),
+    .trk_rsp_valid   (trk_rsp_valid),
+    .trk_rsp_ready   (trk_rsp_ready),
+    .trk_rsp_track   (trk_rsp_track),
+    .trk_rsp_sample  (trk_rsp_sample),
+    .trk_rsp_outside (trk_rsp_outside),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_arcache     (axi_arcache),
+    .axi_arprot      (axi_arprot),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .cfg_req         (cfg_req),
+    .cfg_ack         (cfg_ack),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_rdata       (cfg_rdata),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out),
+    .scan_cfg_in     (scan_cfg_in),
+    .scan_cfg_out    (scan_cfg_out)
+  );
+
+  // External memory, reset with rst_n
+  int          memory_latency_min = 8;
+  int          memory_latency_max = 30;
+  int          memory_arready_percent = 100;
+  int          memory_rvalid_percent = 100;
+  logic [39:0] memory_error_address = '1;
+  logic [1:0]  memory_error_beats = 2'b00;
+
+  ppc_axi_memory memory (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .arvalid         (axi_arvalid),
+    .arready         (axi_arready),
+    .araddr          (axi_araddr),
+    .rvalid          (axi_rvalid),
+    .rready          (axi_rready),
+    .rdata           (axi_rdata),
+    .rresp           (axi_rresp),
+    .rlast           (axi_rlast),
+    .latency_min     (memory_latency_min),
+    .latency_max     (memory_latency_max),
+    .arready_percent (memory_arready_percent),
+    .rvalid_percent  (memory_rvalid_percent),
+    .error_address   (memory_error_address),
+    .error_beats     (memory_error_beats),
+    .seed            (seed)
+  );
+
+  // ------------------------------------------------------------------
+  // Bench state
+
+  int           errors = 0;
+  longint       cycle = 0;
+  longint       serial = 0;
+
+  level_entry_t level_table[32];
+  request_fifo  request_queue[LANES];
+  request_t     presented[LANES];
+  expected_fifo expected[LANES];
+  longint       returned[LANES];
+  longint       returned_total = 0;
+  longint       accepted_total = 0;
+
+  // Return side control
+  int           rsp_ready_percent[LANES];
+  longint       rsp_hold_until[LANES];
+
+  // Latency of the requests taken while latency_probe is set
+  bit           latency_probe = 0;
+  int           probe_latency_worst = 0;
+  int           probe_latency_best = 1 << 30;
+  int           latency_worst = 0;
+
+  // Reset control of the clk domain
+  int           rst_pulse_request = 0;
+  int           rst_low_left = 0;
+  bit           bench_reset = 1'b0;
+  bit           checks_on = 1'b0;
+  int           reset_low_edges = 0;
+  int           reset_high_edges = 0;
+  realtime      rst_n_fall_time = -1.0;
+
+  // AXI bookkeeping
+  bit           allowed_line[logic [39:0]];
+  int           line_reads[logic [39:0]];
+  int           axi_reads_total = 0;
+  int           outstanding_reads = 0;
+  int           outstanding_worst = 0;
+  bit           ar_was_stalled = 1'b0;
+  logic [39:0]  ar_stalled_address;
+
+  // Return stability
+  bit           rsp_was_stalled[LANES];
+  logic [7:0]   stalled_track[LANES];
+  logic [15:0]  stalled_sample[LANES];
+  logic         stalled_outside[LANES];
+
+  // ------------------------------------------------------------------
+  // Helpers
+
+  string        failure_context = "";
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%0.3f ns, cycle %0d] %s%s", $realtime, cycle,
+             failure_context.len() != 0 ? {failure_context, ": "} : "", message);
+  endfunction
+
+  function automatic int entry_index(int image, int level);
+    return image * 8 + level;
+  endfunction
+
+  function automatic logic [39:0] tile_line(int entry, int tile_x, int tile_y);
+    return line_address(level_table[entry], tile_x, tile_y);
+  endfunction
+
+  function automatic bit lanes_quiet();
+    for (int lane = 0; lane < LANES; lane++)
+      if (request_queue[lane].items.size() != 0 || trk_req_valid[lane] || expected[lane].items.size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int pending_total();
+    int total = 0;
+    for (int lane = 0; lane < LANES; lane++) total += expected[lane].items.size();
+    return total;
+  endfunction
+
+  task automatic send(int lane, request_t request);
+    request_queue[lane].push(request);
+  endtask
+
+  task automatic warm_region(int lane, int entry, int origin_tile_x, int origin_tile_y,
+                             int first_track);
+    for (int k = 0; k < 16; k++)
+      send(lane, stimulus::tile(first_track + k, entry, origin_tile_x + k % 4,
+                                origin_tile_y + k / 4));
+  endtask
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic void report_stuck(string what, int limit);
+    fail($sformatf("%s: %0d requests still pending after %0d cycles", what, pending_total(), limit));
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (expected[lane].items.size() != 0)
+        $display("  lane %0d: oldest pending track %0d taken at cycle %0d", lane,
+                 expected[lane].items[0].track, expected[lane].items[0].taken);
+      expected[lane].clear();
+      request_queue[lane].clear();
+    end
+  endfunction
+
+  task automatic wait_quiet(string what, int limit = 20000);
+    int waited = 0;
+    while ((!lanes_quiet() || outstanding_reads != 0) && waited <= limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited > limit) report_stuck(what, limit);
+    wait_clk(2);
+  endtask
+
+  task automatic set_rsp_ready(int percent);
+    for (int lane = 0; lane < LANES; lane++) rsp_ready_percent[lane] = percent;
+  endtask
+
+  task automatic set_memory(int latency_min, int latency_max, int arready_percent,
+                            int rvalid_percent);
+    memory_latency_min = latency_min;
+    memory_latency_max = latency_max;
+    memory_arready_percent = arready_percent;
+    memory_rvalid_percent = rvalid_percent;
+  endtask
+
+  task automatic clear_read_counts();
+    line_reads.delete();
+  endtask
+
+  function automatic int reads_of(logic [39:0] address);
+    return line_reads.exists(address) ? line_reads[address] : 0;
+  endfunction
+
+  task automatic expect_reads(string what, logic [39:0] address, int count);
+    if (reads_of(address) != count)
+      fail($sformatf("%s: line 0x%010h read %0d times, expected %0d", what, address,
+                     reads_of(address), count));
+  endtask
+
+  task automatic subtest(string name);
+    $display("SUBTEST %s (cycle %0d)", name, cycle);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scoreboard
+
+  function automatic void take_request(int lane, request_t request);
+    expected_t item;
+    result_t result;
+    level_entry_t entry;
+    logic [39:0] lines[4];
+    int count;
+
+    entry = level_table[{request.image, request.level}];
+    result = sample(entry, request.x, request.y, REVISION_B);
+    count = corner_lines(entry, request.x, request.y, REVISION_B, lines);
+    for (int k = 0; k < count; k++) allowed_line[lines[k]] = 1'b1;
+
+    item.track = request.track;
+    item.sample = result.sample;
+    item.outside = result.outside;
+    item.taken = cycle;
+    item.serial = serial++;
+    expected[lane].push(item);
+    accepted_total++;
+  endfunction
+
+  function automatic void check_return(int lane);
+    logic [7:0] track;
+    logic [15:0] value;
+    logic outside;
+    int index;
+    int latency;
+
+    track = trk_rsp_track[8*lane +: 8];
+    value = trk_rsp_sample[16*lane +: 16];
+    outside = trk_rsp_outside[lane];
+
+    index = -1;
+    for (int k = 0; k < expected[lane].items.size(); k++)
+      if (index < 0 && expected[lane].items[k].track == track) index = k;
+    if (index < 0) begin
+      fail($sformatf("lane %0d returned track %0d (sample 0x%04h) with no request pending",
+                     lane, track, value));
+      return;
+    end
+
+    if (value !== expected[lane].items[index].sample || outside !== expected[lane].items[index].outside) begin
+      string note = "";
+      for (int k = index + 1; k < expected[lane].items.size(); k++)
+        if (k > index && expected[lane].items[k].track == track &&
+            expected[lane].items[k].sample == value && expected[lane].items[k].outside == outside)
+          note = " (matches a younger request of the track: order broken)";
+      fail($sformatf("lane %0d track %0d taken at cycle %0d: sample 0x%04h outside %0b, expected 0x%04h outside %0b%s",
+                     lane, track, expected[lane].items[index].taken, value, outside,
+                     expected[lane].items[index].sample, expected[lane].items[index].outside, note));
+    end
+
+    latency = int'(cycle - expected[lane].items[index].taken);
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency_probe) begin
+      if (latency > probe_latency_worst) probe_latency_worst = latency;
+      if (latency < probe_latency_best) probe_latency_best = latency;
+    end
+    expected[lane].remove(index);
+    returned[lane]++;
+    returned_total++;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tracker lanes, rst_n and the AXI monitor, all on clk
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_queue[lane] = new;
+      expected[lane] = new;
+      rsp_ready_percent[lane] = 100;
+      rsp_hold_until[lane] = 0;
+      returned[lane] = 0;
+      rsp_was_stalled[lane] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+
+    // Reset state as sampled at this edge
+    if (rst_n === 1'b0) begin
+      reset_low_edges++;
+      reset_high_edges = 0;
+    end else begin
+      reset_low_edges = 0;
+      reset_high_edges++;
+    end
+
+    // Outputs after the synchronized reset has acted
+    if (reset_low_edges >= 5) begin
+      checks_on = 1'b1;
+      if (trk_req_ready !== '0) fail($sformatf("trk_req_ready 0x%0h in reset", trk_req_ready));
+      if (trk_rsp_valid !== '0) fail($sformatf("trk_rsp_valid 0x%0h in reset", trk_rsp_valid));
+      if (axi_arvalid !== 1'b0) fail("axi_arvalid high in reset");
+      if (axi_rready !== 1'b0) fail("axi_rready high in reset");
+    end
+    if (checks_on && reset_high_edges > 5) begin
+      if (axi_rready !== 1'b1) fail("axi_rready low out of reset");
+      if ($isunknown(trk_req_ready) || $isunknown(trk_rsp_valid) || $isunknown(axi_arvalid))
+        fail("unknown value on a handshake output");
+    end
+
+    // rst_n pulses
+    if (rst_pulse_request > 0) begin
+      rst_n <= 1'b0;
+      rst_n_fall_time = $realtime;
+      rst_low_left = rst_pulse_request;
+      rst_pulse_request = 0;
+      bench_reset = 1'b1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        expected[lane].clear();
+        rsp_was_stalled[lane] = 1'b0;
+      end
+      for (int table_entry = 0; table_entry < 32; table_entry++) level_table[table_entry] = '0;
+      outstanding_reads = 0;
+      ar_was_stalled = 1'b0;
+      trk_req_valid <= '0;
+      trk_rsp_ready <= '0;
+    end else if (bench_reset) begin
+      rst_low_left--;
+      if (rst_low_left == 0) begin
+        rst_n <= 1'b1;
+        bench_reset = 1'b0;
+      end
+    end
+
+    if (!bench_reset) begin
+      // Returns
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (checks_on && rsp_was_stalled[lane]) begin
+          if (trk_rsp_valid[lane] !== 1'b1)
+            fail($sformatf("lane %0d: trk_rsp_valid fell while trk_rsp_ready was low", lane));
+          else if (trk_rsp_track[8*lane +: 8] !== stalled_track[lane] ||
+                   trk_rsp_sample[16*lane +: 16] !== stalled_sample[lane] ||
+                   trk_rsp_outside[lane] !== stalled_outside[lane])
+            fail($sformatf("lane %0d: return fields changed while trk_rsp_ready was low", lane));
+        end
+        rsp_was_stalled[lane] = checks_on && trk_rsp_valid[lane] === 1'b1 && !trk_rsp_ready[lane];
+        stalled_track[lane] = trk_rsp_track[8*lane +: 8];
+        stalled_sample[lane] = trk_rsp_sample[16*lane +: 16];
+        stalled_outside[lane] = trk_rsp_outside[lane];
+        if (checks_on && trk_rsp_valid[lane] === 1'b1 && trk_rsp_ready[lane]) check_return(lane);
+      end
+
+      // Requests
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (trk_req_valid[lane] && trk_req_ready[lane] === 1'b1) begin
+          take_request(lane, presented[lane]);
+          trk_req_valid[lane] <= 1'b0;
+        end
+        if (!trk_req_valid[lane] || trk_req_ready[lane] === 1'b1) begin
+          if (request_queue[lane].hold_gap()) begin
+            trk_req_valid[lane] <= 1'b0;
+          end else if (request_queue[lane].items.size() != 0) begin
+            presented[lane] = request_queue[lane].pop();
+            trk_req_valid[lane] <= 1'b1;
+            trk_req_track[8*lane +: 8] <= presented[lane].track;
+            trk_req_image[2*lane +: 2] <= presented[lane].image;
+            trk_req_level[3*lane +: 3] <= presented[lane].level;
+            trk_req_x[20*lane +: 20] <= presented[lane].x;
+            trk_req_y[20*lane +: 20] <= presented[lane].y;
+          end else begin
+            trk_req_valid[lane] <= 1'b0;
+          end
+        end
+        trk_rsp_ready[lane] <= (cycle >= rsp_hold_until[lane]) && stimulus::chance(rsp_ready_percent[lane]);
+      end
+    end
+
+    // AXI read address and data
+    if (rst_n !== 1'b1) begin
+      outstanding_reads = 0;
+      ar_was_stalled = 1'b0;
+    end else if (checks_on) begin
+      if (ar_was_stalled && (axi_arvalid !== 1'b1 || axi_araddr !== ar_stalled_address))
+        fail("axi_arvalid fell or axi_araddr changed before axi_arready");
+      if (axi_arvalid === 1'b1) begin
+        if (axi_arlen !== 8'd1 || axi_arsize !== 3'd5 || axi_arburst !== 2'd1 ||
+            axi_arcache !== 4'b0011 || axi_arprot !== 3'b000)
+          fail($sformatf("AR constants: len %0d size %0d burst %0d cache %b prot %b", axi_arlen,
+                         axi_arsize, axi_arburst, axi_arcache, axi_arprot));
+        if (axi_araddr[5:0] !== 6'd0)
+          fail($sformatf("AR address 0x%010h not 64-byte aligned", axi_araddr));
+      end
+      ar_was_stalled = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
+      ar_stalled_address = axi_araddr;
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        if (!allowed_line.exists(axi_araddr))
+          fail($sformatf("AR address 0x%010h is no corner line of any request", axi_araddr));
+        line_reads[axi_araddr] = reads_of(axi_araddr) + 1;
+        axi_reads_total++;
+        outstanding_reads++;
+        if (outstanding_reads > outstanding_worst) outstanding_worst = outstanding_reads;
+        if (outstanding_reads > 32)
+          fail($sformatf("%0d AXI reads outstanding", outstanding_reads));
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1 && axi_rlast === 1'b1) outstanding_reads--;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Register port host and monitor, on clk_cfg
+
+  longint  cfg_cycle = 0;
+  bit      cfg_ack_before = 1'b0;
+  bit      cfg_req_before = 1'b0;
+  int      cfg_reset_age = 100;
+  bit      cfg_request_raised = 1'b0;
+  bit      cfg_checks_on = 1'b0;
+
+  always @(posedge clk_cfg) begin
+    cfg_cycle++;
+    if (rst_cfg_n === 1'b0 && cfg_reset_age > 3) cfg_reset_age = 0;
+    cfg_reset_age++;
+    if (cfg_checks_on) begin
+      if ((cfg_reset_age == 4 || cfg_reset_age == 5) && cfg_ack !== 1'b0)
+        fail("cfg_ack still high after rst_cfg_n");
+
+      // The host drops cfg_req as soon as it sees rst_cfg_n low, while the
+      // block's synchronizer lets an acknowledge through for two more edges.
+      if (cfg_ack === 1'b1 && !cfg_ack_before) begin
+        if (!cfg_req_before && cfg_reset_age > 4) fail("cfg_ack rose with no cfg_req");
+        if (rst_n === 1'b0 &&
+            cfg_edge_index($realtime - CFG_PERIOD_NS) - cfg_edge_index(rst_n_fall_time) > 3)
+          fail("cfg_ack rose while rst_n was low, after the exception window");
+      end
+    end
+    cfg_ack_before = cfg_ack === 1'b1;
+    cfg_req_before = cfg_req;
+  end
+
+  // Four-phase transfers run in one process, so the simulator builds the
+  // handshake once rather than at every call.
+  bit          transfer_start = 1'b0;
+  bit          transfer_done = 1'b0;
+  bit          transfer_write;
+  bit          transfer_now_at_edge;
+  logic [11:0] transfer_address;
+  logic [31:0] transfer_wdata;
+  logic [31:0] transfer_rdata;
+  bit          transfer_acknowledged;
+  realtime     transfer_ack_time;
+
+  // A transfer starts at the next clk_cfg edge unless now_at_edge is set, and
+  // it is abandoned when rst_cfg_n falls.
+  initial forever begin
+    int waited;
+    wait (transfer_start);
+    transfer_start = 1'b0;
+    transfer_acknowledged = 0;
+    transfer_rdata = 'x;
+    transfer_ack_time = -1.0;
+    if (!transfer_now_at_edge) @(posedge clk_cfg);
+    cfg_req <= 1'b1;
+    cfg_write <= transfer_write;
+    cfg_addr <= transfer_address;
+    cfg_wdata <= transfer_wdata;
+    cfg_request_raised = 1'b1;
+
+    waited = 0;
+    while (!transfer_acknowledged && waited >= 0) begin
+      @(posedge clk_cfg);
+      if (rst_cfg_n !== 1'b1) begin
+        waited = -1;
+      end else if (cfg_ack === 1'b1) begin
+        transfer_acknowledged = 1;
+        transfer_rdata = cfg_rdata;
+        transfer_ack_time = $realtime;
+      end else if (++waited > 400) begin
+        fail($sformatf("no cfg_ack for address 0x%03h", transfer_address));
+        waited = -1;
+      end
+    end
+    cfg_req <= 1'b0;
+    cfg_request_raised = 1'b0;
+
+    // Phase 4
+    if (transfer_acknowledged) begin
+      waited = 0;
+      do begin
+        @(posedge clk_cfg);
+        if (rst_cfg_n !== 1'b1) waited = -1;
+        else if (++waited > 400) begin
+          fail($sformatf("cfg_ack stays high after address 0x%03h", transfer_address));
+          waited = -1;
+        end
+      end while (cfg_ack !== 1'b0 && waited >= 0);
+    end
+    transfer_done = 1'b1;
+  end
+
+  task automatic cfg_transfer(input bit write, input logic [11:0] address,
+                              input logic [31:0] wdata, output logic [31:0] rdata,
+                              output bit acknowledged, output realtime ack_time,
+                              input bit now_at_edge = 0);
+    transfer_write = write;
+    transfer_address = address;
+    transfer_wdata = wdata;
+    transfer_now_at_edge = now_at_edge;
+    transfer_done = 1'b0;
+    transfer_start = 1'b1;
+    wait (transfer_done);
+    rdata = transfer_rdata;
+    acknowledged = transfer_acknowledged;
+    ack_time = transfer_ack_time;
+  endtask
+
+  task automatic register_read(input logic [11:0] address, output logic [31:0] data);
+    bit acknowledged;
+    realtime ack_time;
+    cfg_transfer(1'b0, address, '0, data, acknowledged, ack_time);
+  endtask
+
+  // Writes assume the block is idle; the shadow table follows the range rules
+  task automatic register_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit acknowledged;
+    realtime ack_time;
+    cfg_transfer(1'b1, address, data, unused, acknowledged, ack_time);
+    shadow_write(address, data);
+  endtask
+
+  function automatic logic [11:0] level_address(int entry, int field);
+    return 12'h100 + 12'(16 * entry + 4 * field);
+  endfunction
+
+  function automatic bit size_in_range(logic [31:0] data);
+    return data[12:0] >= 1 && data[12:0] <= 4080 && data[28:16] >= 1 && data[28:16] <= 4092;
+  endfunction
+
+  function automatic bit stride_in_range(logic [31:0] data);
+    return data[8:0] >= 1 && data[8:0] <= 256;
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data);
+    int entry, field;
+    if (address < 12'h100 || address >= 12'h300) return;
+    entry = (address - 12'h100) >> 4;
+    field = address[3:2];
+    case (field)
+      FIELD_BASE_LO: level_table[entry].base[31:6] = data[31:6];
+      FIELD_BASE_HI: level_table[entry].base[39:32] = data[7:0];
+      FIELD_SIZE:
+        if (size_in_range(data)) begin
+          level_table[entry].width = data[12:0];
+          level_table[entry].height = data[28:16];
+        end
+      default:
+        if (stride_in_range(data)) level_table[entry].stride = data[8:0];
+    endcase
+  endfunction
+
+  function automatic logic [31:0] shadow_value(int entry, int field);
+    case (field)
+      FIELD_BASE_LO: return {level_table[entry].base[31:6], 6'b0};
+      FIELD_BASE_HI: return {24'b0, level_table[entry].base[39:32]};
+      FIELD_SIZE:    return {3'b0, level_table[entry].height, 3'b0, level_table[entry].width};
+      default:       return {23'b0, level_table[entry].stride};
+    endcase
+  endfunction
+
+  task automatic expect_register(string what, logic [11:0] address, logic [31:0] value,
+                                 logic [31:0] mask = '1);
+    logic [31:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what,
+                     address, data, value, mask));
+  endtask
+
+  task automatic program_level(int entry, logic [39:0] base, int width, int height, int stride);
+    register_write(level_address(entry, FIELD_BASE_LO), base[31:0]);
+    register_write(level_address(entry, FIELD_BASE_HI), {24'b0, base[39:32]});
+    register_write(level_address(entry, FIELD_SIZE), {3'b0, 13'(height), 3'b0, 13'(width)});
+    register_write(level_address(entry, FIELD_STRIDE), 32'(stride));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic pulse_rst_n(int cycles = RST_N_CYCLES);
+    rst_pulse_request = cycles;
+    wait (bench_reset == 1'b1);
+    for (int lane = 0; lane < LANES; lane++) request_queue[lane].clear();
+  endtask
+
+  task automatic wait_rst_n_released();
+    while (bench_reset || rst_pulse_request > 0) @(posedge clk);
+  endtask
+
+  // Drives rst_cfg_n from a clk_cfg edge and returns at the releasing edge
+  task automatic pulse_rst_cfg_n(int cycles = RST_CFG_N_CYCLES);
+    @(posedge clk_cfg);
+    rst_cfg_n <= 1'b0;
+    repeat (cycles) @(posedge clk_cfg);
+    rst_cfg_n <= 1'b1;
+  endtask
+
+  task automatic initial_reset();
+    // Both resets start low at their minimum lengths. rst_n is driven by the
+    // clk process, so its pulse is requested before the first clk edge.
+    rst_pulse_request = RST_N_CYCLES;
+    rst_cfg_n = 1'b0;
+    repeat (RST_CFG_N_CYCLES) @(posedge clk_cfg);
+    rst_cfg_n <= 1'b1;
+    wait_rst_n_released();
+    wait_clk(8);
+    repeat (3) @(posedge clk_cfg);
+    cfg_checks_on = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common stimulus
+
+  task automatic measure_hit_latency(int entry, int probes);
+    latency_probe = 1;
+    probe_latency_worst = 0;
+    probe_latency_best = 1 << 30;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < probes; k++)
+        send(lane, stimulus::region_hit(200 + k, entry, 4 * lane, 0, 24));
+    wait_quiet("latency probes");
+    latency_probe = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    real quads_per_cycle, slice_quads_per_cycle;
+    longint start_count, start_cycle;
+    int window;
+
+    program_level(entry_index(0, 0), 40'h12_3456_0000, 1024, 256, 65);
+    program_level(entry_index(2, 3), 40'h0F_0000_4000, 640, 128, 41);
+    set_memory(40, 90, 90, 95);
+    set_rsp_ready(100);
+
+    subtest("warm_up");
+    for (int lane = 0; lane < LANES; lane++)
+      warm_region(lane, lane < 3 ? entry_index(0, 0) : entry_index(2, 3), 4 * lane, 0, 16 * lane);
+    wait_quiet("warm-up");
+
+    subtest("hit_latency");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 4; k++)
+        send(lane, stimulus::region_hit(200 + k, lane < 3 ? entry_index(0, 0) : entry_index(2, 3), 4 * lane,
+                              0, 24));
+    latency_probe = 1;
+    wait_quiet("latency probes");
+    latency_probe = 0;
+    $display("FIGURE hit_latency_cycles %0d", probe_latency_worst);
+    if (probe_latency_worst > 16 || probe_latency_best != 12 || probe_latency_worst != 12)
+      fail($sformatf("hit latency %0d to %0d cycles, expected 12", probe_latency_best,
+                     probe_latency_worst));
+
+    subtest("six_lanes");
+    window = 1000;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < window + 400; k++)
+        send(lane, stimulus::region_hit(stimulus::random_range(0, 255), lane < 3 ? entry_index(0, 0) :
+                              entry_index(2, 3), 4 * lane, 0));
+    wait_clk(150);
+    start_count = returned_total;
+    start_cycle = cycle;
+    wait_clk(window);
+    quads_per_cycle = real'(returned_total - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE quads_per_cycle %0.3f", quads_per_cycle);
+    if (quads_per_cycle < 5.9) fail($sformatf("six-lane hit throughput %0.3f", quads_per_cycle));
+    wait_quiet("six lanes");
+
+    subtest("one_lane");
+    for (int k = 0; k < window + 300; k++)
+      send(0, stimulus::region_hit(stimulus::random_range(0, 255), entry_index(0, 0), 0, 0));
+    wait_clk(150);
+    start_count = returned[0];
+    start_cycle = cycle;
+    wait_clk(window);
+    slice_quads_per_cycle = real'(returned[0] - start_count) / real'(cycle - start_cycle);
+    $display("FIGURE slice_quads_per_cycle %0.3f", slice_quads_per_cycle);
+    if (slice_quads_per_cycle < 0.99)
+      fail($sformatf("lane 0 hit throughput %0.3f", slice_quads_per_cycle));
+    wait_quiet("one lane");
+  endtask
+
+  // Random traffic with misses, shared lines, backpressure and AXI stalls
+  task automatic run_random();
+    int entries[3];
+    int hot_x[3][8], hot_y[3][8];
+
+    entries[0] = entry_index(0, 0);
+    entries[1] = entry_index(1, 2);
+    entries[2] = entry_index(3, 7);
+    for (int k = 0; k < 3; k++) begin
+      int width, height;
+      width = stimulus::random_range(60, 400);
+      height = stimulus::random_range(12, 80);
+      program_level(entries[k], {stimulus::random_range(0, 255), 32'(stimulus::next_random()) & 32'hFFFF_FFC0}
+                    , width, height, (width >> 4) + 1 + stimulus::random_range(0, 4));
+      for (int spot = 0; spot < 8; spot++) begin
+        hot_x[k][spot] = stimulus::random_range(0, width - 1);
+        hot_y[k][spot] = stimulus::random_range(0, height - 1);
+      end
+    end
+
+    for (int phase = 0; phase < 4; phase++) begin
+      subtest($sformatf("random_phase_%0d", phase));
+      set_memory(stimulus::random_range(4, 20), stimulus::random_range(20, 120), stimulus::random_range(40, 100),
+                 stimulus::random_range(40, 100));
+      for (int lane = 0; lane < LANES; lane++) begin
+        case (stimulus::random_range(0, 3))
+          0: rsp_ready_percent[lane] = 100;
+          1: rsp_ready_percent[lane] = 70;
+          2: rsp_ready_percent[lane] = 30;
+          default: rsp_ready_percent[lane] = 8;
+        endcase
+        for (int k = 0; k < 120; k++) begin
+          int which, x0, y0, gap;
+          level_entry_t entry;
+          which = stimulus::random_range(0, 2);
+          entry = level_table[entries[which]];
+          if (stimulus::chance(65)) begin
+            int spot = stimulus::random_range(0, 7);
+            x0 = hot_x[which][spot] + stimulus::random_range(-20, 20);
+            y0 = hot_y[which][spot] + stimulus::random_range(-6, 6);
+          end else begin
+            x0 = stimulus::random_range(0, entry.width + 1);
+            y0 = stimulus::random_range(0, entry.height + 1);
+          end
+          if (x0 < 0) x0 = 0;
+          if (y0 < 0) y0 = 0;
+          if (x0 > entry.width + 1) x0 = entry.width + 1;
+          if (y0 > entry.height + 1) y0 = entry.height + 1;
+          gap = stimulus::chance(70) ? 0 : stimulus::random_range(1, 6);
+          send(lane, stimulus::quad_request(stimulus::random_range(0, 11), entries[which], x0, y0,
+                                  stimulus::chance(10) ? 0 : stimulus::random_range(0, 255),
+                                  stimulus::chance(10) ? 0 : stimulus::random_range(0, 255), gap));
+        end
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        while (request_queue[lane].items.size() != 0) wait_clk(16);
+    end
+    set_rsp_ready(100);
+    wait_quiet("random traffic", 40000);
+  endtask
+
+  // A hit behind an older miss of its track waits; of another track it may pass
+  task automatic case_track_order(int entry);
+    longint miss_serial[LANES], other_serial[LANES];
+    int passed = 0;
+    subtest("track_order");
+    set_memory(150, 150, 100, 100);
+    for (int lane = 0; lane < LANES; lane++) warm_region(lane, entry, 4 * lane, 0, 0);
+    wait_quiet("track_order warm-up");
+    for (int lane = 0; lane < LANES; lane++) begin
+      send(lane, stimulus::tile(5, entry, 4 * lane + 1, 8));
+      send(lane, stimulus::region_hit(5, entry, 4 * lane, 0));
+      send(lane, stimulus::region_hit(6, entry, 4 * lane, 0));
+      send(lane, stimulus::region_hit(5, entry, 4 * lane, 0, 3));
+    end
+    wait_clk(60);
+    for (int lane = 0; lane < LANES; lane++)
+      if (expected[lane].items.size() == 3 && expected[lane].items[0].track == 5) passed++;
+    wait_quiet("track_order");
+    $display("  hits of another track passed the older miss in %0d of %0d lanes", passed, LANES);
+  endtask
+
+  // A lookup held behind a full return FIFO while its line's fill completes
+  task automatic case_held_fill(int entry);
+    subtest("held_fill");
+    set_memory(30, 30, 100, 100);
+    set_rsp_ready(100);
+    for (int lane = 0; lane < LANES; lane++) warm_region(lane, entry, 4 * lane, 0, 0);
+    wait_quiet("held_fill warm-up");
+    for (int round = 0; round < 10; round++) begin
+      logic [39:0] miss_line[LANES];
+      clear_read_counts();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tile_x, tile_y;
+        tile_x = stimulus::spread_tile_x(round, 4 * lane);
+        tile_y = stimulus::spread_tile_y(round, 4);
+        miss_line[lane] = tile_line(entry, tile_x, tile_y);
+        rsp_hold_until[lane] = cycle + 4 + 6 * round + lane;
+        send(lane, stimulus::tile(1, entry, tile_x, tile_y));
+        for (int k = 0; k < 14; k++) send(lane, stimulus::region_hit(10 + k, entry, 4 * lane, 0));
+        send(lane, stimulus::tile(2, entry, tile_x, tile_y));
+        send(lane, stimulus::tile(3, entry, tile_x, tile_y, 2));
+        send(lane, stimulus::tile(1, entry, tile_x, tile_y));
+      end
+      wait_quiet("held_fill");
+      for (int lane = 0; lane < LANES; lane++)
+        expect_reads($sformatf("held_fill round %0d lane %0d", round, lane), miss_line[lane], 1);
+    end
+  endtask
+
+  // Back-to-back misses and misses of several slices on one line
+  task automatic case_same_line_misses(int entry);
+    logic [39:0] line;
+    subtest("same_line_misses");
+    set_memory(150, 150, 100, 100);
+    set_rsp_ready(100);
+    clear_read_counts();
+
+    line = tile_line(entry, 40, 10);
+    send(2, stimulus::tile(1, entry, 40, 10));
+    send(2, stimulus::tile(2, entry, 40, 10));
+    send(2, stimulus::tile(1, entry, 40, 10));
+    send(2, stimulus::tile(3, entry, 40, 10));
+    wait_quiet("back-to-back misses");
+    expect_reads("back-to-back misses in one slice", line, 1);
+
+    line = tile_line(entry, 41, 10);
+    send(0, stimulus::tile(4, entry, 41, 10));
+    send(3, stimulus::tile(4, entry, 41, 10));
+    wait_quiet("two lanes in one cycle");
+    expect_reads("two slices miss in one cycle", line, 1);
+
+    line = tile_line(entry, 42, 10);
+    for (int lane = 0; lane < LANES; lane++) send(lane, stimulus::tile(5, entry, 42, 10, 3 * lane));
+    wait_quiet("six lanes staggered");
+    expect_reads("six slices miss while outstanding", line, 1);
+
+    // A quad over four new lines, twice, in every lane
+    clear_read_counts();
+    for (int lane = 0; lane < LANES; lane++) begin
+      send(lane, stimulus::quad_request(6, entry, 16 * 44 + 15, 4 * 12 + 3, 100, 100));
+      send(lane, stimulus::quad_request(7, entry, 16 * 44 + 15, 4 * 12 + 3, 30, 200));
+    end
+    wait_quiet("four-line quads");
+    for (int corner = 0; corner < 4; corner++)
+      expect_reads("four-line quad in six slices", tile_line(entry, 44 + corner % 2, 12 + corner / 2), 1);
+  endtask
+
+  // Requests wait on one line until the PFB is full; the fill lands while the
+  // next request is held in front of it
+  task automatic case_pfb_full_fill(int entry);
+    logic [39:0] line[LANES];
+    subtest("pfb_full_fill");
+    set_rsp_ready(100);
+    for (int round = 0; round < 3; round++) begin
+      set_memory(20 + 40 * round, 20 + 40 * round, 100, 100);
+      clear_read_counts();
+      for (int lane = 0; lane < LANES; lane++) begin
+        int tile_x, tile_y;
+        tile_x = 48 + lane;
+        tile_y = 16 + 4 * round;
+        line[lane] = tile_line(entry, tile_x, tile_y);
+        for (int k = 0; k < 44; k++)
+          send(lane, stimulus::tile(round == 1 ? 9 : k, entry, tile_x, tile_y));
+      end
+      wait_quiet("pfb_full_fill");
+      for (int lane = 0; lane < LANES; lane++)
+        expect_reads($sformatf("pfb_full_fill round %0d lane %0d", round, lane), line[lane], 1);
+    end
+  endtask
+
+  // With return credits used up, a miss that takes a victim in a set and hits
+  // on the other lines of that set, back to back
+  task automatic case_credits_out_same_set(int entry);
+    subtest("credits_out_same_set");
+    set_memory(25, 60, 100, 100);
+    set_rsp_ready(100);
+    for (int order = 0; order < 2; order++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        // Four lines of one set, and a spare line of another set
+        for (int way = 0; way < 4; way++)
+          send(lane, stimulus::tile(way, entry, 4 * lane + 4 * way + 1, 40 + 2 * order));
+        send(lane, stimulus::tile(4, entry, 4 * lane, 41 + 2 * order));
+      end
+      wait_quiet("credits_out_same_set warm-up");
+      for (int lane = 0; lane < LANES; lane++) begin
+        rsp_hold_until[lane] = cycle + 80;
+        for (int k = 0; k < 13; k++) send(lane, stimulus::tile(20 + k, entry, 4 * lane, 41 + 2 * order));
+        if (order == 0) send(lane, stimulus::tile(40, entry, 4 * lane + 17, 40));
+        for (int way = 0; way < 4; way++)
+          send(lane, stimulus::tile(41 + way, entry, 4 * lane + 4 * way + 1, 40 + 2 * order));
+        if (order == 1) send(lane, stimulus::tile(40, entry, 4 * lane + 17, 42));
+      end
+      wait_quiet("credits_out_same_set");
+    end
+  endtask
+
+  // A hit held back by trk_rsp_ready while misses take every way of its set
+  task automatic case_rsp_stall_then_miss(int entry);
+    subtest("rsp_stall_then_miss");
+    set_memory(20, 40, 100, 100);
+    set_rsp_ready(100);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int way = 0; way < 4; way++)
+        send(lane, stimulus::tile(way, entry, 4 * lane + 4 * way + 2, 48));
+    wait_quiet("rsp_stall_then_miss warm-up");
+    for (int lane = 0; lane < LANES; lane++) begin
+      rsp_hold_until[lane] = cycle + 300;
+      send(lane, stimulus::tile(1, entry, 4 * lane + 2, 48));
+      for (int way = 0; way < 6; way++)
+        send(lane, stimulus::tile(2 + way, entry, 4 * lane + 4 * way + 2, 52, 2));
+      send(lane, stimulus::tile(9, entry, 4 * lane + 2, 48));
+    end
+    wait_quiet("rsp_stall_then_miss");
+  endtask
+
+  // Long return stalls while fills wake waiting requests
+  task automatic case_rsp_stall_wakeups(int entry);
+    subtest("rsp_stall_wakeups");
+    set_memory(30, 60, 80, 80);
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rsp_ready_percent[lane] = 100;
+        rsp_hold_until[lane] = cycle + 120 + 40 * lane;
+        for (int k = 0; k < 40; k++)
+          send(lane, stimulus::tile(k % 3, entry, stimulus::spread_tile_x(k % 10, 4 * lane), 56 + 8 * round +
+                                  (k % 10) / 4, stimulus::chance(70) ? 0 : 1));
+      end
+      wait_clk(200);
+      for (int lane = 0; lane < LANES; lane++) begin
+        rsp_ready_percent[lane] = 20;
+        rsp_hold_until[lane] = cycle + 100;
+      end
+      wait_clk(150);
+      set_rsp_ready(100);
+      wait_quiet("rsp_stall_wakeups");
+    end
+  endtask
+
+  // Full rate on every lane with misses and random trk_rsp_ready, then hits
+  task automatic case_full_rate(int entry);
+    longint start_count[LANES];
+    longint start_cycle;
+    subtest("full_rate");
+    set_memory(10, 70, 70, 80);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rsp_ready_percent[lane] = stimulus::random_range(40, 100);
+      for (int k = 0; k < 300; k++)
+        send(lane, stimulus::quad_request(stimulus::random_range(0, 7), entry, stimulus::random_range(0, 16 * 20),
+                                stimulus::random_range(64 * 4, 64 * 4 + 40), stimulus::random_range(0, 255),
+                                stimulus::random_range(0, 255)));
+    end
+    wait_quiet("full_rate misses");
+
+    set_rsp_ready(100);
+    for (int lane = 0; lane < LANES; lane++) warm_region(lane, entry, 4 * lane, 0, 0);
+    wait_quiet("full_rate warm-up");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 600; k++) send(lane, stimulus::region_hit(stimulus::random_range(0, 255), entry, 4 * lane, 0));
+    wait_clk(100);
+    start_cycle = cycle;
+    for (int lane = 0; lane < LANES; lane++) start_count[lane] = returned[lane];
+    wait_clk(400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      real rate = real'(returned[lane] - start_count[lane]) / real'(cycle - start_cycle);
+      if (rate < 0.99) fail($sformatf("lane %0d hit throughput %0.3f", lane, rate));
+    end
+    wait_quiet("full_rate hits");
+  endtask
+
+  task automatic run_directed();
+    int entry;
+    entry = entry_index(1, 1);
+    program_level(entry, 40'h3C_0000_0000, 2048, 512, 130);
+    set_rsp_ready(100);
+
+    case_track_order(entry);
+    case_held_fill(entry);
+    case_same_line_misses(entry);
+    case_pfb_full_fill(entry);
+    case_credits_out_same_set(entry);
+    case_rsp_stall_then_miss(entry);
+
+    subtest("hit_latency");
+    for (int lane = 0; lane < LANES; lane++) warm_region(lane, entry, 4 * lane, 0, 0);
+    wait_quiet("hit_latency warm-up");
+    measure_hit_latency(entry, 3);
+    for (int lane = 0; lane < LANES; lane++)
+      send(lane, stimulus::quad_request(250, entry, 2048 + lane, 5, 0, 0, 20));
+    latency_probe = 1;
+    wait_quiet("outside latency");
+    latency_probe = 0;
+    $display("  uncontended hit and outside latency %0d to %0d cycles", probe_latency_best,
+             probe_latency_worst);
+    if (probe_latency_best != 12 || probe_latency_worst != 12)
+      fail($sformatf("uncontended latency %0d to %0d cycles, expected 12", probe_latency_best,
+                     probe_latency_worst));
+  endtask
+
+  task automatic run_backpressure();
+    int entry;
+    entry = entry_index(2, 6);
+    program_level(entry, 40'h01_2345_6740, 1600, 400, 101);
+    case_rsp_stall_wakeups(entry);
+    case_full_rate(entry);
+  endtask
+
+  // Edge quads, the largest level and the border rule
+  task automatic run_edges();
+    int largest, narrow, other;
+    level_entry_t entry;
+    result_t got, wrapped;
+
+    largest = entry_index(0, 5);
+    narrow = entry_index(2, 1);
+    other = entry_index(3, 3);
+    program_level(largest, 40'h40_0000_0000, 4080, 4092, 256);
+    program_level(narrow, 40'h05_5555_5540, 37, 10, 3);
+    program_level(other, 40'h22_0000_0000, 300, 100, 20);
+    set_rsp_ready(100);
+
+    subtest("largest_level");
+    set_memory(20, 40, 100, 100);
+    entry = level_table[largest];
+    send(0, stimulus::quad_request(1, largest, 0, 0, 77, 33));
+    send(0, stimulus::quad_request(1, largest, 15, 3, 200, 100));
+    for (int k = 0; k < 4; k++) begin
+      int y0, fx, fy;
+      y0 = 97 + 4 * k;
+      fx = 64 + 40 * k;
+      fy = 13 + 50 * k;
+      // The edge quads must differ from a wrap of the tile column to tile 0
+      got = sample(entry, {12'd4079, 8'(fx)}, {12'(y0), 8'(fy)}, 1'b0);
+      wrapped.sample = bilinear(pixel(entry, 4079, y0), pixel(entry, 0, y0),
+                                pixel(entry, 4079, y0 + 1), pixel(entry, 0, y0 + 1), fx, fy);
+      if (got.sample == wrapped.sample) $display("  note: quad at y0 %0d cannot tell a wrap", y0);
+      send(1, stimulus::quad_request(2, largest, 4079, y0, fx, fy));
+      send(2, stimulus::quad_request(3, largest, 1000 + 16 * k, 4091, fx, fy));
+      send(3, stimulus::quad_request(4, largest, 4079, 4091, fx, fy));
+      send(3, stimulus::quad_request(5, largest, 4064 + k, 4088 + k, fy, fx));
+    end
+    send(4, stimulus::quad_request(6, largest, 4079, 4091, 0, 0));
+    send(4, stimulus::quad_request(6, largest, 4079, 0, 255, 255));
+    send(5, stimulus::quad_request(7, largest, 0, 4091, 255, 255));
+    wait_quiet("largest level");
+
+    subtest("outside_in_order");
+    set_memory(120, 120, 100, 100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      send(lane, stimulus::quad_request(8, largest, 2000 + 32 * lane, 2000, 10, 20));
+      send(lane, stimulus::quad_request(8, largest, 4080, 0, 10, 20));
+      send(lane, stimulus::quad_request(8, largest, 0, 4092, 10, 20));
+      send(lane, stimulus::quad_request(8, largest, 4080, 4092, 10, 20));
+      send(lane, stimulus::quad_request(9, largest, 4095, 4095, 255, 255));
+      send(lane, stimulus::quad_request(8, largest, 4095, 100, 0, 0));
+      send(lane, stimulus::quad_request(8, narrow, 37, 0, 1, 1));
+      send(lane, stimulus::quad_request(8, narrow, 0, 10, 1, 1));
+      send(lane, stimulus::quad_request(8, largest, 2000 + 32 * lane, 2000, 20, 10));
+    end
+    wait_quiet("outside quads");
+
+    subtest("narrow_level_border");
+    set_memory(20, 40, 100, 100);
+    send(0, stimulus::quad_request(1, narrow, 36, 0, 128, 0));
+    send(0, stimulus::quad_request(1, narrow, 36, 9, 128, 128));
+    send(1, stimulus::quad_request(2, narrow, 0, 9, 0, 200));
+    send(1, stimulus::quad_request(2, narrow, 31, 9, 255, 255));
+    send(2, stimulus::quad_request(3, narrow, 36, 4, 255, 0));
+    send(2, stimulus::quad_request(3, narrow, 35, 8, 255, 255));
+    wait_quiet("narrow level border");
+
+    subtest("revision_b_waiting");
+    // An older miss of the track holds each border quad in the PFB, and the
+    // border quad's own in-image corner misses too
+    set_memory(150, 150, 100, 100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int level_index = lane < 3 ? largest : other;
+      int width = lane < 3 ? 4080 : 300;
+      int height = lane < 3 ? 4092 : 100;
+      send(lane, stimulus::quad_request(11, level_index, 64 * lane + 10, 40, 50, 60));
+      send(lane, stimulus::quad_request(11, level_index, width - 1, 20 + 8 * lane, 90, 40));
+      send(lane, stimulus::quad_request(11, level_index, 100 + 16 * lane, height - 1, 70, 140));
+      send(lane, stimulus::quad_request(11, level_index, width - 1, height - 1, 180, 250));
+      send(lane, stimulus::quad_request(12, level_index, width - 1, height - 1, 1, 1));
+    end
+    wait_quiet("revision B waiting");
+
+    subtest("range_errors");
+    check_range_errors(entry_index(3, 6));
+  endtask
+
+  task automatic check_range_errors(int entry);
+    logic [31:0] bad_size[4];
+    logic [31:0] bad_stride[3];
+    logic [31:0] data;
+
+    program_level(entry, 40'h00_0000_1000, 100, 50, 8);
+    expect_register("status before range checks", ADDR_STATUS, STATUS_IDLE);
+    bad_size = '{{3'b0, 13'd5, 3'b0, 13'd0}, {3'b0, 13'd5, 3'b0, 13'd4081},
+                 {3'b0, 13'd4093, 3'b0, 13'd5}, {3'b0, 13'd0, 3'b0, 13'd5}};
+    bad_stride = '{32'd0, 32'd257, 32'd511};
+    foreach (bad_size[k]) begin
+      register_write(level_address(entry, FIELD_SIZE), bad_size[k]);
+      expect_register($sformatf("RANGE_ERR after size 0x%08h", bad_size[k]), ADDR_STATUS,
+                      STATUS_RANGE_ERR | STATUS_IDLE);
+      register_write(ADDR_STATUS, STATUS_RANGE_ERR);
+    end
+    foreach (bad_stride[k]) begin
+      register_write(level_address(entry, FIELD_STRIDE), bad_stride[k]);
+      expect_register($sformatf("RANGE_ERR after stride %0d", bad_stride[k]), ADDR_STATUS,
+                      STATUS_RANGE_ERR | STATUS_IDLE);
+      register_write(ADDR_STATUS, STATUS_RANGE_ERR);
+    end
+    expect_register("refused size kept the old value", level_address(entry, FIELD_SIZE),
+                    shadow_value(entry, FIELD_SIZE));
+    expect_register("refused stride kept the old value", level_address(entry, FIELD_STRIDE),
+                    shadow_value(entry, FIELD_STRIDE));
+
+    // The limits themselves are taken
+    register_write(level_address(entry, FIELD_SIZE), {3'b0, 13'd4092, 3'b0, 13'd4080});
+    register_write(level_address(entry, FIELD_STRIDE), 32'd256);
+    expect_register("largest size and stride", ADDR_STATUS, STATUS_IDLE);
+    expect_register("largest size", level_address(entry, FIELD_SIZE), shadow_value(entry, FIELD_SIZE));
+    register_write(level_address(entry, FIELD_SIZE), {3'b0, 13'd1, 3'b0, 13'd1});
+    register_write(level_address(entry, FIELD_STRIDE), 32'd1);
+    expect_register("smallest size and stride", ADDR_STATUS, STATUS_IDLE);
+    expect_register("smallest stride", level_address(entry, FIELD_STRIDE),
+                    shadow_value(entry, FIELD_STRIDE));
+    register_read(level_address(entry, FIELD_SIZE), data);
+    if (data !== 32'h0001_0001) fail($sformatf("smallest size reads 0x%08h", data));
+  endtask
+
+  // AXI error responses on either beat
+  task automatic run_axi_error();
+    int entry;
+    logic [39:0] first, second, third;
+    entry = entry_index(1, 4);
+    program_level(entry, 40'hA5_C000_0000, 256, 64, 17);
+    set_memory(15, 30, 80, 80);
+    set_rsp_ready(100);
+
+    subtest("error_on_beat_0");
+    expect_register("no AXI_ERR at start", ADDR_STATUS, STATUS_IDLE);
+    first = tile_line(entry, 3, 2);
+    memory_error_address = first;
+    memory_error_beats = 2'b01;
+    send(0, stimulus::tile(1, entry, 3, 2));
+    send(1, stimulus::tile(1, entry, 3, 2, 2));
+    send(1, stimulus::quad_request(1, entry, 16 * 3 + 15, 4 * 2 + 3, 99, 99));
+    wait_quiet("error on beat 0");
+    expect_register("AXI_ERR set", ADDR_STATUS, STATUS_AXI_ERR | STATUS_IDLE);
+    expect_register("AXI_ERR_ADDR_LO", ADDR_AXI_ERR_LO, first[31:0]);
+    expect_register("AXI_ERR_ADDR_HI", ADDR_AXI_ERR_HI, {24'b0, first[39:32]});
+
+    subtest("error_on_beat_1_kept_first");
+    second = tile_line(entry, 5, 1);
+    memory_error_address = second;
+    memory_error_beats = 2'b10;
+    send(4, stimulus::tile(2, entry, 5, 1));
+    send(5, stimulus::tile(3, entry, 5, 1));
+    wait_quiet("error on beat 1");
+    expect_register("AXI_ERR still set", ADDR_STATUS, STATUS_AXI_ERR | STATUS_IDLE);
+    expect_register("first address kept (LO)", ADDR_AXI_ERR_LO, first[31:0]);
+    expect_register("first address kept (HI)", ADDR_AXI_ERR_HI, {24'b0, first[39:32]});
+
+    subtest("clear_and_record_again");
+    register_write(ADDR_STATUS, STATUS_AXI_ERR | STATUS_IDLE);
+    expect_register("AXI_ERR cleared", ADDR_STATUS, STATUS_IDLE);
+    third = tile_line(entry, 7, 3);
+    memory_error_address = third;
+    memory_error_beats = 2'b10;
+    send(2, stimulus::tile(4, entry, 7, 3));
+    wait_quiet("error after clear");
+    expect_register("AXI_ERR set again", ADDR_STATUS, STATUS_AXI_ERR | STATUS_IDLE);
+    expect_register("new address (LO)", ADDR_AXI_ERR_LO, third[31:0]);
+    expect_register("new address (HI)", ADDR_AXI_ERR_HI, {24'b0, third[39:32]});
+
+    subtest("error_on_both_beats");
+    register_write(ADDR_STATUS, STATUS_AXI_ERR);
+    memory_error_address = tile_line(entry, 9, 5);
+    memory_error_beats = 2'b11;
+    send(3, stimulus::tile(5, entry, 9, 5));
+    wait_quiet("error on both beats");
+    expect_register("AXI_ERR on both beats", ADDR_STATUS, STATUS_AXI_ERR | STATUS_IDLE);
+    expect_register("both beats address", ADDR_AXI_ERR_LO, memory_error_address[31:0]);
+    memory_error_beats = 2'b00;
+
+    // Lines of an error response are cached like others
+    clear_read_counts();
+    send(0, stimulus::tile(6, entry, 3, 2));
+    wait_quiet("hit on an errored line");
+    expect_reads("hit on a line filled with an error", first, 0);
+  endtask
+
+  // Registers, reset values, BUSY_ERR and INVALIDATE
+  task automatic run_registers();
+    int entries[6];
+    int entry;
+    logic [31:0] value;
+    logic [39:0] lines[8];
+
+    subtest("reset_values");
+    expect_register("ID", ADDR_ID, 32'h5050_4331);
+    expect_register("STATUS", ADDR_STATUS, STATUS_IDLE);
+    expect_register("AXI_ERR_ADDR_LO", ADDR_AXI_ERR_LO, 0);
+    expect_register("AXI_ERR_ADDR_HI", ADDR_AXI_ERR_HI, 0);
+    expect_register("unlisted 0x014", 12'h014, 0);
+    expect_register("unlisted 0x0FC", 12'h0FC, 0);
+    expect_register("unlisted 0x300", 12'h300, 0);
+    entries = '{0, 7, 12, 19, 26, 31};
+    foreach (entries[k])
+      for (int field = 0; field < 4; field++)
+        expect_register($sformatf("entry %0d field %0d reset", entries[k], field),
+                        level_address(entries[k], field), 0);
+
+    subtest("write_read_back");
+    foreach (entries[k]) begin
+      entry = entries[k];
+      register_write(level_address(entry, FIELD_BASE_LO), stimulus::next_random());
+      register_write(level_address(entry, FIELD_BASE_HI), {24'b0, 8'(stimulus::next_random())});
+      register_write(level_address(entry, FIELD_SIZE),
+                     {3'b0, 13'(stimulus::random_range(1, 4092)), 3'b0, 13'(stimulus::random_range(1, 4080))});
+      register_write(level_address(entry, FIELD_STRIDE), stimulus::random_range(1, 256));
+      for (int field = 0; field < 4; field++)
+        expect_register($sformatf("entry %0d field %0d", entry, field), level_address(entry, field),
+                        shadow_value(entry, field));
+    end
+    register_write(ADDR_ID, 32'hFFFF_FFFF);
+    register_write(12'h014, 32'hFFFF_FFFF);
+    expect_register("ID is read-only", ADDR_ID, 32'h5050_4331);
+    expect_register("unlisted ignores writes", 12'h014, 0);
+    register_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_register("STATUS after writing ones", ADDR_STATUS, STATUS_IDLE);
+
+    // Working level for the traffic below
+    entry = entry_index(1, 0);
+    program_level(entry, 40'h07_7770_0000, 512, 128, 33);
+    set_rsp_ready(100);
+
+    subtest("busy_error");
+    set_memory(400, 400, 100, 100);
+    send(0, stimulus::tile(1, entry, 20, 20));
+    wait_clk(40);
+    value = shadow_value(entry, FIELD_SIZE);
+    cfg_write_raw(level_address(entry, FIELD_SIZE), {3'b0, 13'd10, 3'b0, 13'd10});
+    expect_register("BUSY_ERR set and IDLE low", ADDR_STATUS, STATUS_BUSY_ERR);
+    wait_quiet("busy traffic");
+    expect_register("table unchanged after busy write", level_address(entry, FIELD_SIZE), value);
+    expect_register("IDLE back", ADDR_STATUS, STATUS_BUSY_ERR | STATUS_IDLE);
+    register_write(ADDR_STATUS, STATUS_BUSY_ERR);
+    expect_register("BUSY_ERR cleared", ADDR_STATUS, STATUS_IDLE);
+
+    subtest("invalidate_idle");
+    set_memory(10, 20, 100, 100);
+    for (int k = 0; k < 8; k++) lines[k] = tile_line(entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0));
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 8; k++) send(lane, stimulus::tile(k, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0)));
+    wait_quiet("invalidate load");
+    clear_read_counts();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 8; k++) send(lane, stimulus::tile(k, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0)));
+    wait_quiet("before invalidate");
+    for (int k = 0; k < 8; k++) expect_reads("hits before INVALIDATE", lines[k], 0);
+    register_write(ADDR_COMMAND, 32'h1);
+    expect_register("no error from INVALIDATE while idle", ADDR_STATUS, STATUS_IDLE);
+    clear_read_counts();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 8; k++) send(lane, stimulus::tile(k, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0), 4 * lane));
+    wait_quiet("after invalidate");
+    for (int k = 0; k < 8; k++)
+      if (reads_of(lines[k]) < 1 || reads_of(lines[k]) > LANES)
+        fail($sformatf("line 0x%010h read %0d times after INVALIDATE", lines[k], reads_of(lines[k])));
+
+    subtest("invalidate_busy");
+    set_memory(400, 400, 100, 100);
+    send(3, stimulus::tile(20, entry, 24, 24));
+    wait_clk(40);
+    cfg_write_raw(ADDR_COMMAND, 32'h1);
+    expect_register("BUSY_ERR from INVALIDATE", ADDR_STATUS, STATUS_BUSY_ERR, STATUS_BUSY_ERR);
+    wait_quiet("busy invalidate traffic");
+    register_write(ADDR_STATUS, STATUS_BUSY_ERR);
+    set_memory(10, 20, 100, 100);
+    clear_read_counts();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 8; k++) send(lane, stimulus::tile(k, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0)));
+    wait_quiet("after refused invalidate");
+    for (int k = 0; k < 8; k++) expect_reads("lines kept after refused INVALIDATE", lines[k], 0);
+  endtask
+
+  task automatic cfg_write_raw(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit acknowledged;
+    realtime ack_time;
+    cfg_transfer(1'b1, address, data, unused, acknowledged, ack_time);
+  endtask
+
+  // Random traffic on every lane, from tracks first_track and up
+  task automatic random_traffic(int entry, int per_lane, int first_track);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < per_lane; k++)
+        send(lane, stimulus::quad_request(first_track + stimulus::random_range(0, 9), entry, stimulus::random_range(0, 300),
+                                stimulus::random_range(0, 60), stimulus::random_range(0, 255), stimulus::random_range(0, 255),
+                                stimulus::chance(80) ? 0 : 2));
+  endtask
+
+  // Offers a request on every lane in the first cycle after rst_n ends
+  task automatic offer_after_rst_n(int entry, int track);
+    for (int lane = 0; lane < LANES; lane++)
+      send(lane, stimulus::quad_request(track, entry, 5 * lane, 3, 100, 100));
+  endtask
+
+  task automatic run_resets();
+    int entry;
+    logic [31:0] data;
+    bit acknowledged;
+    realtime ack_time;
+    entry = entry_index(0, 2);
+
+    subtest("rst_n_mid_traffic");
+    program_level(entry, 40'h11_0000_0000, 320, 64, 21);
+    set_memory(10, 60, 80, 80);
+    set_rsp_ready(70);
+    random_traffic(entry, 200, 0);
+    wait_clk(300);
+    pulse_rst_n();
+    offer_after_rst_n(entry, 100);
+    wait_rst_n_released();
+    cfg_transfer(1'b0, level_address(entry, FIELD_SIZE), '0, data, acknowledged, ack_time);
+    if (data !== 32'h0) fail($sformatf("table entry after rst_n reads 0x%08h", data));
+    wait_quiet("requests after rst_n");
+    program_level(entry, 40'h11_0000_0000, 320, 64, 21);
+    random_traffic(entry, 60, 110);
+    wait_quiet("traffic after rst_n");
+
+    subtest("rst_cfg_n_mid_traffic");
+    random_traffic(entry, 150, 120);
+    wait_clk(200);
+    pulse_rst_cfg_n();
+    cfg_transfer(1'b0, level_address(entry, FIELD_SIZE), '0, data, acknowledged, ack_time, 1'b1);
+    if (data !== shadow_value(entry, FIELD_SIZE))
+      fail($sformatf("table entry after rst_cfg_n reads 0x%08h", data));
+    wait_quiet("traffic across rst_cfg_n");
+
+    subtest("both_resets_mid_traffic");
+    random_traffic(entry, 150, 140);
+    wait_clk(250);
+    fork
+      begin
+        pulse_rst_cfg_n();
+        cfg_transfer(1'b0, ADDR_ID, '0, data, acknowledged, ack_time, 1'b1);
+        if (data !== 32'h5050_4331) fail($sformatf("ID after both resets reads 0x%08h", data));
+      end
+      begin
+        @(negedge clk_cfg);
+        pulse_rst_n();
+        offer_after_rst_n(entry, 160);
+        wait_rst_n_released();
+      end
+    join
+    expect_register("table entry after both resets", level_address(entry, FIELD_SIZE), 0);
+    wait_quiet("requests after both resets");
+
+    subtest("traffic_after_resets");
+    program_level(entry, 40'h11_0000_0000, 320, 64, 21);
+    set_rsp_ready(100);
+    random_traffic(entry, 80, 170);
+    wait_quiet("traffic after resets");
+  endtask
+
+  // Edges of clk_cfg counted from time zero
+  function automatic int cfg_edge_index(realtime when);
+    return int'($floor((when - CFG_PERIOD_NS / 2.0) / CFG_PERIOD_NS + 1.0e-6));
+  endfunction
+
+  // rst_n pulse offset clk cycles after the request rises, during a read or a write
+  task automatic reset_during_transfer(bit write, int offset, int entry, logic [31:0] old_value,
+                                       logic [31:0] new_value, string what);
+    logic [31:0] data, readback;
+    bit acknowledged;
+    realtime ack_time, fall_time;
+    int after_fall;
+
+    fork
+      cfg_transfer(write, level_address(entry, FIELD_BASE_LO), new_value, data, acknowledged,
+                   ack_time, 1'b0);
+      begin
+        wait (cfg_request_raised);
+        repeat (offset) @(posedge clk);
+        pulse_rst_n();
+        wait_rst_n_released();
+      end
+    join
+    // The host sees cfg_ack one edge after the block raised it
+    fall_time = rst_n_fall_time;
+    ack_time -= CFG_PERIOD_NS;
+    after_fall = cfg_edge_index(ack_time) - cfg_edge_index(fall_time);
+    if (!acknowledged) begin
+      fail($sformatf("%s: no acknowledge", what));
+      return;
+    end
+
+    if (!write) begin
+      // Before the fall: the old value. In the window: old or reset value.
+      if (ack_time < fall_time) begin
+        if (data !== old_value) fail($sformatf("%s: read 0x%08h before the reset", what, data));
+      end else if (after_fall <= 3) begin
+        if (data !== old_value && data !== 0)
+          fail($sformatf("%s: read 0x%08h acknowledged %0d clk_cfg edges after rst_n fell", what,
+                         data, after_fall));
+      end else if (data !== 0) begin
+        fail($sformatf("%s: read 0x%08h acknowledged after the window", what, data));
+      end
+    end else begin
+      register_read(level_address(entry, FIELD_BASE_LO), readback);
+      if (ack_time < fall_time) begin
+        if (readback !== 0) fail($sformatf("%s: 0x%08h survived the reset", what, readback));
+      end else if (after_fall <= 3) begin
+        if (readback !== 0 && readback !== new_value)
+          fail($sformatf("%s: reads back 0x%08h", what, readback));
+      end else if (readback !== new_value) begin
+        fail($sformatf("%s: reads back 0x%08h, the write was pending at the reset", what,
+                       readback));
+      end
+    end
+  endtask
+
+  task automatic run_reset_sweep();
+    int entry;
+    logic [31:0] data, value;
+    bit acknowledged;
+    realtime start_time, ack_time;
+    int ack_cycles;
+    entry = entry_index(2, 2);
+
+    // Acknowledge time of an undisturbed access, in clk cycles
+    register_write(level_address(entry, FIELD_BASE_LO), 32'hCAFE_0040);
+    @(posedge clk_cfg);
+    start_time = $realtime;
+    cfg_transfer(1'b0, level_address(entry, FIELD_BASE_LO), '0, data, acknowledged, ack_time, 1'b1);
+    ack_cycles = int'((ack_time - start_time) / period_ns);
+    $display("  undisturbed read acknowledged after %0.1f ns (%0d clk cycles)",
+             ack_time - start_time, ack_cycles);
+
+    // rst_n at every clk cycle from the earliest point at which the clk side
+    // can have performed the access to past its acknowledge
+    subtest("rst_n_sweep_read");
+    for (int offset = ack_cycles - 40; offset <= ack_cycles + 8; offset++) begin
+      if (offset < 0) continue;
+      value = {stimulus::next_random() | 32'h40, 6'b0} & 32'hFFFF_FFC0;
+      register_write(level_address(entry, FIELD_BASE_LO), value);
+      reset_during_transfer(1'b0, offset, entry, value, 0, $sformatf("read, rst_n at clk %0d", offset));
+    end
+
+    subtest("rst_n_sweep_write");
+    for (int offset = ack_cycles - 40; offset <= ack_cycles + 8; offset++) begin
+      if (offset < 0) continue;
+      value = {stimulus::next_random() | 32'h40, 6'b0} & 32'hFFFF_FFC0;
+      reset_during_transfer(1'b1, offset, entry, 0, value, $sformatf("write, rst_n at clk %0d", offset));
+    end
+
+    subtest("rst_n_each_cfg_cycle");
+    for (int step = 0; step < 10; step++) begin
+      if (12 * step >= ack_cycles - 40 && 12 * step + 6 <= ack_cycles + 8) continue;
+      value = 32'h0BAD_0000 | (step << 6);
+      register_write(level_address(entry, FIELD_BASE_LO), value);
+      reset_during_transfer(1'b0, 12 * step, entry, value, 0, $sformatf("read, rst_n in cfg cycle %0d", step));
+      reset_during_transfer(1'b1, 12 * step + 6, entry, 0, value,
+                            $sformatf("write, rst_n in cfg cycle %0d", step));
+    end
+
+    subtest("long_rst_n_during_read");
+    register_write(level_address(entry, FIELD_BASE_LO), 32'h1234_5640);
+    fork
+      cfg_transfer(1'b0, level_address(entry, FIELD_BASE_LO), '0, data, acknowledged, ack_time, 1'b0);
+      begin
+        wait (cfg_request_raised);
+        pulse_rst_n(200);
+        wait_rst_n_released();
+      end
+    join
+    if (data !== 32'h0 && data !== 32'h1234_5640) fail($sformatf("read across a long rst_n: 0x%08h", data));
+
+    subtest("rst_cfg_n_each_cfg_cycle");
+    for (int step = 0; step < 10; step++) begin
+      logic [31:0] old_value, new_value;
+      old_value = 32'h0A00_0000 | (step << 6);
+      new_value = 32'h0B00_0000 | (step << 6);
+      register_write(level_address(entry, FIELD_BASE_LO), old_value);
+      for (int write = 0; write < 2; write++) begin
+        failure_context = $sformatf("rst_cfg_n in cfg cycle %0d of a %0s", step,
+                                    write ? "write" : "read");
+        fork
+          cfg_transfer(write[0], level_address(entry, FIELD_BASE_LO), new_value, data, acknowledged,
+                       ack_time, 1'b0);
+          begin
+            wait (cfg_request_raised);
+            repeat (step) @(posedge clk_cfg);
+            rst_cfg_n <= 1'b0;
+            repeat (RST_CFG_N_CYCLES) @(posedge clk_cfg);
+            rst_cfg_n <= 1'b1;
+          end
+        join
+        // A transfer that ended before the reset started, or a fresh one
+        wait (rst_cfg_n === 1'b1);
+        cfg_transfer(1'b0, level_address(entry, FIELD_BASE_LO), '0, data, acknowledged, ack_time, 1'b0);
+        if (data !== old_value && data !== new_value)
+          fail($sformatf("rst_cfg_n in cfg cycle %0d (%s): reads 0x%08h", step,
+                         write ? "write" : "read", data));
+        if (!write && data !== old_value)
+          fail($sformatf("rst_cfg_n in cfg cycle %0d: a read changed the entry", step));
+        if (write) begin
+          register_write(level_address(entry, FIELD_BASE_LO), old_value);
+        end
+      end
+    end
+
+    failure_context = "";
+    subtest("tracker_after_sweep");
+    program_level(entry, 40'h33_0000_0000, 200, 40, 14);
+    set_rsp_ready(100);
+    random_traffic(entry, 30, 0);
+    wait_quiet("traffic after sweep");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    string text;
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    if ($value$plusargs("seed=%d", seed)) ;
+    stimulus::seed(seed);
+    $display("BENCH test %s, seed %0d, revision %s, clk period %0.3f ns", test_name, seed,
+             REVISION_B ? "B" : "A", period_ns);
+
+    initial_reset();
+    case (test_name)
+      "workload":     run_workload();
+      "random":       run_random();
+      "directed":     run_directed();
+      "backpressure": run_backpressure();
+      "edges":        run_edges();
+      "axi_error":    run_axi_error();
+      "registers":    run_registers();
+      "resets":       run_resets();
+      "reset_sweep":  run_reset_sweep();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet("final drain");
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("BENCH %0d requests, %0d AXI reads, at most %0d outstanding, worst latency %0d cycles, %0d cycles",
+             accepted_total, axi_reads_total, outstanding_worst, latency_worst, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // Watchdog and error limit
+  initial begin
+    longint limit_ns;
+    limit_ns = 400_000;
+    fork
+      #(limit_ns * 1ns) begin
+        fail("watchdog expired");
+        finish_run();
+      end
+      begin
+        wait (errors >= 30);
+        $display("BENCH stopping after %0d errors", errors);
+        finish_run();
+      end
+    join_any
+  end
+
+endmodule
