@@ -110,23 +110,23 @@ module ppc_bank_arbiter (
 
   // Checks
   a_no_read_in_fill: assert property (
-    @(posedge clk) disable iff (!rst_n) !(a_valid && fill_cycle)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(a_valid && fill_cycle)
   );
 
   a_issue_when_free: assert property (
-    @(posedge clk) disable iff (!rst_n) issue |-> issue_free
+    @(posedge clk) disable iff (rst_n !== 1'b1) issue |-> issue_free
   );
 
   a_rsp_credit_range: assert property (
-    @(posedge clk) disable iff (!rst_n) credits <= 4'(RSP_CREDITS)
+    @(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(RSP_CREDITS)
   );
 
   a_rsp_credit_held: assert property (
-    @(posedge clk) disable iff (!rst_n) a_valid |-> credit_held
+    @(posedge clk) disable iff (rst_n !== 1'b1) a_valid |-> credit_held
   );
 
   a_fill_spacing: assert property (
-    @(posedge clk) disable iff (!rst_n) !(fill_first && fill_second)
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(fill_first && fill_second)
   );
 
 endmodule

@@ -340,7 +340,7 @@ module ppc_datapath (
   end
 
   // Checks
-  fill_spacing: assert property (@(posedge clk) disable iff (!rst_n) fill_load |=> !fill_load);
-  read_not_in_fill: assert property (@(posedge clk) disable iff (!rst_n) a_valid |-> bank_we == 4'b0000);
+  fill_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_load |=> !fill_load);
+  read_not_in_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) a_valid |-> bank_we == 4'b0000);
 
 endmodule

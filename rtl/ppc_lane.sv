@@ -242,9 +242,9 @@ module ppc_lane (
   assign idle = !pin_valid & skid_empty & !trk_rsp_valid & body_empty;
 
   // Checks
-  skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
-  return_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(body_push && !body_pop && body_count == 4'(BODY_DEPTH)));
-  credit_in_range: assert property (@(posedge clk) disable iff (!rst_n) credit_count <= 3'(INPUT_CREDITS));
-  credit_no_excess: assert property (@(posedge clk) disable iff (!rst_n) !(slc_req_credit && !slc_req_valid && credit_count == 3'(INPUT_CREDITS)));
+  skid_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
+  return_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(body_push && !body_pop && body_count == 4'(BODY_DEPTH)));
+  credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= 3'(INPUT_CREDITS));
+  credit_no_excess: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slc_req_credit && !slc_req_valid && credit_count == 3'(INPUT_CREDITS)));
 
 endmodule

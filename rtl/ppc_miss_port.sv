@@ -91,11 +91,11 @@ module ppc_miss_port (
 
   // Checks
   a_miss_queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n) !(push_valid && !send && count == 4'(DEPTH))
+    @(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid && !send && count == 4'(DEPTH))
   );
 
   a_miss_credit_range: assert property (
-    @(posedge clk) disable iff (!rst_n) credits <= 3'(MISS_CREDITS)
+    @(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'(MISS_CREDITS)
   );
 
 endmodule

@@ -96,18 +96,18 @@ module ppc_mshr_file (
   for (genvar m = 0; m < MSHRS - 1; m++) begin : g_check
     for (genvar n = m + 1; n < MSHRS; n++) begin : g_other
       a_mshr_line_unique: assert property (
-        @(posedge clk) disable iff (!rst_n)
+        @(posedge clk) disable iff (rst_n !== 1'b1)
         !(mshr_valid[m] && mshr_valid[n] && line[m] == line[n])
       );
     end
   end
 
   a_mshr_allocate_free: assert property (
-    @(posedge clk) disable iff (!rst_n) allocate_valid |-> free_any
+    @(posedge clk) disable iff (rst_n !== 1'b1) allocate_valid |-> free_any
   );
 
   a_mshr_release_valid: assert property (
-    @(posedge clk) disable iff (!rst_n) release_valid |-> mshr_valid[release_mshr]
+    @(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> mshr_valid[release_mshr]
   );
 
 endmodule

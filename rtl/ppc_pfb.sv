@@ -218,15 +218,15 @@ module ppc_pfb #(
 
   // Checks
   a_pfb_enqueue_free: assert property (
-    @(posedge clk) disable iff (!rst_n) enqueue_valid |-> free_any
+    @(posedge clk) disable iff (rst_n !== 1'b1) enqueue_valid |-> free_any
   );
 
   a_pfb_one_tail: assert property (
-    @(posedge clk) disable iff (!rst_n) (search_hit & (search_hit - 1'b1)) == '0
+    @(posedge clk) disable iff (rst_n !== 1'b1) (search_hit & (search_hit - 1'b1)) == '0
   );
 
   a_pfb_tail_live: assert property (
-    @(posedge clk) disable iff (!rst_n) (tail_hit & ~(valid & tail)) == '0
+    @(posedge clk) disable iff (rst_n !== 1'b1) (tail_hit & ~(valid & tail)) == '0
   );
 
 endmodule

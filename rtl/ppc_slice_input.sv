@@ -103,7 +103,7 @@ module ppc_slice_input (
   assign {out_track, out_image, out_level, out_x, out_y} = head;
   assign busy = out_valid;
 
-  input_fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  input_fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && !pop && count == 3'(DEPTH)));
 
 endmodule

@@ -154,7 +154,7 @@ module ppc_tag_array (
     for (genvar w = 0; w < WAYS - 1; w++) begin : g_way
       for (genvar v = w + 1; v < WAYS; v++) begin : g_other
         a_tag_unique: assert property (
-          @(posedge clk) disable iff (!rst_n)
+          @(posedge clk) disable iff (rst_n !== 1'b1)
           !(tag_valid[4*s + w] && tag_valid[4*s + v] && tag[s][w] == tag[s][v])
         );
       end
@@ -162,7 +162,7 @@ module ppc_tag_array (
   end
 
   a_tag_write_victim_apart: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_valid && victim_valid && write_set == victim_set && write_way == victim_way)
   );
 
