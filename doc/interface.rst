@@ -38,10 +38,12 @@ Clocks and resets
 at least 3 ``clk_cfg`` cycles. The specification derives both figures. The two
 resets may be applied alone or together, in any order.
 
-While ``rst_n`` is low, and for up to 4 ``clk`` cycles after it rises, the
-block accepts no tracker request and no AXI beat and issues no AXI request
-(``trk_req_ready``, ``trk_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are
-low). The external memory port must be reset with ``rst_n``, so that no read
+Because the reset is synchronized, the block reacts to ``rst_n`` a few cycles
+late. From the fourth ``clk`` edge after ``rst_n`` falls until up to 4 ``clk``
+cycles after it rises, the block accepts no tracker request and no AXI beat
+and issues no AXI request (``trk_req_ready``, ``trk_rsp_valid``,
+``axi_arvalid`` and ``axi_rready`` are low). Transfers in the first three
+cycles of the reset may still complete and are then dropped with the rest. The external memory port must be reset with ``rst_n``, so that no read
 beat of an earlier burst arrives after it.
 
 A reset of one domain alone clears that domain only.
@@ -325,7 +327,11 @@ The handshake has four phases, each seen at rising edges of ``clk_cfg``:
    sees ``cfg_ack`` low.
 
 An access takes about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
-While either reset is active, no acknowledge is given, with one exception: an
+The ``clk_cfg`` side reacts to ``rst_cfg_n`` through its synchronizer, so an
+acknowledge may still rise at the first two ``clk_cfg`` edges after
+``rst_cfg_n`` falls. From the third edge on, ``cfg_ack`` is low until the
+reset has ended. While either reset is active no access is performed, with
+one exception: an
 access that the ``clk`` side has already performed when ``rst_n`` falls may
 still be acknowledged, with its result from before the reset, up to 3
 ``clk_cfg`` cycles after ``rst_n`` falls. A write acknowledged then may be lost

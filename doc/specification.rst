@@ -231,6 +231,22 @@ they replay. The miss port holds ``MISS_CREDITS`` = 4 credits for the
 slice's miss FIFO in the east strip, and sends one queued miss a cycle while
 it holds one. Each ``miss_credit`` pulse returns one.
 
+Implementation of the rules. Stage T does the long compares for D: it
+matches its four lines against the eight MSHRs and finds the PFB tail of its
+track, and D corrects those results every cycle from the same cycle's tag
+write, victim choice, MSHR release and enqueue. This gives the same answer as
+comparing in D every cycle, and assertions check it. A PFB entry stores its
+bank addresses and enables, which name exactly the lines of its needed
+corners, so pinning reads them and no separate line indices are kept. The
+lowest ready entry moves into a replay staging register, where it leaves the
+PFB and releases the links to it. The staged replay keeps its ways pinned
+until it enters stage A, and D issues only while staging is empty, which
+keeps the order of the table above. A replay therefore reads one cycle after
+its entry becomes ready. A freed MSHR can be allocated again from the next
+cycle, and a returned credit can be used from the cycle after its pulse is
+registered. A hit whose track's older entry sits in staging holds in D until
+that replay has gone.
+
 Deadlock. A request held in D waits only for an MSHR, a free way, a PFB entry,
 stage A or a return credit. MSHRs and ways are freed by fills, which the top
 completes whatever the slice does. PFB entries are freed by replays, which
@@ -244,8 +260,13 @@ each bank's chip enable, write enable, address and write data. The SRAM read
 data (0.218 ns after the clock in its typical view) is registered in stage R.
 Stage X picks ``p00`` from bank ``{y0[0], x0[3]}`` byte ``x0[2:0]``, ``p10``
 from bank ``{y0[0], x1[3]}`` byte ``x1[2:0]``, and ``p01`` and ``p11`` from
-the banks with ``r = ~y0[0]``. F1 forms ``h0`` and ``h1`` and F2 forms the
-rounded sample, as in the interface document. An outside quad returns 0.
+the banks with ``r = ~y0[0]``. The column selects are decoded one stage early,
+in R. X registers ``p00`` and the three differences ``p10 - p00``, ``p01 -
+p00`` and ``p11 - p10 - p01 + p00``, so that F1 (``h0`` and ``h1 - h0``) and
+F2 (the rounded sample) are each one multiply-add with nothing in front of
+it. With the four pixels registered instead, F1 and F2 each missed the
+period by about 35 ps at the slow corner in synthesis. An outside quad returns
+0, forced in stage O.
 
 Slice ports
 ~~~~~~~~~~~
@@ -410,13 +431,17 @@ at 10 ns with ``scan_en`` high.
 
 Each reset passes a two-flop synchronizer (``ppc_sync``) in its own domain and
 is then synchronous. The ``clk`` reset reaches the slices through one more
-register. A synchronized reset is active for as many cycles as the pin was
-low, give or take one.
+register at the top and the slice's own boundary register. A synchronized
+reset is active for as many cycles as the pin was low, give or take one.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. Two cycles let the
-synchronizer see it even when the first sample is lost, one more carries it
-through the register to the slices, and every register is then cleared at the
-next edge. The other four are margin for a slow reset edge. Since the
+synchronizer see it even when the first sample is lost, and the synchronized
+reset is then active for at least one cycle at every register, whatever the
+delay of the distribution registers in front of it. The other cycles are
+margin for a slow reset edge. The register bridge holds a pending access for
+31 ``clk`` cycles after the ``clk`` domain leaves reset, so that an access
+whose old acknowledge the ``clk_cfg`` side may still be taking is not
+performed a second time. Since the
 ``clk_cfg`` side of the register port does not depend on the length of
 ``rst_n``, nothing longer is needed.
 
@@ -444,3 +469,65 @@ when ``fx = 0``, nor one with ``rsel = 1`` when ``fy = 0``. Stage X takes
 = p10`` when ``fy = 0``. The forced weights travel with the request through
 the PFB. In revision A the same select changes no sample, because a zero
 weight already removes those pixels.
+
+Floorplan
+---------
+
+The die is a rectangle with its aspect between 0.8 and 1.25. The six slices
+stand in two columns and three rows, with plain channels of 10 um or less
+between them. Lane ``i``'s slice is in row ``i/2`` (row 0 at the south) and
+column ``i mod 2``. A west strip beside the tracker pins holds the lane
+interfaces, and an east strip beside the AXI pins holds the miss arbiter,
+coalescer, line address generator, AXI read port, fill broadcast and register
+bridge. The top routes on M1 to M7; its request, miss and fill buses cross the
+slices on M6 and M7. M8 and M9 carry power.
+
+In the slice, requests and returns enter on the west edge. Miss and fill pins
+are spread along the north edge of the east half, where the fill bus arrives.
+The four SRAMs stand in the east half in two pairs, the west pair mirrored so
+that both pairs face a central texel channel with their pin edges. The
+channel holds the bank output registers, the texel select and the fill write
+multiplexers. Tags, MSHRs and the PFB lie in the west half. The slice routes
+on M1 to M5 and leaves M6 and above to the top.
+
+Texel channel. Each macro has 138 signal pins on M4 at a pitch of 0.144 um
+along its 21.6 um pin edge, so the channel takes 552 pins from its two sides.
+The 512 fill wires also run through it on the vertical layers M3 (0.036 um
+pitch) and M5 (0.048 um pitch), which give 48 tracks a micrometre together.
+With about 60% of those tracks free of rails, straps and cell pins, 512 wires
+need 17.6 um, so the channel is at least 18 um wide. The macros block M1 to
+M4, so the fill wires turn into the channel in a band of 12 to 20 um between
+the north edge and the macro tops.
+
+Utilization. Every slice sits at 60% utilization, counted as standard cells
+and macros over the core on the final placement. The outline follows from the
+synthesized area, which the first synthesis gives.
+
+Power
+-----
+
+The slice has M1 and M2 rails, M5 straps that are its power pins and cover the
+SRAMs' M4 supply pins, and keep-outs around the macros. The top adds M6 and M7
+straps that drop onto the slices' M5 pins, at a pitch of 10 um or less over
+the macro block and wider elsewhere, and an M8 and M9 mesh fed from a bump
+array on M9.
+
+The static drop is limited to 3% of the supply on each rail. The slice takes
+1.0% and the top 2.0%, because the two drops add. The slice's own analysis is
+fed only where the top's M6 straps cross its M5 straps, so its share includes
+the drop along M5 between them. Each SRAM counts 3 mW at one access a cycle.
+A flat analysis of top and slice together gives the sum at every macro.
+
+Clock plan
+----------
+
+``clk`` enters at the middle of the south edge. The top builds its own trunk
+to the six slice clock pins, which lie at the same place in every slice, and
+to the strips. Port budgets count from the mean clock arrival at the port
+registers, and sign-off holds every port register within 5% of the period (or
+30 ps) of that mean. So the tracker and AXI port registers of both edges form
+one balanced group on early branches. The strips' slice-facing registers are
+balanced to the slice's own leaves instead, using the insertion delay of its
+timing view. The offset between the two groups is intended, and its cost is
+timed on the paths between them at both corners. ``clk_cfg`` drives only the
+``clk_cfg`` side of the register bridge.
