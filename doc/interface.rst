@@ -199,6 +199,27 @@ Order of returns
   usually passes an older miss of another track.
 * Lanes are independent.
 
+Caching
+~~~~~~~
+
+The slice of each lane keeps 64 lines of its own, in 16 sets of 4 ways. A
+line's set is ``{tile_y[1:0], tile_x[1:0]}``. A line stays until a miss in
+its set replaces it or ``INVALIDATE`` clears it, so the AXI reads of one lane
+running alone follow from its requests:
+
+* A request reads a line over AXI only if the line is neither held by its
+  slice nor already being fetched for it. Each slice fetches a line at most
+  once while it is outstanding, and lines outstanding for several slices are
+  read once.
+* A miss replaces the lowest way of the set that is empty and not waited
+  for, else the lowest way that no waiting request or outstanding fetch
+  needs. While every way of the set is needed, the request waits.
+* In revision A a quad needs the lines of all four corners that differ, the
+  padded tiles included. In revision B it needs no line of the right column
+  when ``fx`` is 0 after the border rule, and none of the bottom row when
+  ``fy`` is 0.
+* A quad outside its level needs no line.
+
 Latency
 ~~~~~~~
 
