@@ -1,0 +1,24 @@
+# Team tools: synthesis, place and route, simulation and equivalence
+
+GATESYN = gatesyn
+LAYPNR = /usr/local/bin/laypnr
+POPPY = poppy
+EQCHECK = eqcheck
+THREADS = 4
+
+# $(call synthesize,TOP,OUT_DIR,SDC,PARAMETERS,BLACKBOXES,EXTRA)
+synthesize = $(GATESYN) tools/synth.tcl top $(1) out $(2) sdc $(3) \
+    threads $(THREADS) lib "$(SLOW_LIBS)" lef "$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef" \
+    dont_use "$(DONT_USE)" parameter "$(4)" blackbox "$(5)" $(6) rtl "$(RTL_FILES)" \
+    > $(2)/synth.log 2>&1
+
+# OpenROAD-flow-scripts with the team's placer and router in place of openroad
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+
+# laypnr run on a script of its own: $(call pnr_script,SCRIPT,LOG)
+pnr_script = $(LAYPNR) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# simulation and equivalence, for the testbench and sign-off targets
+SIMULATE = $(POPPY) sim
+EQUIVALENCE = $(EQCHECK) --config
