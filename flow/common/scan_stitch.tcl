@@ -1,0 +1,92 @@
+# Scan chains stitched by location after global placement. The scan flops are cut
+# into equal vertical strips, one chain each, which runs north through the west half
+# of its strip and back south through the east half, so that it starts and ends
+# near its pins on the south edge.
+
+proc ppc_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc ppc_port_net {block name} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc ppc_scan_stitch {count in_port out_port report {avoid_last *stage1_q*}} {
+    set block [ord::get_db_block]
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops [list {*}[ppc_center $inst] $inst]
+        }
+    }
+    if {[llength $flops] < $count} { error "only [llength $flops] scan flops for $count chains" }
+    set flops [lsort -integer -index 0 $flops]
+    set total [llength $flops]
+
+    set out [open $report w]
+    puts $out "chain  flops  first  last"
+    for {set i 0} {$i < $count} {incr i} {
+        set strip [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+
+        # north through the west half, south through the east half
+        set half [expr {[llength $strip] / 2}]
+        set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+        set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+        set chain [lmap entry [concat $west $east] { lindex $entry 2 }]
+
+        # A chain must not end on a synchronizer's first stage, whose output is the
+        # asynchronous sample: take the last flop of another kind for the end.
+        if {[string match $avoid_last [[lindex $chain end] getName]]} {
+            for {set k [expr {[llength $chain] - 2}]} {$k >= 0} {incr k -1} {
+                if {![string match $avoid_last [[lindex $chain $k] getName]]} break
+            }
+            if {$k < 0} { error "chain $i holds synchronizer stages only" }
+            set tail [lindex $chain $k]
+            set chain [lreplace $chain $k $k]
+            lappend chain $tail
+        }
+
+        # stitch: scan_in, then each QN into the next SI, the last QN to scan_out
+        set previous [ppc_port_net $block "${in_port}\[$i\]"]
+        foreach inst $chain {
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} { $si disconnect }
+            $si connect $previous
+            set qn [$inst findITerm QN]
+            set previous [$qn getNet]
+            if {$previous eq "NULL"} {
+                set previous [odb::dbNet_create $block "[$inst getName]__scan_qn"]
+                $qn connect $previous
+            }
+        }
+        ppc_connect_output $block "${out_port}\[$i\]" $previous
+        puts $out [format "%5d  %5d  %s  %s" $i [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    }
+    close $out
+    puts "Scan: $total flops in $count chains"
+}
+
+# Move an output port onto a net, and remove the tie cell that drove it before.
+proc ppc_connect_output {block name net} {
+    set bterm [$block findBTerm $name]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old ne "NULL" && $old ne $net} {
+        foreach iterm [$old getITerms] {
+            set inst [$iterm getInst]
+            if {[string match TIE* [[$inst getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+            }
+        }
+        if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    }
+}

@@ -1,0 +1,64 @@
+# OpenROAD-flow-scripts settings for ppc_top. The top-level Makefile passes
+# PPC_ROOT, PPC_NETLIST and PPC_SDC.
+
+export DESIGN_NAME = ppc_top
+export DESIGN_NICKNAME = ppc_top
+export PLATFORM = asap7
+export PPC_TOP_DIR = $(PPC_ROOT)/flow/ppc_top
+
+# netlist from synthesis and the functional constraints
+export VERILOG_FILES = $(PPC_NETLIST)
+export SYNTH_NETLIST_FILES = $(PPC_NETLIST)
+export SDC_FILE = $(PPC_SDC)
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# the slice's abstract and timing views, from its own run
+SLICE_RESULTS ?= $(PPC_ROOT)/build/ppc_slice/pnr/results/asap7/ppc_slice/base
+SLICE_LEF ?= $(SLICE_RESULTS)/ppc_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_RESULTS)/ppc_slice.lib
+SLICE_FAST_LIB ?= $(SLICE_SLOW_LIB)
+export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
+
+# Every scan_en load is timed and repaired in layout; sign-off holds it per mode.
+export PPC_SCAN_FREE = 1
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+
+# floorplan: the die follows the slice's outline (geometry.tcl), slices in two
+# columns and three rows with plain channels, strips of rows west and east
+PPC_TOP_AREAS := $(shell tclsh $(PPC_ROOT)/flow/ppc_top/die_area.tcl $(SLICE_LEF))
+export DIE_AREA = $(wordlist 1,4,$(PPC_TOP_AREAS))
+export CORE_AREA = $(wordlist 5,8,$(PPC_TOP_AREAS))
+export MACRO_ROWS_HALO_X = 5.0
+export MACRO_ROWS_HALO_Y = 5.0
+export MACRO_PLACE_HALO = 5.0 5.0
+export POST_FLOORPLAN_TCL = $(PPC_TOP_DIR)/slices.tcl
+export IO_CONSTRAINTS = $(PPC_TOP_DIR)/pins.tcl
+export PDN_TCL = $(PPC_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(PPC_TOP_DIR)/bumps.tcl
+
+# routing layers: M1 to M7 for signals, M8 and M9 for supply only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement: all the logic goes into the two strips
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0
+export OR_SEED = 1
+
+# clock tree: port budgets follow the tree, so timing is repaired after the SDC is read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PPC_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.01
+
+# final report: M8 and M9 resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(PPC_TOP_DIR)/final_report.tcl
