@@ -4,7 +4,7 @@
 # Results go to build/LEVEL/.
 
 LEVEL ?= ppc_slice
-PFB_DEPTH ?= 32
+PFB_DEPTH ?= 40
 MODE ?= func
 
 include flow/common/asap7.mk

@@ -6,7 +6,7 @@
 // requests waiting in the PFB. Every input and output is registered here.
 
 module ppc_slice #(
-  parameter int PFB_DEPTH = 32
+  parameter int PFB_DEPTH = 40
 ) (
   input  logic         clk,
   input  logic         rst_n,

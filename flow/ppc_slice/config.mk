@@ -23,8 +23,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan: outline, macros, pins and scan swap
-SLICE_WIDTH ?= 120.204
-SLICE_HEIGHT ?= 89.64
+SLICE_WIDTH ?= 122.04
+SLICE_HEIGHT ?= 91.26
 CORE_MARGIN_UM = 1.08
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = $(shell python3 -c "m = $(CORE_MARGIN_UM); print(m, m, round($(SLICE_WIDTH) - m, 3), round($(SLICE_HEIGHT) - m, 3))")
