@@ -35,6 +35,8 @@ module ppc_axi_read (
   output logic         beat_second,
   output logic [255:0] beat_data,
   output logic [5:0]   burst_index,
+  output logic         close_valid,
+  output logic [5:0]   close_index,
 
   output logic         error_valid,
   output logic [33:0]  error_address,
@@ -207,6 +209,10 @@ module ppc_axi_read (
 
   assign table_head = table_entry[table_read_ptr];
   assign retire     = beat_valid && beat_second;
+
+  // The coalescer closes the burst's entry on beat 0 and takes its requesters
+  assign close_valid = beat_valid && !beat_second;
+  assign close_index = table_head[39:34];
 
   ppc_clock_gate u_burst_gate (
     .clk         (clk),

@@ -2,10 +2,11 @@
 //
 // A miss from the arbiter is compared with every entry in the first cycle and
 // joins or allocates an entry in the second. An entry keeps its line ID, a
-// requester mask of slices and each requester's MSHR number, and is freed in
-// the cycle its fill is registered for broadcast. A miss on a line whose
-// broadcast is registered in that cycle allocates a new entry instead, so the
-// late requester still gets its own fill.
+// requester mask of slices and each requester's MSHR number. It closes when
+// the first beat of its read arrives: its requesters are then copied into the
+// broadcast register, and a later miss on its line allocates a new entry, so
+// the late requester still gets its own fill. The entry is freed in the cycle
+// its fill is registered for broadcast.
 
 module ppc_coalescer (
   input  logic        clk,
@@ -21,6 +22,8 @@ module ppc_coalescer (
   output logic [5:0]  alloc_index,
   output logic [22:0] alloc_line,
 
+  input  logic        close_valid,
+  input  logic [5:0]  close_index,
   input  logic        bcast_valid,
   input  logic [5:0]  bcast_index,
   output logic [5:0]  bcast_mask,
@@ -129,9 +132,13 @@ module ppc_coalescer (
   logic               free_found;
   logic [SLICES-1:0]  slice_one_hot;
 
+  logic [ENTRIES-1:0] close_one_hot;
+  logic [ENTRIES-1:0] entry_closed;
+
   assign bcast_one_hot   = bcast_valid ? decode(bcast_index) : '0;
-  assign match_live      = decide_match & entry_valid & ~bcast_one_hot;
-  assign forward_blocked = bcast_valid && bcast_index == last_target;
+  assign close_one_hot   = close_valid ? decode(close_index) : '0;
+  assign match_live      = decide_match & entry_valid & ~entry_closed & ~close_one_hot;
+  assign forward_blocked = entry_closed[last_target] || (close_valid && close_index == last_target);
 
   assign join_entry = decide_valid && (decide_forward ? !forward_blocked : |match_live);
   assign alloc      = decide_valid && !join_entry;
@@ -184,10 +191,13 @@ module ppc_coalescer (
 
   // Entry update
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      entry_valid <= '0;
-    else
-      entry_valid <= (entry_valid & ~bcast_one_hot) | alloc_one_hot;
+    if (!rst_n) begin
+      entry_valid  <= '0;
+      entry_closed <= '0;
+    end else begin
+      entry_valid  <= (entry_valid & ~bcast_one_hot) | alloc_one_hot;
+      entry_closed <= (entry_closed | close_one_hot) & ~bcast_one_hot;
+    end
   end
 
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
@@ -231,15 +241,33 @@ module ppc_coalescer (
   assign alloc_index = free_index;
   assign alloc_line  = decide_line;
 
+  // Requesters of the closing entry, copied on beat 0 so that the broadcast
+  // register is loaded from a register and not through the table's mux
+  logic [5:0]  close_mask;
+  logic [17:0] close_mshr;
+  logic        snapshot_clk;
+
   always_comb begin
-    bcast_mask = '0;
-    bcast_mshr = '0;
+    close_mask = '0;
+    close_mshr = '0;
     for (int k = 0; k < ENTRIES; k++) begin
-      if (bcast_index == 6'(k)) begin
-        bcast_mask = bcast_mask | entry_mask[k];
-        bcast_mshr = bcast_mshr | entry_mshr[k];
+      if (close_index == 6'(k)) begin
+        close_mask = close_mask | entry_mask[k];
+        close_mshr = close_mshr | entry_mshr[k];
       end
     end
+  end
+
+  ppc_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (close_valid),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    bcast_mask <= close_mask;
+    bcast_mshr <= close_mshr;
   end
 
   assign idle = ~|entry_valid & ~decide_valid;
@@ -256,7 +284,10 @@ module ppc_coalescer (
     join_entry |-> (entry_mask[target] & slice_one_hot) == '0);
 
   coalescer_broadcast_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    bcast_valid |-> entry_valid[bcast_index]);
+    bcast_valid |-> entry_valid[bcast_index] && entry_closed[bcast_index]);
+
+  coalescer_close_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    close_valid |-> entry_valid[close_index] && !entry_closed[close_index]);
 
   coalescer_broadcast_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bcast_valid |-> bcast_index < 6'd48);

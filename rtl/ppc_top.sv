@@ -534,6 +534,8 @@ module ppc_top (
   logic [5:0]  bcast_mask;
   logic [17:0] bcast_mshr;
   logic        coalescer_idle;
+  logic        close_valid;
+  logic [5:0]  close_index;
 
   ppc_coalescer u_coalescer (
     .clk         (clk),
@@ -546,6 +548,8 @@ module ppc_top (
     .alloc_valid (alloc_valid),
     .alloc_index (alloc_index),
     .alloc_line  (alloc_line),
+    .close_valid (close_valid),
+    .close_index (close_index),
     .bcast_valid (bcast_valid),
     .bcast_index (bcast_index),
     .bcast_mask  (bcast_mask),
@@ -609,6 +613,8 @@ module ppc_top (
     .beat_second   (beat_second),
     .beat_data     (beat_data),
     .burst_index   (burst_index),
+    .close_valid   (close_valid),
+    .close_index   (close_index),
     .error_valid   (error_valid),
     .error_address (error_address),
     .idle          (axi_idle)
@@ -635,15 +641,30 @@ module ppc_top (
     .idle        (fill_idle)
   );
 
-  // Idle, registered once across the whole block
+  // Idle, gathered by a register beside each group of sources and then one
+  // for the block, because the lanes and the east strip lie on opposite sides
+  // of the die. A request sent in the last cycle is counted, since it sits in
+  // a slice's input register before the slice's own idle register sees it.
+  logic lanes_idle_q;
+  logic slices_idle_q;
+  logic east_idle_q;
+  logic request_sent_q;
   logic block_idle;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n)
-      block_idle <= 1'b0;
-    else
-      block_idle <= &slice_idle && &lane_idle && arbiter_idle && coalescer_idle
-                 && address_idle && axi_idle && fill_idle;
+    if (!core_rst_n) begin
+      request_sent_q <= 1'b0;
+      lanes_idle_q   <= 1'b0;
+      slices_idle_q  <= 1'b0;
+      east_idle_q    <= 1'b0;
+      block_idle     <= 1'b0;
+    end else begin
+      request_sent_q <= |req_valid;
+      lanes_idle_q   <= &lane_idle && !request_sent_q;
+      slices_idle_q  <= &slice_idle;
+      east_idle_q    <= arbiter_idle && coalescer_idle && address_idle && axi_idle && fill_idle;
+      block_idle     <= lanes_idle_q && slices_idle_q && east_idle_q;
+    end
   end
 
   // Register bridge and register file
