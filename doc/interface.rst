@@ -434,9 +434,10 @@ write outside 1 to 256, is ignored and sets ``RANGE_ERR``. These limits keep
 the tile to the right of the last pixel and the tile below it inside the 8-bit
 tile column and the 10-bit tile row of a line.
 
-Software must keep the tracker lanes quiet while it writes the tables. A
-request taken between the cycle in which a write is performed and the rise of
-its ``cfg_ack`` may use the old or the new entry.
+Software must keep the tracker lanes quiet while it writes the tables.
+``IDLE`` follows the block up to 4 ``clk`` cycles late, so a request taken in
+the 4 cycles before a write is performed, or between then and the rise of the
+write's ``cfg_ack``, may use the old or the new entry.
 
 Same address and same resource
 ------------------------------
@@ -448,10 +449,9 @@ Same address and same resource
      - Outcome
    * - Two slices miss on one line while it is outstanding
      - One AXI read. Both slices get the fill.
-   * - A slice misses on a line in the cycle in which that line's fill is
-       broadcast
-     - The order is free: the miss joins the broadcast or causes a second
-       read. Samples are the same either way.
+   * - A slice misses on a line whose read data has begun to arrive
+     - The order is free: the miss joins the fill or causes a second read.
+       Samples are the same either way.
    * - Back-to-back misses to one line in one slice
      - One MSHR and one AXI read.
    * - A hit and an older miss of one track in one lane

@@ -371,15 +371,25 @@ Top
      - east strip
      - Two beats into 512 bits and one broadcast register. Each slice gets
        ``fill_valid`` and its MSHR number on its own wires and the data on
-       the shared bus. The entry is freed when its broadcast is registered.
+       the shared bus. The entry's requesters are copied into a register
+       when the first beat arrives, and the entry is freed when its
+       broadcast is registered.
    * - register bridge
      - east strip, south end
      - ``clk_cfg`` side handshake, two-flop synchronizers on request and
        acknowledge, qualified data, register file in the ``clk`` domain.
 
-A miss that finds its line in the entry being broadcast in the same cycle
-allocates a new entry. Every slice MSHR refers to at most one entry, so 48
-entries never run out.
+An entry closes when the first beat of its read arrives. A miss that finds
+its line in a closed entry, or in the entry closing in that cycle, allocates a
+new entry, because the requesters have already been copied for the broadcast.
+Copying them on beat 0 keeps the 48-way lookup out of the cycle that loads the
+broadcast register, which placement showed 390 ps too long. Every slice MSHR
+refers to at most one entry, so 48 entries never run out.
+
+The block's idle term is gathered by a register beside the lanes, one for
+the slices and one in the east strip, and then by the block register, so
+``IDLE`` follows the block four cycles late. A request on its way from a lane
+into a slice is counted.
 
 Hit latency
 -----------
