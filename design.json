@@ -25,6 +25,7 @@
     "rtl/ppc_fill_broadcast.sv",
     "rtl/ppc_cfg_bridge.sv",
     "rtl/ppc_regfile.sv",
+    "rtl/ppc_row_repeater.sv",
     "rtl/ppc_top.sv"
   ],
   "inc": [],
@@ -74,7 +75,8 @@
       "+test=axi_error",
       "+test=registers",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=lanes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -77,6 +77,14 @@ set_input_delay {*}$outside -min 0 $scan_cfg_inputs
 set_output_delay {*}$outside -max [expr {$scan_share * $ppc_cfg_period}] $scan_cfg_outputs
 set_output_delay {*}$outside -min 0 $scan_cfg_outputs
 
+# Scan ports carry data only while shifting, and shift mode times them at 10 ns.
+# In functional mode their chains run from the far slices to the south edge, so
+# setup to and from them is not timed there. Hold stays.
+if {$ppc_scan_en == 0} {
+    set_false_path -setup -from [get_ports {scan_in* scan_cfg_in}]
+    set_false_path -setup -to [get_ports {scan_out* scan_cfg_out}]
+}
+
 # Crossings between clk and clk_cfg. Each one is bounded to a clk period from launch to
 # capture, clock latency aside, and has no hold check. The first stage of a two-flop
 # synchronizer needs nothing tighter. The address, write data and read data are held

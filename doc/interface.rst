@@ -39,11 +39,12 @@ at least 3 ``clk_cfg`` cycles. The specification derives both figures. The two
 resets may be applied alone or together, in any order.
 
 Because the reset is synchronized, the block reacts to ``rst_n`` a few cycles
-late. From the fourth ``clk`` edge after ``rst_n`` falls until up to 4 ``clk``
-cycles after it rises, the block accepts no tracker request and no AXI beat
-and issues no AXI request (``trk_req_ready``, ``trk_rsp_valid``,
-``axi_arvalid`` and ``axi_rready`` are low). Transfers in the first three
-cycles of the reset may still complete and are then dropped with the rest. The external memory port must be reset with ``rst_n``, so that no read
+late. At the sixth and every later rising edge of ``clk`` at which ``rst_n`` is
+low, and for up to 5 cycles after it rises, the block accepts no tracker
+request and no AXI beat and issues no AXI request (``trk_req_ready``,
+``trk_rsp_valid``, ``axi_arvalid`` and ``axi_rready`` are low). Transfers at
+the first five edges of the reset may still complete and are then dropped with
+the rest. The external memory port must be reset with ``rst_n``, so that no read
 beat of an earlier burst arrives after it.
 
 A reset of one domain alone clears that domain only.

@@ -374,6 +374,10 @@ Top
        the shared bus. The entry's requesters are copied into a register
        when the first beat arrives, and the entry is freed when its
        broadcast is registered.
+   * - row repeaters
+     - east strip, beside each slice row
+     - One register stage for the fill bus, the fill valids and MSHR numbers
+       and the table writes of the row's two slices.
    * - register bridge
      - east strip, south end
      - ``clk_cfg`` side handshake, two-flop synchronizers on request and
@@ -385,6 +389,13 @@ new entry, because the requesters have already been copied for the broadcast.
 Copying them on beat 0 keeps the 48-way lookup out of the cycle that loads the
 broadcast register, which placement showed 390 ps too long. Every slice MSHR
 refers to at most one entry, so 48 entries never run out.
+
+The fill bus and the table writes reach the slices through a repeater
+register for each row of slices. Without it, the placed top missed by 396 ps
+on the 512-bit bus from the broadcast register to the far slices, because
+the bus spans the die. A fill therefore reaches its slice two edges after its
+second beat is registered at the pins, and a table write three edges after the
+register file performs it.
 
 The block's idle term is gathered by a register beside the lanes, one for
 the slices and one in the east strip, and then by the block register, so
@@ -440,8 +451,9 @@ bridge, which ``clk_cfg`` (10 ns) clocks. In scan shift mode both clocks run
 at 10 ns with ``scan_en`` high.
 
 Each reset passes a two-flop synchronizer (``ppc_sync``) in its own domain and
-is then synchronous. The ``clk`` reset reaches the slices through one more
-register at the top and the slice's own boundary register. A synchronized
+is then synchronous. The ``clk`` reset passes one more register at the top and
+then the slice's own boundary register, or a register beside the west strip
+or the east strip, so that every unit leaves reset at the same edge. A synchronized
 reset is active for as many cycles as the pin was low, give or take one.
 
 ``rst_n`` must be low for at least 8 ``clk`` cycles. Two cycles let the

@@ -64,9 +64,20 @@ module ppc_top (
     .q     (reset_sync_n)
   );
 
-  // Slices, lanes and the east strip all leave reset at this register
+  // Slices, lanes and the east strip all leave reset one edge after this
+  // register: the slices through their own boundary register, the lanes and
+  // the east strip through a register each beside them, because one register
+  // cannot reach both strips in a cycle.
+  logic west_rst_n;
+  logic east_rst_n;
+
   always_ff @(posedge clk)
     core_rst_n <= reset_sync_n;
+
+  always_ff @(posedge clk) begin
+    west_rst_n <= core_rst_n;
+    east_rst_n <= core_rst_n;
+  end
 
   // Lane to slice
   logic [5:0]   req_valid;
@@ -98,6 +109,17 @@ module ppc_top (
   logic         ctl_invalidate;
   logic [5:0]   slice_idle;
 
+  // Fill bus and table writes after each row's repeater
+  logic [5:0]   row_fill_valid;
+  logic [17:0]  row_fill_mshr;
+  logic [511:0] row_fill_data [3];
+  logic [2:0]   row_ctl_wr_valid;
+  logic [4:0]   row_ctl_wr_index [3];
+  logic [12:0]  row_ctl_wr_width [3];
+  logic [12:0]  row_ctl_wr_height [3];
+  logic [2:0]   row_ctl_invalidate;
+  logic [2:0]   row_idle;
+
   // Scan chain j passes its top segment, which the layout stitches, and then
   // chain j mod 8 of slices 0 to 2 (j < 8) or of slices 3 to 5 (j >= 8)
   logic [47:0]  slice_scan_in;
@@ -123,7 +145,7 @@ module ppc_top (
   // West strip
   ppc_lane u_lane0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[0]),
     .trk_req_ready   (trk_req_ready[0]),
@@ -154,7 +176,7 @@ module ppc_top (
 
   ppc_lane u_lane1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[1]),
     .trk_req_ready   (trk_req_ready[1]),
@@ -185,7 +207,7 @@ module ppc_top (
 
   ppc_lane u_lane2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[2]),
     .trk_req_ready   (trk_req_ready[2]),
@@ -216,7 +238,7 @@ module ppc_top (
 
   ppc_lane u_lane3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[3]),
     .trk_req_ready   (trk_req_ready[3]),
@@ -247,7 +269,7 @@ module ppc_top (
 
   ppc_lane u_lane4 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[4]),
     .trk_req_ready   (trk_req_ready[4]),
@@ -278,7 +300,7 @@ module ppc_top (
 
   ppc_lane u_lane5 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (west_rst_n),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[5]),
     .trk_req_ready   (trk_req_ready[5]),
@@ -326,14 +348,14 @@ module ppc_top (
     .miss_credit    (miss_credit[0]),
     .miss_line      (miss_line[22:0]),
     .miss_mshr      (miss_mshr[2:0]),
-    .fill_valid     (fill_valid[0]),
-    .fill_mshr      (fill_mshr[2:0]),
-    .fill_data      (fill_data),
-    .ctl_wr_valid   (ctl_wr_valid),
-    .ctl_wr_index   (ctl_wr_index),
-    .ctl_wr_width   (ctl_wr_width),
-    .ctl_wr_height  (ctl_wr_height),
-    .ctl_invalidate (ctl_invalidate),
+    .fill_valid     (row_fill_valid[0]),
+    .fill_mshr      (row_fill_mshr[2:0]),
+    .fill_data      (row_fill_data[0]),
+    .ctl_wr_valid   (row_ctl_wr_valid[0]),
+    .ctl_wr_index   (row_ctl_wr_index[0]),
+    .ctl_wr_width   (row_ctl_wr_width[0]),
+    .ctl_wr_height  (row_ctl_wr_height[0]),
+    .ctl_invalidate (row_ctl_invalidate[0]),
     .sts_idle       (slice_idle[0]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[7:0]),
@@ -359,14 +381,14 @@ module ppc_top (
     .miss_credit    (miss_credit[1]),
     .miss_line      (miss_line[45:23]),
     .miss_mshr      (miss_mshr[5:3]),
-    .fill_valid     (fill_valid[1]),
-    .fill_mshr      (fill_mshr[5:3]),
-    .fill_data      (fill_data),
-    .ctl_wr_valid   (ctl_wr_valid),
-    .ctl_wr_index   (ctl_wr_index),
-    .ctl_wr_width   (ctl_wr_width),
-    .ctl_wr_height  (ctl_wr_height),
-    .ctl_invalidate (ctl_invalidate),
+    .fill_valid     (row_fill_valid[1]),
+    .fill_mshr      (row_fill_mshr[5:3]),
+    .fill_data      (row_fill_data[0]),
+    .ctl_wr_valid   (row_ctl_wr_valid[0]),
+    .ctl_wr_index   (row_ctl_wr_index[0]),
+    .ctl_wr_width   (row_ctl_wr_width[0]),
+    .ctl_wr_height  (row_ctl_wr_height[0]),
+    .ctl_invalidate (row_ctl_invalidate[0]),
     .sts_idle       (slice_idle[1]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[15:8]),
@@ -392,14 +414,14 @@ module ppc_top (
     .miss_credit    (miss_credit[2]),
     .miss_line      (miss_line[68:46]),
     .miss_mshr      (miss_mshr[8:6]),
-    .fill_valid     (fill_valid[2]),
-    .fill_mshr      (fill_mshr[8:6]),
-    .fill_data      (fill_data),
-    .ctl_wr_valid   (ctl_wr_valid),
-    .ctl_wr_index   (ctl_wr_index),
-    .ctl_wr_width   (ctl_wr_width),
-    .ctl_wr_height  (ctl_wr_height),
-    .ctl_invalidate (ctl_invalidate),
+    .fill_valid     (row_fill_valid[2]),
+    .fill_mshr      (row_fill_mshr[8:6]),
+    .fill_data      (row_fill_data[1]),
+    .ctl_wr_valid   (row_ctl_wr_valid[1]),
+    .ctl_wr_index   (row_ctl_wr_index[1]),
+    .ctl_wr_width   (row_ctl_wr_width[1]),
+    .ctl_wr_height  (row_ctl_wr_height[1]),
+    .ctl_invalidate (row_ctl_invalidate[1]),
     .sts_idle       (slice_idle[2]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[23:16]),
@@ -425,14 +447,14 @@ module ppc_top (
     .miss_credit    (miss_credit[3]),
     .miss_line      (miss_line[91:69]),
     .miss_mshr      (miss_mshr[11:9]),
-    .fill_valid     (fill_valid[3]),
-    .fill_mshr      (fill_mshr[11:9]),
-    .fill_data      (fill_data),
-    .ctl_wr_valid   (ctl_wr_valid),
-    .ctl_wr_index   (ctl_wr_index),
-    .ctl_wr_width   (ctl_wr_width),
-    .ctl_wr_height  (ctl_wr_height),
-    .ctl_invalidate (ctl_invalidate),
+    .fill_valid     (row_fill_valid[3]),
+    .fill_mshr      (row_fill_mshr[11:9]),
+    .fill_data      (row_fill_data[1]),
+    .ctl_wr_valid   (row_ctl_wr_valid[1]),
+    .ctl_wr_index   (row_ctl_wr_index[1]),
+    .ctl_wr_width   (row_ctl_wr_width[1]),
+    .ctl_wr_height  (row_ctl_wr_height[1]),
+    .ctl_invalidate (row_ctl_invalidate[1]),
     .sts_idle       (slice_idle[3]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[31:24]),
@@ -458,14 +480,14 @@ module ppc_top (
     .miss_credit    (miss_credit[4]),
     .miss_line      (miss_line[114:92]),
     .miss_mshr      (miss_mshr[14:12]),
-    .fill_valid     (fill_valid[4]),
-    .fill_mshr      (fill_mshr[14:12]),
-    .fill_data      (fill_data),
-    .ctl_wr_valid   (ctl_wr_valid),
-    .ctl_wr_index   (ctl_wr_index),
-    .ctl_wr_width   (ctl_wr_width),
-    .ctl_wr_height  (ctl_wr_height),
-    .ctl_invalidate (ctl_invalidate),
+    .fill_valid     (row_fill_valid[4]),
+    .fill_mshr      (row_fill_mshr[14:12]),
+    .fill_data      (row_fill_data[2]),
+    .ctl_wr_valid   (row_ctl_wr_valid[2]),
+    .ctl_wr_index   (row_ctl_wr_index[2]),
+    .ctl_wr_width   (row_ctl_wr_width[2]),
+    .ctl_wr_height  (row_ctl_wr_height[2]),
+    .ctl_invalidate (row_ctl_invalidate[2]),
     .sts_idle       (slice_idle[4]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[39:32]),
@@ -491,14 +513,14 @@ module ppc_top (
     .miss_credit    (miss_credit[5]),
     .miss_line      (miss_line[137:115]),
     .miss_mshr      (miss_mshr[17:15]),
-    .fill_valid     (fill_valid[5]),
-    .fill_mshr      (fill_mshr[17:15]),
-    .fill_data      (fill_data),
-    .ctl_wr_valid   (ctl_wr_valid),
-    .ctl_wr_index   (ctl_wr_index),
-    .ctl_wr_width   (ctl_wr_width),
-    .ctl_wr_height  (ctl_wr_height),
-    .ctl_invalidate (ctl_invalidate),
+    .fill_valid     (row_fill_valid[5]),
+    .fill_mshr      (row_fill_mshr[17:15]),
+    .fill_data      (row_fill_data[2]),
+    .ctl_wr_valid   (row_ctl_wr_valid[2]),
+    .ctl_wr_index   (row_ctl_wr_index[2]),
+    .ctl_wr_width   (row_ctl_wr_width[2]),
+    .ctl_wr_height  (row_ctl_wr_height[2]),
+    .ctl_invalidate (row_ctl_invalidate[2]),
     .sts_idle       (slice_idle[5]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[47:40]),
@@ -513,7 +535,7 @@ module ppc_top (
 
   ppc_miss_arbiter u_miss_arbiter (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .scan_en     (scan_en),
     .miss_valid  (miss_valid),
     .miss_line   (miss_line),
@@ -539,7 +561,7 @@ module ppc_top (
 
   ppc_coalescer u_coalescer (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .scan_en     (scan_en),
     .miss_valid  (arbiter_valid),
     .miss_slice  (arbiter_slice),
@@ -567,7 +589,7 @@ module ppc_top (
 
   ppc_line_address u_line_address (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_rst_n),
     .scan_en      (scan_en),
     .in_valid     (alloc_valid),
     .in_index     (alloc_index),
@@ -591,7 +613,7 @@ module ppc_top (
 
   ppc_axi_read u_axi_read (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (east_rst_n),
     .scan_en       (scan_en),
     .in_valid      (address_valid),
     .in_index      (address_index),
@@ -625,7 +647,7 @@ module ppc_top (
 
   ppc_fill_broadcast u_fill_broadcast (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (east_rst_n),
     .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_second (beat_second),
@@ -640,6 +662,32 @@ module ppc_top (
     .fill_data   (fill_data),
     .idle        (fill_idle)
   );
+
+  // Row repeaters of the fill bus and the table writes
+  for (genvar r = 0; r < 3; r++) begin : g_row
+    ppc_row_repeater u_repeater (
+      .clk               (clk),
+      .rst_n             (east_rst_n),
+      .scan_en           (scan_en),
+      .in_fill_valid     (fill_valid[2*r +: 2]),
+      .in_fill_mshr      (fill_mshr[6*r +: 6]),
+      .in_fill_data      (fill_data),
+      .in_ctl_wr_valid   (ctl_wr_valid),
+      .in_ctl_wr_index   (ctl_wr_index),
+      .in_ctl_wr_width   (ctl_wr_width),
+      .in_ctl_wr_height  (ctl_wr_height),
+      .in_ctl_invalidate (ctl_invalidate),
+      .fill_valid        (row_fill_valid[2*r +: 2]),
+      .fill_mshr         (row_fill_mshr[6*r +: 6]),
+      .fill_data         (row_fill_data[r]),
+      .ctl_wr_valid      (row_ctl_wr_valid[r]),
+      .ctl_wr_index      (row_ctl_wr_index[r]),
+      .ctl_wr_width      (row_ctl_wr_width[r]),
+      .ctl_wr_height     (row_ctl_wr_height[r]),
+      .ctl_invalidate    (row_ctl_invalidate[r]),
+      .idle              (row_idle[r])
+    );
+  end
 
   // Idle, gathered by a register beside each group of sources and then one
   // for the block, because the lanes and the east strip lie on opposite sides
@@ -662,7 +710,8 @@ module ppc_top (
       request_sent_q <= |req_valid;
       lanes_idle_q   <= &lane_idle && !request_sent_q;
       slices_idle_q  <= &slice_idle;
-      east_idle_q    <= arbiter_idle && coalescer_idle && address_idle && axi_idle && fill_idle;
+      east_idle_q    <= arbiter_idle && coalescer_idle && address_idle && axi_idle && fill_idle
+                     && &row_idle;
       block_idle     <= lanes_idle_q && slices_idle_q && east_idle_q;
     end
   end
@@ -684,7 +733,7 @@ module ppc_top (
     .cfg_wdata    (cfg_wdata),
     .cfg_rdata    (cfg_rdata),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (east_rst_n),
     .access_valid (access_valid),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -695,7 +744,7 @@ module ppc_top (
 
   ppc_regfile u_regfile (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (east_rst_n),
     .scan_en        (scan_en),
     .access_valid   (access_valid),
     .access_write   (access_write),

@@ -196,6 +196,13 @@ module ppc_tb;
   int           probe_latency_best = 1 << 30;
   int           latency_worst = 0;
 
+  // Lanes in lockstep take the same traffic and one trk_rsp_ready pattern,
+  // so their handshakes must agree cycle for cycle
+  bit           lockstep = 1'b0;
+  bit           shared_rsp_ready = 1'b0;
+  int           shared_rsp_percent = 100;
+  bit           shared_ready_draw;
+
   // Reset control of the clk domain
   int           rst_pulse_request = 0;
   int           rst_low_left = 0;
@@ -211,6 +218,7 @@ module ppc_tb;
   int           axi_reads_total = 0;
   int           outstanding_reads = 0;
   int           outstanding_worst = 0;
+  int           outstanding_peak = 0;
   bit           ar_was_stalled = 1'b0;
   logic [39:0]  ar_stalled_address;
 
@@ -384,6 +392,19 @@ module ppc_tb;
     returned_total++;
   endfunction
 
+  function automatic void check_lockstep();
+    for (int lane = 1; lane < LANES; lane++)
+      if (trk_req_valid[lane] !== trk_req_valid[0] || trk_req_ready[lane] !== trk_req_ready[0] ||
+          trk_rsp_valid[lane] !== trk_rsp_valid[0] ||
+          (trk_rsp_valid[0] === 1'b1 && trk_rsp_track[8*lane +: 8] !== trk_rsp_track[7:0])) begin
+        fail($sformatf("lane %0d left lockstep with lane 0: req valid %b ready %b, rsp valid %b, tracks %0d and %0d",
+                       lane, trk_req_valid, trk_req_ready, trk_rsp_valid,
+                       trk_rsp_track[8*lane +: 8], trk_rsp_track[7:0]));
+        lockstep = 1'b0;
+        return;
+      end
+  endfunction
+
   // ------------------------------------------------------------------
   // Tracker lanes, rst_n and the AXI monitor, all on clk
 
@@ -411,7 +432,7 @@ module ppc_tb;
     end
 
     // Outputs after the synchronized reset has acted
-    if (reset_low_edges >= 5) begin
+    if (reset_low_edges >= 6) begin
       checks_on = 1'b1;
       if (trk_req_ready !== '0) fail($sformatf("trk_req_ready 0x%0h in reset", trk_req_ready));
       if (trk_rsp_valid !== '0) fail($sformatf("trk_rsp_valid 0x%0h in reset", trk_rsp_valid));
@@ -466,7 +487,14 @@ module ppc_tb;
         if (checks_on && trk_rsp_valid[lane] === 1'b1 && trk_rsp_ready[lane]) check_return(lane);
       end
 
+      if (lockstep && checks_on) check_lockstep();
+
       // Requests
+      shared_ready_draw = 1'b0;
+      if (shared_rsp_ready) begin
+        shared_ready_draw = stimulus::chance(shared_rsp_percent);
+        if (cycle < rsp_hold_until[0]) shared_ready_draw = 1'b0;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         if (trk_req_valid[lane] && trk_req_ready[lane] === 1'b1) begin
           take_request(lane, presented[lane]);
@@ -487,7 +515,8 @@ module ppc_tb;
             trk_req_valid[lane] <= 1'b0;
           end
         end
-        trk_rsp_ready[lane] <= (cycle >= rsp_hold_until[lane]) && stimulus::chance(rsp_ready_percent[lane]);
+        if (shared_rsp_ready) trk_rsp_ready[lane] <= shared_ready_draw;
+        else trk_rsp_ready[lane] <= (cycle >= rsp_hold_until[lane]) && stimulus::chance(rsp_ready_percent[lane]);
       end
     end
 
@@ -515,6 +544,7 @@ module ppc_tb;
         axi_reads_total++;
         outstanding_reads++;
         if (outstanding_reads > outstanding_worst) outstanding_worst = outstanding_reads;
+        if (outstanding_reads > outstanding_peak) outstanding_peak = outstanding_reads;
         if (outstanding_reads > 32)
           fail($sformatf("%0d AXI reads outstanding", outstanding_reads));
       end
@@ -564,6 +594,7 @@ module ppc_tb;
   logic [31:0] transfer_rdata;
   bit          transfer_acknowledged;
   realtime     transfer_ack_time;
+  realtime     transfer_end_time = -1.0;
 
   // A transfer starts at the next clk_cfg edge unless now_at_edge is set, and
   // it is abandoned when rst_cfg_n falls.
@@ -574,7 +605,8 @@ module ppc_tb;
     transfer_acknowledged = 0;
     transfer_rdata = 'x;
     transfer_ack_time = -1.0;
-    if (!transfer_now_at_edge) @(posedge clk_cfg);
+    // Back to back, the next request rises at the edge that saw cfg_ack low
+    if (!transfer_now_at_edge && $realtime != transfer_end_time) @(posedge clk_cfg);
     cfg_req <= 1'b1;
     cfg_write <= transfer_write;
     cfg_addr <= transfer_address;
@@ -610,6 +642,7 @@ module ppc_tb;
         end
       end while (cfg_ack !== 1'b0 && waited >= 0);
     end
+    transfer_end_time = $realtime;
     transfer_done = 1'b1;
   end
 
@@ -1632,6 +1665,456 @@ module ppc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Scenarios run in all six slices. Lane i works in the tile columns from
+  // 16 * i up, so the reads of each slice can be counted apart.
+
+  function automatic int lane_column(int lane);
+    return 16 * lane;
+  endfunction
+
+  // Quad over a 2 x 2 block of tiles. The weights are never 0 because
+  // revision B skips the lines of a zero weight.
+  function automatic request_t block_quad(int track, int entry, int tile_x, int tile_y, int gap = 0);
+    return stimulus::quad_request(track, entry, 16 * tile_x + 15, 4 * tile_y + 3,
+                                  stimulus::random_range(1, 255), stimulus::random_range(1, 255), gap);
+  endfunction
+
+  // The same request in every lane's own columns
+  task automatic send_all_lanes(request_t request);
+    for (int lane = 0; lane < LANES; lane++) begin
+      request_t moved;
+      moved = request;
+      moved.x = request.x + 20'(4096 * lane_column(lane));
+      send(lane, moved);
+    end
+  endtask
+
+  task automatic invalidate_all();
+    register_write(ADDR_COMMAND, 32'h1);
+  endtask
+
+  task automatic expect_tile_reads(string what, int entry, int tile_x, int tile_y, int count);
+    expect_reads(what, tile_line(entry, tile_x, tile_y), count);
+  endtask
+
+  // Every entry written with its own values, then the outside rule at both
+  // edges of every entry, once with the sizes and once with their complements
+  task automatic case_level_entries();
+    subtest("level_entries_written");
+    for (int entry = 0; entry < 32; entry++) begin
+      logic [39:0] base;
+      base[39:32] = 8'(stimulus::next_random());
+      base[31:0] = (stimulus::next_random() & 32'hFFFF_F000) | (32'(entry) << 6);
+      program_level(entry, base, stimulus::random_range(15, 4080), stimulus::random_range(3, 4092),
+                    8 * entry + stimulus::random_range(1, 8));
+    end
+    for (int entry = 0; entry < 32; entry++)
+      for (int field = 0; field < 4; field++)
+        expect_register($sformatf("entry %0d field %0d", entry, field), level_address(entry, field),
+                        shadow_value(entry, field));
+
+    subtest("outside_rule_all_entries");
+    outside_rule_traffic();
+
+    // 4095 - size flips bits 0 to 11 and stays in range
+    subtest("outside_rule_complemented_sizes");
+    for (int entry = 0; entry < 32; entry++)
+      register_write(level_address(entry, FIELD_SIZE),
+                     {3'b0, 13'(4095 - level_table[entry].height), 3'b0,
+                      13'(4095 - level_table[entry].width)});
+    outside_rule_traffic();
+  endtask
+
+  task automatic outside_rule_traffic();
+    set_memory(10, 30, 100, 100);
+    set_rsp_ready(100);
+    for (int entry = 0; entry < 32; entry++) begin
+      int width, height, x_inside, y_inside;
+      request_t quads[6];
+      width = level_table[entry].width;
+      height = level_table[entry].height;
+      x_inside = stimulus::random_range(0, width - 1);
+      y_inside = stimulus::random_range(0, height - 1);
+      quads[0] = stimulus::quad_request(entry, entry, width - 1, y_inside, stimulus::random_range(0, 255),
+                                        stimulus::random_range(0, 255));
+      quads[1] = stimulus::quad_request(entry, entry, width, y_inside, 9, 9);
+      quads[2] = stimulus::quad_request(entry, entry, x_inside, height - 1, stimulus::random_range(0, 255),
+                                        stimulus::random_range(0, 255));
+      quads[3] = stimulus::quad_request(entry, entry, x_inside, height, 9, 9);
+      quads[4] = stimulus::quad_request(entry, entry, width - 1, height - 1, stimulus::random_range(0, 255),
+                                        stimulus::random_range(0, 255));
+      quads[5] = stimulus::quad_request(entry, entry, stimulus::random_range(width, 4095),
+                                        stimulus::random_range(0, 4095), 9, 9);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 6; k++) send(lane, quads[k]);
+    end
+    wait_quiet("outside rule");
+  endtask
+
+  // 64 lines fill the 16 sets in way order, stay resident, and a 65th line
+  // of each set replaces way 0
+  task automatic case_residency(int entry);
+    int reads_before;
+    subtest("residency_load");
+    set_memory(20, 40, 100, 100);
+    set_rsp_ready(100);
+    invalidate_all();
+    clear_read_counts();
+    for (int k = 0; k < 64; k++)
+      send_all_lanes(stimulus::tile(k % 8, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0)));
+    wait_quiet("residency load");
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 64; k++)
+        expect_tile_reads($sformatf("lane %0d load, tile %0d", lane, k), entry,
+                          stimulus::spread_tile_x(k, lane_column(lane)), stimulus::spread_tile_y(k, 0), 1);
+
+    subtest("residency_hits");
+    reads_before = axi_reads_total;
+    lockstep = 1'b1;
+    for (int n = 0; n < 64; n++) begin
+      int k = (37 * n) % 64;
+      send_all_lanes(stimulus::tile(n % 8, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0)));
+    end
+    for (int n = 0; n < 64; n++) begin
+      int tile_x, tile_y, x0, y0;
+      tile_x = stimulus::random_range(0, 14);
+      tile_y = stimulus::random_range(0, 2);
+      x0 = 16 * tile_x + (stimulus::chance(60) ? 15 : stimulus::random_range(0, 14));
+      y0 = 4 * tile_y + (stimulus::chance(60) ? 3 : stimulus::random_range(0, 2));
+      send_all_lanes(stimulus::quad_request(8 + n % 8, entry, x0, y0, stimulus::random_range(1, 255),
+                                            stimulus::random_range(1, 255),
+                                            stimulus::chance(20) ? stimulus::random_range(1, 3) : 0));
+    end
+    wait_quiet("residency hits");
+    lockstep = 1'b0;
+    if (axi_reads_total != reads_before)
+      fail($sformatf("%0d AXI reads for lines that were resident", axi_reads_total - reads_before));
+
+    subtest("residency_evict");
+    clear_read_counts();
+    for (int set = 0; set < 16; set++)
+      send_all_lanes(stimulus::tile(set % 8, entry, set % 4, 4 + set / 4));
+    wait_quiet("residency evict");
+    for (int n = 0; n < 64; n++)
+      send_all_lanes(stimulus::tile(n % 8, entry, stimulus::spread_tile_x((n + 16) % 64, 0),
+                                    stimulus::spread_tile_y((n + 16) % 64, 0)));
+    wait_quiet("residency after evict");
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int set = 0; set < 16; set++)
+        expect_tile_reads($sformatf("lane %0d, 65th line of set %0d", lane, set), entry,
+                          lane_column(lane) + set % 4, 4 + set / 4, 1);
+      for (int k = 0; k < 64; k++)
+        expect_tile_reads($sformatf("lane %0d, tile %0d after the evictions", lane, k), entry,
+                          stimulus::spread_tile_x(k, lane_column(lane)), stimulus::spread_tile_y(k, 0),
+                          k < 16 ? 1 : 0);
+    end
+  endtask
+
+  // Misses in a full set while a hit in that set waits behind an older miss
+  // of its track. We use up the return credits first, so the waiting hit
+  // cannot replay before the new lines land.
+  task automatic case_pinned_ways(int entry);
+    for (int round = 0; round < 4; round++) begin
+      int set_x, set_y, corner, block_x, block_y;
+      subtest($sformatf("pinned_way_%0d", round));
+      set_x = 1 + round % 2;
+      set_y = 1 + round / 2;
+      corner = (3 * round) % 4;
+      // The waiting quad has the line of way `round` at this corner
+      block_x = set_x + 4 * round - corner % 2;
+      block_y = 8 + set_y - corner / 2;
+
+      set_memory(10, 20, 100, 100);
+      set_rsp_ready(100);
+      invalidate_all();
+      for (int way = 0; way < 4; way++)
+        send_all_lanes(stimulus::tile(way, entry, set_x + 4 * way, 8 + set_y));
+      for (int c = 0; c < 4; c++)
+        if (c != corner) send_all_lanes(stimulus::tile(4 + c, entry, block_x + c % 2, block_y + c / 2));
+      wait_quiet("pinned way load");
+
+      clear_read_counts();
+      set_memory(150, 150, 100, 100);
+      for (int lane = 0; lane < LANES; lane++) rsp_hold_until[lane] = cycle + 260;
+      for (int k = 0; k < 12; k++) begin
+        int c = (corner + 1 + k % 3) % 4;
+        send_all_lanes(stimulus::tile(20 + k, entry, block_x + c % 2, block_y + c / 2));
+      end
+      for (int k = 0; k <= round; k++) send_all_lanes(stimulus::tile(1, entry, 3 + 4 * round, 16));
+      send_all_lanes(block_quad(1, entry, block_x, block_y));
+      for (int way = 0; way < 4; way++)
+        send_all_lanes(stimulus::tile(2 + way, entry, set_x + 4 * way, 12 + set_y));
+      wait_quiet("pinned way");
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        int column = lane_column(lane);
+        expect_tile_reads($sformatf("lane %0d older miss", lane), entry, column + 3 + 4 * round, 16, 1);
+        for (int way = 0; way < 4; way++) begin
+          expect_tile_reads($sformatf("lane %0d line of way %0d", lane, way), entry,
+                            column + set_x + 4 * way, 8 + set_y, 0);
+          expect_tile_reads($sformatf("lane %0d new line %0d", lane, way), entry,
+                            column + set_x + 4 * way, 12 + set_y, 1);
+        end
+      end
+    end
+  endtask
+
+  // A request waits in stage D while the fill of its line lands, with that
+  // line at corner `corner` of its quad
+  task automatic case_held_fill_corners(int entry);
+    for (int corner = 0; corner < 4; corner++) begin
+      int fill_corner, missing_corner;
+      int border_x[12], border_y[12];
+      subtest($sformatf("held_fill_corner_%0d", corner));
+      missing_corner = corner ^ 3;
+      for (int k = 0; k < 4; k++) begin
+        border_x[k] = k;
+        border_y[k] = 20;
+        border_x[4 + k] = k;
+        border_y[4 + k] = 23;
+      end
+      for (int k = 0; k < 2; k++) begin
+        border_x[8 + k] = 0;
+        border_y[8 + k] = 21 + k;
+        border_x[10 + k] = 3;
+        border_y[10 + k] = 21 + k;
+      end
+
+      // Blocks at tile columns 1, 5, 9 and 13 of rows 21 and 22
+      set_memory(10, 20, 100, 100);
+      set_rsp_ready(100);
+      invalidate_all();
+      for (int c = 0; c < 4; c++) begin
+        if (c != corner && c != missing_corner) send_all_lanes(stimulus::tile(c, entry, 1 + c % 2, 21 + c / 2));
+        if (c != corner)
+          for (int block = 1; block < 4; block++)
+            send_all_lanes(stimulus::tile(c, entry, 1 + 4 * block + c % 2, 21 + c / 2));
+      end
+      wait_quiet("held fill load");
+
+      // With every MSHR busy the quad holds in D, and the first MSHR to be
+      // freed is that of its own line
+      clear_read_counts();
+      set_memory(100, 100, 100, 100);
+      send_all_lanes(stimulus::tile(0, entry, 1 + corner % 2, 21 + corner / 2));
+      for (int k = 0; k < 7; k++) send_all_lanes(stimulus::tile(1 + k, entry, border_x[k], border_y[k]));
+      send_all_lanes(block_quad(8, entry, 1, 21));
+      send_all_lanes(block_quad(9, entry, 1, 21));
+      send_all_lanes(block_quad(8, entry, 1, 21));
+      wait_quiet("held fill, MSHRs busy");
+      for (int lane = 0; lane < LANES; lane++) begin
+        int column = lane_column(lane);
+        for (int c = 0; c < 4; c++)
+          expect_tile_reads($sformatf("lane %0d MSHRs busy, corner %0d", lane, c), entry,
+                            column + 1 + c % 2, 21 + c / 2, (c == corner || c == missing_corner) ? 1 : 0);
+        for (int k = 0; k < 7; k++)
+          expect_tile_reads($sformatf("lane %0d MSHRs busy, other line %0d", lane, k), entry,
+                            column + border_x[k], border_y[k], 1);
+      end
+
+      // PFB full of requests for the line
+      clear_read_counts();
+      set_memory(60, 60, 100, 100);
+      for (int k = 0; k < 44; k++) send_all_lanes(block_quad(corner % 2 ? 9 : k, entry, 5, 21));
+      wait_quiet("held fill, PFB full");
+      for (int lane = 0; lane < LANES; lane++)
+        expect_tile_reads($sformatf("lane %0d PFB full", lane), entry,
+                          lane_column(lane) + 5 + corner % 2, 21 + corner / 2, 1);
+
+      // Returns held so that the lookup and stage D wait while the fill lands
+      set_memory(30, 30, 100, 100);
+      for (int round = 0; round < 2; round++) begin
+        int block_x = 9 + 4 * round;
+        clear_read_counts();
+        for (int lane = 0; lane < LANES; lane++)
+          rsp_hold_until[lane] = cycle + 4 + 6 * (2 * corner + round) + lane;
+        send_all_lanes(block_quad(1, entry, block_x, 21));
+        for (int k = 0; k < 14; k++) begin
+          int c = (corner + 1 + k % 3) % 4;
+          send_all_lanes(stimulus::tile(10 + k, entry, block_x + c % 2, 21 + c / 2));
+        end
+        send_all_lanes(block_quad(2, entry, block_x, 21));
+        send_all_lanes(block_quad(3, entry, block_x, 21, 2));
+        send_all_lanes(block_quad(1, entry, block_x, 21));
+        wait_quiet("held fill, returns held");
+        for (int lane = 0; lane < LANES; lane++)
+          expect_tile_reads($sformatf("lane %0d returns held, round %0d", lane, round), entry,
+                            lane_column(lane) + block_x + corner % 2, 21 + corner / 2, 1);
+      end
+    end
+  endtask
+
+  // Many lines outstanding at once, with lanes that miss on the same lines
+  // in the same or neighbouring cycles
+  task automatic case_many_outstanding(int entry);
+    int group[LANES], rotate[LANES], delay[LANES];
+    bit used[LANES];
+    set_memory(150, 300, 100, 100);
+    set_rsp_ready(100);
+    for (int round = 0; round < 5; round++) begin
+      subtest($sformatf("many_outstanding_%0d", round));
+      for (int lane = 0; lane < LANES; lane++) begin
+        rotate[lane] = 0;
+        delay[lane] = 0;
+        used[lane] = 0;
+      end
+      case (round)
+        0: group = '{0, 0, 1, 1, 2, 2};
+        1: begin
+          group = '{0, 1, 2, 0, 1, 2};
+          rotate = '{0, 0, 0, 1, 1, 1};
+          delay = '{0, 0, 0, 1, 1, 1};
+        end
+        2: group = '{0, 1, 2, 2, 3, 3};
+        3: group = '{0, 1, 2, 3, 4, 4};
+        default: begin
+          group = '{0, 0, 0, 0, 0, 0};
+          delay = '{0, 1, 2, 3, 4, 5};
+        end
+      endcase
+      clear_read_counts();
+      outstanding_peak = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        used[group[lane]] = 1;
+        for (int pass = 0; pass < 2; pass++)
+          for (int k = 0; k < 8; k++) begin
+            int line = (k + rotate[lane]) % 8;
+            send(lane, stimulus::tile(8 * pass + k, entry, 16 * group[lane] + line % 4, 40 + 4 * round + line / 4,
+                                      pass == 0 && k == 0 ? delay[lane] : 0));
+          end
+      end
+      wait_quiet("many outstanding");
+      $display("  at most %0d reads outstanding", outstanding_peak);
+      if (round < 4 && outstanding_peak <= 16)
+        fail($sformatf("only %0d reads outstanding at once, more than 16 intended", outstanding_peak));
+      for (int g = 0; g < LANES; g++)
+        if (used[g])
+          for (int line = 0; line < 8; line++)
+            expect_tile_reads($sformatf("group %0d line %0d", g, line), entry, 16 * g + line % 4,
+                              40 + 4 * round + line / 4, 1);
+    end
+  endtask
+
+  // Long stretches of trk_rsp_ready low while requests keep coming
+  task automatic case_credit_stalls(int entry);
+    int hold[8], pass[8];
+    longint accepted_before;
+
+    subtest("credit_stalls_lockstep");
+    set_memory(10, 20, 100, 100);
+    set_rsp_ready(100);
+    for (int k = 0; k < 16; k++) send_all_lanes(stimulus::tile(k, entry, k % 4, 60 + k / 4));
+    wait_quiet("credit stalls load");
+    lockstep = 1'b1;
+    shared_rsp_ready = 1'b1;
+    shared_rsp_percent = 100;
+    for (int n = 0; n < 800; n++)
+      send_all_lanes(stimulus::quad_request(stimulus::random_range(0, 15), entry, stimulus::random_range(0, 62),
+                                            240 + stimulus::random_range(0, 14), stimulus::random_range(0, 255),
+                                            stimulus::random_range(0, 255),
+                                            stimulus::chance(10) ? stimulus::random_range(1, 4) : 0));
+    hold = '{150, 100, 200, 120, 3, 180, 110, 130};
+    pass = '{1, 2, 25, 1, 1, 60, 2, 0};
+    for (int phase = 0; phase < 8; phase++) begin
+      accepted_before = accepted_total;
+      rsp_hold_until[0] = cycle + hold[phase];
+      wait_clk(hold[phase]);
+      if (phase == 0)
+        $display("  %0d requests a lane taken while the returns were held", (accepted_total - accepted_before) / LANES);
+      wait_clk(pass[phase]);
+      if (phase == 5) begin
+        shared_rsp_percent = 40;
+        wait_clk(150);
+        shared_rsp_percent = 100;
+      end
+    end
+    wait_quiet("credit stalls, hits");
+    lockstep = 1'b0;
+    shared_rsp_ready = 1'b0;
+
+    subtest("credit_stalls_misses");
+    set_memory(20, 80, 100, 100);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int n = 0; n < 200; n++) begin
+        int gap = stimulus::chance(80) ? 0 : stimulus::random_range(1, 3);
+        if (stimulus::chance(75))
+          send(lane, stimulus::quad_request(stimulus::random_range(0, 5), entry,
+                                            16 * lane_column(lane) + stimulus::random_range(0, 62),
+                                            240 + stimulus::random_range(0, 14), stimulus::random_range(0, 255),
+                                            stimulus::random_range(0, 255), gap));
+        else
+          send(lane, stimulus::tile(stimulus::random_range(0, 5), entry,
+                                    lane_column(lane) + stimulus::random_range(0, 15),
+                                    64 + stimulus::random_range(0, 30), gap));
+      end
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rsp_hold_until[lane] = cycle + stimulus::random_range(100, 250);
+        rsp_ready_percent[lane] = stimulus::chance(50) ? 100 : stimulus::random_range(20, 90);
+      end
+      wait_clk(stimulus::random_range(200, 300));
+    end
+    set_rsp_ready(100);
+    wait_quiet("credit stalls, misses");
+  endtask
+
+  // One lane alone busy with hits while table writes are refused. A hit
+  // every 5 cycles keeps the lane busy. Back-to-back writes are performed 72
+  // or 84 clk cycles apart, so five of them meet every phase of the stream.
+  task automatic case_busy_each_lane(int entry);
+    int target;
+    bit feeding;
+    target = entry_index(3, 7);
+    set_memory(10, 20, 100, 100);
+    set_rsp_ready(100);
+    for (int k = 0; k < 16; k++) send_all_lanes(stimulus::tile(k, entry, k % 4, 60 + k / 4));
+    wait_quiet("busy lanes load");
+    for (int lane = 0; lane < LANES; lane++) begin
+      subtest($sformatf("busy_lane_%0d", lane));
+      feeding = 1'b1;
+      fork
+        while (feeding) begin
+          if (request_queue[lane].items.size() < 2)
+            send(lane, stimulus::quad_request(stimulus::random_range(0, 15), entry,
+                                              16 * lane_column(lane) + stimulus::random_range(0, 62),
+                                              240 + stimulus::random_range(0, 14), stimulus::random_range(0, 255),
+                                              stimulus::random_range(0, 255), 4));
+          @(posedge clk);
+        end
+        begin
+          wait_clk(20);
+          for (int write = 0; write < 5; write++)
+            cfg_write_raw(level_address(target, FIELD_SIZE),
+                          {3'b0, 13'(100 + 8 * lane + write), 3'b0, 13'(200 + 8 * lane + write)});
+          expect_register($sformatf("lane %0d busy: BUSY_ERR set, IDLE low", lane), ADDR_STATUS,
+                          STATUS_BUSY_ERR, STATUS_BUSY_ERR | STATUS_IDLE);
+          feeding = 1'b0;
+        end
+      join
+      wait_quiet("busy lane");
+
+      // A write that was taken shows its lane and number in the value
+      expect_register($sformatf("lane %0d busy: table entry kept", lane), level_address(target, FIELD_SIZE),
+                      shadow_value(target, FIELD_SIZE));
+      register_write(ADDR_STATUS, STATUS_BUSY_ERR);
+    end
+    expect_register("status after the busy lanes", ADDR_STATUS, STATUS_IDLE);
+  endtask
+
+  task automatic run_lanes();
+    int entry;
+    case_level_entries();
+    entry = entry_index(1, 5);
+    program_level(entry, 40'h2A_0000_0000, 4000, 4000, 251);
+    case_residency(entry);
+    case_pinned_ways(entry);
+    case_held_fill_corners(entry);
+    case_many_outstanding(entry);
+    case_credit_stalls(entry);
+    case_busy_each_lane(entry);
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
 
   initial begin
@@ -1653,6 +2136,7 @@ module ppc_tb;
       "registers":    run_registers();
       "resets":       run_resets();
       "reset_sweep":  run_reset_sweep();
+      "lanes":        run_lanes();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     wait_quiet("final drain");

@@ -1,0 +1,82 @@
+// Repeater registers for the fill bus and the table writes of one slice row.
+//
+// The fill data, fill valids and table writes are broadcast from the east strip
+// to all six slices, across the die. Each row of two slices takes them through
+// its own register stage, placed in the strip beside the row, so that no wire
+// from the broadcast register has to reach the far slices in one cycle. Fills
+// and table writes arrive one cycle later than without it, which only the miss
+// latency sees.
+
+module ppc_row_repeater (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [1:0]   in_fill_valid,
+  input  logic [5:0]   in_fill_mshr,
+  input  logic [511:0] in_fill_data,
+  input  logic         in_ctl_wr_valid,
+  input  logic [4:0]   in_ctl_wr_index,
+  input  logic [12:0]  in_ctl_wr_width,
+  input  logic [12:0]  in_ctl_wr_height,
+  input  logic         in_ctl_invalidate,
+
+  output logic [1:0]   fill_valid,
+  output logic [5:0]   fill_mshr,
+  output logic [511:0] fill_data,
+  output logic         ctl_wr_valid,
+  output logic [4:0]   ctl_wr_index,
+  output logic [12:0]  ctl_wr_width,
+  output logic [12:0]  ctl_wr_height,
+  output logic         ctl_invalidate,
+
+  output logic         idle
+);
+
+  // Control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_valid     <= '0;
+      ctl_wr_valid   <= 1'b0;
+      ctl_invalidate <= 1'b0;
+    end else begin
+      fill_valid     <= in_fill_valid;
+      ctl_wr_valid   <= in_ctl_wr_valid;
+      ctl_invalidate <= in_ctl_invalidate;
+    end
+  end
+
+  // Fill data, loaded only with a fill for this row
+  logic fill_clk;
+
+  ppc_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (|in_fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_mshr <= in_fill_mshr;
+    fill_data <= in_fill_data;
+  end
+
+  // Table write fields
+  logic table_clk;
+
+  ppc_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (in_ctl_wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    ctl_wr_index  <= in_ctl_wr_index;
+    ctl_wr_width  <= in_ctl_wr_width;
+    ctl_wr_height <= in_ctl_wr_height;
+  end
+
+  assign idle = ~|fill_valid;
+
+endmodule
