@@ -21,16 +21,19 @@ FLOW_CONFIG = flow/$(LEVEL)/config.mk
 RTL_ALL = $(sort $(wildcard rtl/*.sv rtl/*.v))
 RTL_FILES ?= $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 
-# The slice is a black box of the top, and its depth is its own.
+# The slice is a black box of the top, and its depth is its own. The top's
+# timing reads the slice's views.
 ifeq ($(LEVEL),ppc_slice)
 SYNTH_PARAMETERS = PFB_DEPTH=$(PFB_DEPTH)
 SYNTH_BLACKBOXES =
 else
 SYNTH_PARAMETERS =
 SYNTH_BLACKBOXES = ppc_slice
+VIEW_SLOW_LIBS = $(ROOT)/build/ppc_slice/views/ppc_slice_slow.lib
+VIEW_FAST_LIBS = $(ROOT)/build/ppc_slice/views/ppc_slice_fast.lib
 endif
 
-.PHONY: synth pfb_sweep place def picture check report early clean clean_layout
+.PHONY: synth pfb_sweep place def picture check report early clean clean_layout abstract
 
 # synthesis
 synth: $(NETLIST)
@@ -67,6 +70,10 @@ place: $(RESULTS)/1_2_yosys.v
 	$(PNR) place
 	$(MAKE) --no-print-directory def report LEVEL=$(LEVEL)
 
+# picture: micrometres a pixel, and the slice's abstract at the top
+PICTURE_RESOLUTION ?= 0.1
+PICTURE_LEFS = $(if $(filter ppc_top,$(LEVEL)),$(ROOT)/build/ppc_slice/views/ppc_slice.lef)
+
 # placed design as DEF, for the checks and the early sign-off
 PLACED_DEF = $(BUILD)/$(LEVEL)_placed.def
 def: $(PLACED_DEF)
@@ -75,12 +82,13 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb
 
 report: $(RESULTS)/3_place.odb
 	PPC_ODB=$< PPC_SDC=$(SDC) PPC_REPORTS=$(BUILD)/reports PPC_SCAN_FREE=1 \
-	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    SLOW_LIB_FILES="$(SLOW_LIBS) $(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(VIEW_FAST_LIBS)" \
 	    $(call pnr_script,flow/common/report_timing.tcl,$(BUILD)/report_timing.log)
 	cat $(BUILD)/reports/summary.txt
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PPC_DEF=$(PLACED_DEF) PPC_PNG=$(BUILD)/$(LEVEL)_placed.png \
+	    PPC_EXTRA_LEFS="$(PICTURE_LEFS)" PPC_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 
 check: $(PLACED_DEF)
@@ -95,3 +103,26 @@ clean_layout:
 
 clean:
 	rm -rf $(BUILD)
+
+# Slice views for the top: the abstract and one timing view a corner, each
+# corner in a session of its own, because with both corners loaded the fast
+# view takes the slow clock-to-output.
+ABSTRACT_STAGE ?= 3_place
+SLICE_VIEWS = build/ppc_slice/views
+abstract: $(RESULTS)/$(ABSTRACT_STAGE).odb
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow fast; do \
+	    PPC_ODB=$< PPC_SDC=$(SDC) PPC_CORNER=$$corner PPC_VIEWS_DIR=$(SLICE_VIEWS) \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    $(call pnr_script,flow/common/write_views.tcl,$(BUILD)/views_$$corner.log) || exit 1; \
+	done
+
+# checks of every landing; prints 'ci: N passed, N failed'
+.PHONY: ci
+ci:
+	bash tests/ci.sh
+
+# Murphi models of the miss protocol and the slice pipeline (outside CI)
+.PHONY: model
+model:
+	$(MAKE) -C model/murphi BUILD=$(ROOT)/build/murphi

@@ -156,7 +156,10 @@ cycle. At the edge that moves it into D, or keeps it in T, the result is
 corrected for the tag write and the victim invalidation made in that same
 cycle. A request held in T repeats its lookup every cycle, and the corner
 state of a request held in D is corrected in the same way every cycle. So a
-request never acts on a tag that has changed since its lookup.
+request never acts on a tag that has changed since its lookup. Only the tag
+write's forwarding changes anything at the edge from T into D: D allocates a
+victim only in a cycle in which it keeps its request, so T cannot move into D
+in that cycle.
 
 Miss unit
 ~~~~~~~~~
@@ -177,9 +180,9 @@ Stage D holds one request and, for each needed corner, knows whether it hits
        one MSHR for the lowest such corner, if an MSHR is free and its set
        has a way that is not pinned. It stays in D.
    * - enqueue
-     - Some needed corner misses and every missing line has an MSHR, or the
-       PFB holds an older entry of the track. The request enters the PFB, if
-       an entry is free.
+     - Every missing line has an MSHR, and either some needed corner misses
+       or the PFB holds an older entry of the track. The request enters the
+       PFB, if an entry is free.
    * - hold
      - None of the above can be done this cycle.
 
@@ -221,7 +224,10 @@ everything else. In the first it writes rows 0 and 1 and the tag. In the
 second it writes rows 2 and 3, frees its MSHR and clears that MSHR's bit in
 every wait mask. A merge into that MSHR in the same cycle joins the wake-up.
 So a woken replay reads the line no earlier than the cycle after both halves
-are written. The top never sends two fills to one slice in consecutive cycles.
+are written. A merge in that second cycle cannot in fact happen, because the
+tag written in the first cycle is forwarded and every corner on the line then
+hits; the rule is kept so that the wait mask stays right if that ever
+changes. The top never sends two fills to one slice in consecutive cycles.
 
 Credits. The slice holds ``RSP_CREDITS`` = 12 return credits, one for each
 entry of the lane's return FIFO in the west strip. Every read that enters
@@ -246,6 +252,17 @@ its entry becomes ready. A freed MSHR can be allocated again from the next
 cycle, and a returned credit can be used from the cycle after its pulse is
 registered. A hit whose track's older entry sits in staging holds in D until
 that replay has gone.
+
+Model checking. Two Murphi models check these rules (``make model``; what
+they hold and leave out is in their own notes beside them). The message model
+covers the MSHRs, the coalescer, the in-order AXI return and the fill
+broadcast, and the pipeline model stages T to A cycle by cycle with tags,
+MSHRs, PFB, pins, fills, replays and return credits. They found that the
+enqueue rule, read as first written, let a request of a track with an older
+PFB entry enqueue with a missing line that had no MSHR; the rule above is the
+corrected one. They also showed that 48 coalescer entries are needed and not
+only enough: with one fewer, a miss that allocates beside a closing entry can
+find none free.
 
 Deadlock. A request held in D waits only for an MSHR, a free way, a PFB entry,
 stage A or a return credit. MSHRs and ways are freed by fills, which the top
