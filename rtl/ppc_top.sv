@@ -55,7 +55,6 @@ module ppc_top (
 
   // Reset
   logic reset_sync_n;
-  logic core_rst_n;
 
   ppc_sync #(.WIDTH(1)) u_reset_sync (
     .clk   (clk),
@@ -64,19 +63,23 @@ module ppc_top (
     .q     (reset_sync_n)
   );
 
-  // Slices, lanes and the east strip all leave reset one edge after this
-  // register: the slices through their own boundary register, the lanes and
-  // the east strip through a register each beside them, because one register
-  // cannot reach both strips in a cycle.
-  logic west_rst_n;
-  logic east_rst_n;
-
-  always_ff @(posedge clk)
-    core_rst_n <= reset_sync_n;
+  // Every unit leaves reset at the same edge, two after the synchronizer: the
+  // slices through a register beside their row and their own boundary
+  // register, the lanes and the east strip through two registers beside them.
+  // The synchronizer's output then drives five registers, each near its
+  // loads, because no one register can reach the whole die in a cycle.
+  logic [2:0] row_rst_n;
+  logic       west_rst_early_n;
+  logic       east_rst_early_n;
+  logic       west_rst_n;
+  logic       east_rst_n;
 
   always_ff @(posedge clk) begin
-    west_rst_n <= core_rst_n;
-    east_rst_n <= core_rst_n;
+    row_rst_n        <= {3{reset_sync_n}};
+    west_rst_early_n <= reset_sync_n;
+    east_rst_early_n <= reset_sync_n;
+    west_rst_n       <= west_rst_early_n;
+    east_rst_n       <= east_rst_early_n;
   end
 
   // Lane to slice
@@ -331,7 +334,7 @@ module ppc_top (
   // Slices
   ppc_slice u_slice0 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (row_rst_n[0]),
     .req_valid      (req_valid[0]),
     .req_credit     (req_credit[0]),
     .req_track      (req_track[7:0]),
@@ -364,7 +367,7 @@ module ppc_top (
 
   ppc_slice u_slice1 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (row_rst_n[0]),
     .req_valid      (req_valid[1]),
     .req_credit     (req_credit[1]),
     .req_track      (req_track[15:8]),
@@ -397,7 +400,7 @@ module ppc_top (
 
   ppc_slice u_slice2 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (row_rst_n[1]),
     .req_valid      (req_valid[2]),
     .req_credit     (req_credit[2]),
     .req_track      (req_track[23:16]),
@@ -430,7 +433,7 @@ module ppc_top (
 
   ppc_slice u_slice3 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (row_rst_n[1]),
     .req_valid      (req_valid[3]),
     .req_credit     (req_credit[3]),
     .req_track      (req_track[31:24]),
@@ -463,7 +466,7 @@ module ppc_top (
 
   ppc_slice u_slice4 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (row_rst_n[2]),
     .req_valid      (req_valid[4]),
     .req_credit     (req_credit[4]),
     .req_track      (req_track[39:32]),
@@ -496,7 +499,7 @@ module ppc_top (
 
   ppc_slice u_slice5 (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (row_rst_n[2]),
     .req_valid      (req_valid[5]),
     .req_credit     (req_credit[5]),
     .req_track      (req_track[47:40]),
@@ -700,7 +703,7 @@ module ppc_top (
   logic block_idle;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!east_rst_n) begin
       request_sent_q <= 1'b0;
       lanes_idle_q   <= 1'b0;
       slices_idle_q  <= 1'b0;
