@@ -25,7 +25,11 @@ if {![info exists ::env(PPC_SCAN_FREE)]} {
 # drivers and loads
 # Each input comes from a register or repeater of the top, which BUFx4 stands for.
 # Each output drives such a repeater (0.6 fF) over about 20 um of wire (0.17 fF/um).
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views for the top are written without the drivers (PPC_VIEWS), because
+# a view folds an input's driver into every arc of that input.
+if {![info exists ::env(PPC_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # port groups

@@ -12,4 +12,7 @@ set texel [dict get [ppc_slice_geometry] spare_sites texel]
 ppc_add_spares texel $texel $spare_mix
 ppc_add_spares miss [ppc_centroid {u_miss_unit.u_mshr_file.* u_miss_unit.u_miss_port.*} $texel] $spare_mix
 
+# supply pins of the new cells
+global_connect
+
 ppc_scan_stitch $::env(SCAN_CHAINS) scan_in scan_out $::env(REPORTS_DIR)/scan_chains.rpt

@@ -14,10 +14,10 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 
 # the slice's abstract and timing views, from its own run
-SLICE_RESULTS ?= $(PPC_ROOT)/build/ppc_slice/pnr/results/asap7/ppc_slice/base
-SLICE_LEF ?= $(SLICE_RESULTS)/ppc_slice.lef
-SLICE_SLOW_LIB ?= $(SLICE_RESULTS)/ppc_slice.lib
-SLICE_FAST_LIB ?= $(SLICE_SLOW_LIB)
+SLICE_VIEWS ?= $(PPC_ROOT)/build/ppc_slice/views
+SLICE_LEF ?= $(SLICE_VIEWS)/ppc_slice.lef
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppc_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppc_slice_fast.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
 
