@@ -90,6 +90,34 @@ module ppc_regfile (
   assign busy_error_set  = (level_write || command_write) && !idle;
   assign level_perform   = level_write && idle && !range_error_set;
 
+  // Write stage. A performed table write lands one cycle later, so that the 128
+  // field gates see registers and not the decode, range check and idle term.
+  logic        table_write_q;
+  logic [4:0]  table_entry_q;
+  logic [1:0]  table_field_q;
+  logic [31:0] table_data_q;
+  logic        table_stage_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      table_write_q <= 1'b0;
+    else
+      table_write_q <= level_perform;
+  end
+
+  ppc_clock_gate u_table_stage_gate (
+    .clk         (clk),
+    .enable      (level_perform),
+    .test_enable (scan_en),
+    .gated_clk   (table_stage_clk)
+  );
+
+  always_ff @(posedge table_stage_clk) begin
+    table_entry_q <= level_entry;
+    table_field_q <= level_field;
+    table_data_q  <= access_wdata;
+  end
+
   // Level table
   logic [25:0] base_lo [32];
   logic [7:0]  base_hi [32];
@@ -112,7 +140,7 @@ module ppc_regfile (
     // Reset opens the gates so that the table clears
     always_comb begin
       for (int f = 0; f < 4; f++)
-        field_write[f] = !rst_n || (level_perform && level_entry == 5'(e) && level_field == 2'(f));
+        field_write[f] = !rst_n || (table_write_q && table_entry_q == 5'(e) && table_field_q == 2'(f));
     end
 
     ppc_clock_gate u_base_lo_gate (
@@ -147,14 +175,14 @@ module ppc_regfile (
       if (!rst_n)
         base_lo_q <= '0;
       else
-        base_lo_q <= access_wdata[31:6];
+        base_lo_q <= table_data_q[31:6];
     end
 
     always_ff @(posedge base_hi_clk) begin
       if (!rst_n)
         base_hi_q <= '0;
       else
-        base_hi_q <= access_wdata[7:0];
+        base_hi_q <= table_data_q[7:0];
     end
 
     always_ff @(posedge size_clk) begin
@@ -162,8 +190,8 @@ module ppc_regfile (
         width_q  <= '0;
         height_q <= '0;
       end else begin
-        width_q  <= write_width;
-        height_q <= write_height;
+        width_q  <= table_data_q[12:0];
+        height_q <= table_data_q[28:16];
       end
     end
 
@@ -171,7 +199,7 @@ module ppc_regfile (
       if (!rst_n)
         stride_q <= '0;
       else
-        stride_q <= write_stride;
+        stride_q <= table_data_q[8:0];
     end
 
     assign base_lo[e] = base_lo_q;

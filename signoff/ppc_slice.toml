@@ -2,10 +2,14 @@
 include = "signoff/ppc_slice.limits.toml"
 design = "designs/ppc_slice.json"
 
+# The layout judged: the final one by default; CI passes the placed one.
+[vars]
+layout = "build/ppc_slice/ppc_slice_final"
+
 [files]
 synth = "build/ppc_slice/synth/ppc_slice.v"
-def = "build/ppc_slice/ppc_slice_final.def"
-gds = "build/ppc_slice/ppc_slice_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +18,29 @@ sdc = ["constraints/ppc_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ppc_slice_shift.sdc"]
+
+# Port budgets of the partition, derived in the specification: every port is
+# registered inside, so the top takes 60% of the period, the broadcasts from the
+# east strip 75%, and scan_en 25% for its tree into every flop.
+[[timing.port]]
+name = "scan_en"
+input_pct = [0, 25]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "fill_*"
+input_pct = [0, 75]
+
+[[timing.port]]
+name = "ctl_*"
+input_pct = [0, 75]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -2,10 +2,14 @@
 include = "signoff/ppc_top.limits.toml"
 design = "design.json"
 
+# The layout judged: the final one by default; CI passes the placed one.
+[vars]
+layout = "build/ppc_top/ppc_top_final"
+
 [files]
 synth = "build/ppc_top/synth/ppc_top.v"
-def = "build/ppc_top/ppc_top_final.def"
-gds = "build/ppc_top/ppc_top_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +18,18 @@ sdc = ["constraints/ppc_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ppc_top_shift.sdc"]
+
+# Drivers and loads of every port, and the scan ports' budget; the tracker,
+# memory and register ports' budgets are the specification's.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
 
 [[macro]]
 name = "fakeram7_128x64"

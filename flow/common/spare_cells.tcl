@@ -23,7 +23,7 @@ proc ppc_add_spares {name center mix} {
             set inst [odb::dbInst_create $block $master spare_${name}_${kind}_$k]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
                 switch [$mterm getName] {
                     CLK { $iterm connect $clock }
                     SE { $iterm connect $enable }
