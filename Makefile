@@ -111,9 +111,9 @@ ABSTRACT_STAGE ?= 3_place
 SLICE_VIEWS = build/ppc_slice/views
 abstract: $(RESULTS)/$(ABSTRACT_STAGE).odb
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    PPC_ODB=$< PPC_SDC=$(SDC) PPC_CORNER=$$corner PPC_VIEWS_DIR=$(SLICE_VIEWS) \
-	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" \
 	    $(call pnr_script,flow/common/write_views.tcl,$(BUILD)/views_$$corner.log) || exit 1; \
 	done
 
@@ -126,3 +126,4 @@ ci:
 .PHONY: model
 model:
 	$(MAKE) -C model/murphi BUILD=$(ROOT)/build/murphi
+include tools/equiv.mk

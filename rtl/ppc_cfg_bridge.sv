@@ -107,6 +107,7 @@ module ppc_cfg_bridge (
   // clk side
   logic       req_sync;
   logic       capture;
+  logic       capture_q;
   logic       busy;
   logic [4:0] settle_count;
   logic       settled;
@@ -123,6 +124,8 @@ module ppc_cfg_bridge (
   // clk_cfg side is about to take. Wait 31 cycles, which with the reset
   // itself outlast the 3 clk_cfg cycles that take, so that the access is not
   // repeated and read_data is not reloaded under it.
+  // The access is performed one cycle after it is copied, so that the register
+  // file can check the copied write data in a cycle of its own.
   assign settled = &settle_count;
   assign capture = req_sync && !busy && settled;
 
@@ -130,13 +133,15 @@ module ppc_cfg_bridge (
     if (!rst_n) begin
       settle_count <= '0;
       busy         <= 1'b0;
+      capture_q    <= 1'b0;
       access_valid <= 1'b0;
       bridge_ack   <= 1'b0;
     end else begin
       if (!settled)
         settle_count <= settle_count + 5'd1;
       busy         <= req_sync && (busy || capture);
-      access_valid <= capture;
+      capture_q    <= capture;
+      access_valid <= capture_q;
       bridge_ack   <= req_sync && (bridge_ack || access_valid);
     end
   end

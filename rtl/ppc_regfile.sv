@@ -76,9 +76,13 @@ module ppc_regfile (
   assign write_height = access_wdata[28:16];
   assign write_stride = access_wdata[8:0];
 
-  assign size_legal   = write_width >= 13'd1 && write_width <= 13'd4080
-                     && write_height >= 13'd1 && write_height <= 13'd4092;
-  assign stride_legal = write_stride >= 9'd1 && write_stride <= 9'd256;
+  // The write data is stable for a cycle before access_valid rises, so the
+  // range checks are registered.
+  always_ff @(posedge clk) begin
+    size_legal   <= write_width >= 13'd1 && write_width <= 13'd4080
+                 && write_height >= 13'd1 && write_height <= 13'd4092;
+    stride_legal <= write_stride >= 9'd1 && write_stride <= 9'd256;
+  end
 
   assign level_write   = access_valid && access_write && level_hit;
   assign command_write = access_valid && access_write && command_hit;

@@ -65,21 +65,21 @@ module ppc_top (
 
   // Every unit leaves reset at the same edge, two after the synchronizer: the
   // slices through a register beside their row and their own boundary
-  // register, the lanes and the east strip through two registers beside them.
-  // The synchronizer's output then drives five registers, each near its
-  // loads, because no one register can reach the whole die in a cycle.
+  // register, each lane and each east-strip unit through two registers, the
+  // last one its own. The reset then never has to cross the die or fan out to
+  // a whole strip in one cycle.
   logic [2:0] row_rst_n;
   logic       west_rst_early_n;
   logic       east_rst_early_n;
-  logic       west_rst_n;
-  logic       east_rst_n;
+  logic [5:0] west_rst_n;
+  logic [9:0] east_rst_n;
 
   always_ff @(posedge clk) begin
     row_rst_n        <= {3{reset_sync_n}};
     west_rst_early_n <= reset_sync_n;
     east_rst_early_n <= reset_sync_n;
-    west_rst_n       <= west_rst_early_n;
-    east_rst_n       <= east_rst_early_n;
+    west_rst_n       <= {6{west_rst_early_n}};
+    east_rst_n       <= {10{east_rst_early_n}};
   end
 
   // Lane to slice
@@ -148,7 +148,7 @@ module ppc_top (
   // West strip
   ppc_lane u_lane0 (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (west_rst_n[0]),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[0]),
     .trk_req_ready   (trk_req_ready[0]),
@@ -179,7 +179,7 @@ module ppc_top (
 
   ppc_lane u_lane1 (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (west_rst_n[1]),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[1]),
     .trk_req_ready   (trk_req_ready[1]),
@@ -210,7 +210,7 @@ module ppc_top (
 
   ppc_lane u_lane2 (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (west_rst_n[2]),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[2]),
     .trk_req_ready   (trk_req_ready[2]),
@@ -241,7 +241,7 @@ module ppc_top (
 
   ppc_lane u_lane3 (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (west_rst_n[3]),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[3]),
     .trk_req_ready   (trk_req_ready[3]),
@@ -272,7 +272,7 @@ module ppc_top (
 
   ppc_lane u_lane4 (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (west_rst_n[4]),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[4]),
     .trk_req_ready   (trk_req_ready[4]),
@@ -303,7 +303,7 @@ module ppc_top (
 
   ppc_lane u_lane5 (
     .clk             (clk),
-    .rst_n           (west_rst_n),
+    .rst_n           (west_rst_n[5]),
     .scan_en         (scan_en),
     .trk_req_valid   (trk_req_valid[5]),
     .trk_req_ready   (trk_req_ready[5]),
@@ -538,7 +538,7 @@ module ppc_top (
 
   ppc_miss_arbiter u_miss_arbiter (
     .clk         (clk),
-    .rst_n       (east_rst_n),
+    .rst_n       (east_rst_n[0]),
     .scan_en     (scan_en),
     .miss_valid  (miss_valid),
     .miss_line   (miss_line),
@@ -564,7 +564,7 @@ module ppc_top (
 
   ppc_coalescer u_coalescer (
     .clk         (clk),
-    .rst_n       (east_rst_n),
+    .rst_n       (east_rst_n[1]),
     .scan_en     (scan_en),
     .miss_valid  (arbiter_valid),
     .miss_slice  (arbiter_slice),
@@ -592,7 +592,7 @@ module ppc_top (
 
   ppc_line_address u_line_address (
     .clk          (clk),
-    .rst_n        (east_rst_n),
+    .rst_n        (east_rst_n[2]),
     .scan_en      (scan_en),
     .in_valid     (alloc_valid),
     .in_index     (alloc_index),
@@ -616,7 +616,7 @@ module ppc_top (
 
   ppc_axi_read u_axi_read (
     .clk           (clk),
-    .rst_n         (east_rst_n),
+    .rst_n         (east_rst_n[3]),
     .scan_en       (scan_en),
     .in_valid      (address_valid),
     .in_index      (address_index),
@@ -650,7 +650,7 @@ module ppc_top (
 
   ppc_fill_broadcast u_fill_broadcast (
     .clk         (clk),
-    .rst_n       (east_rst_n),
+    .rst_n       (east_rst_n[4]),
     .scan_en     (scan_en),
     .beat_valid  (beat_valid),
     .beat_second (beat_second),
@@ -670,7 +670,7 @@ module ppc_top (
   for (genvar r = 0; r < 3; r++) begin : g_row
     ppc_row_repeater u_repeater (
       .clk               (clk),
-      .rst_n             (east_rst_n),
+      .rst_n             (east_rst_n[6 + r]),
       .scan_en           (scan_en),
       .in_fill_valid     (fill_valid[2*r +: 2]),
       .in_fill_mshr      (fill_mshr[6*r +: 6]),
@@ -703,7 +703,7 @@ module ppc_top (
   logic block_idle;
 
   always_ff @(posedge clk) begin
-    if (!east_rst_n) begin
+    if (!east_rst_n[9]) begin
       request_sent_q <= 1'b0;
       lanes_idle_q   <= 1'b0;
       slices_idle_q  <= 1'b0;
@@ -736,7 +736,7 @@ module ppc_top (
     .cfg_wdata    (cfg_wdata),
     .cfg_rdata    (cfg_rdata),
     .clk          (clk),
-    .rst_n        (east_rst_n),
+    .rst_n        (east_rst_n[5]),
     .access_valid (access_valid),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -747,7 +747,7 @@ module ppc_top (
 
   ppc_regfile u_regfile (
     .clk            (clk),
-    .rst_n          (east_rst_n),
+    .rst_n          (east_rst_n[6]),
     .scan_en        (scan_en),
     .access_valid   (access_valid),
     .access_write   (access_write),

@@ -14,6 +14,7 @@ SRAM_LIB = $(KIT_LIB_DIR)/fakeram7_128x64.lib
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SLOW_LIBS = $(call kit_libs,L,SS) $(call kit_libs,SL,SS) $(SRAM_LIB)
 FAST_LIBS = $(call kit_libs,L,FF) $(call kit_libs,SL,FF) $(SRAM_LIB)
+TYPICAL_LIBS = $(call kit_libs,L,TT) $(call kit_libs,SL,TT) $(SRAM_LIB)
 
 # Cells kept out of synthesis and repair. Flops stay LVT, DFFHQx4 has no scan twin,
 # scan flops come in only by the swap after the floorplan, and clock gates only
