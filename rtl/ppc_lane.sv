@@ -83,8 +83,23 @@ module ppc_lane (
   assign skid_empty = skid_count == 2'd0;
 
   assign slc_req_valid = (pin_valid | !skid_empty) & has_credit;
-  assign request_out = skid_empty ? pin_request : skid_entry[skid_read_ptr];
   assign {slc_req_track, slc_req_image, slc_req_level, slc_req_x, slc_req_y} = request_out;
+
+  // The request bus crosses a slice to reach the far column, so its source is
+  // chosen by one-hot select registers, one copy for each group of bits, in
+  // place of a select decoded from the skid count and fanned out to every bit.
+  localparam int SELECT_COPIES = 4;
+  localparam int GROUP_BITS = (REQUEST_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+
+  logic [2:0] select_next;
+  logic [2:0] select_q [SELECT_COPIES];
+
+  for (genvar b = 0; b < REQUEST_BITS; b++) begin : gen_request_bit
+    localparam int COPY = b / GROUP_BITS;
+    assign request_out[b] = (select_q[COPY][0] & pin_request[b])
+                          | (select_q[COPY][1] & skid_entry[0][b])
+                          | (select_q[COPY][2] & skid_entry[1][b]);
+  end
 
   assign skid_pop = !skid_empty & has_credit;
   assign skid_push = pin_valid & !(skid_empty & has_credit);
@@ -140,6 +155,33 @@ module ppc_lane (
   end
 
   assign trk_req_ready = ready_q;
+
+  // Source of the request after this edge: the pin register while the skid
+  // buffer is empty, else the skid head. An entry that stays is the head;
+  // when none stays, the head is the one pushed at this edge.
+  logic       skid_read_ptr_next;
+  logic [1:0] skid_remaining;
+
+  assign skid_read_ptr_next = skid_pop ? !skid_read_ptr : skid_read_ptr;
+  assign skid_remaining = skid_count - 2'(skid_pop);
+
+  always_comb begin
+    if (skid_count_next == 2'd0)
+      select_next = 3'b001;
+    else if (skid_remaining != 2'd0)
+      select_next = skid_read_ptr_next ? 3'b100 : 3'b010;
+    else
+      select_next = skid_write_ptr ? 3'b100 : 3'b010;
+  end
+
+  for (genvar c = 0; c < SELECT_COPIES; c++) begin : gen_select
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        select_q[c] <= 3'b001;
+      else
+        select_q[c] <= select_next;
+    end
+  end
 
   // Return FIFO: head register at the pins and a body of the other entries
   logic                   head_free;
@@ -242,6 +284,7 @@ module ppc_lane (
   assign idle = !pin_valid & skid_empty & !trk_rsp_valid & body_empty;
 
   // Checks
+  request_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slc_req_valid |-> request_out == (skid_empty ? pin_request : skid_entry[skid_read_ptr]));
   skid_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
   return_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(body_push && !body_pop && body_count == 4'(BODY_DEPTH)));
   credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= 3'(INPUT_CREDITS));
