@@ -91,8 +91,14 @@ picture: $(PLACED_DEF)
 	    PPC_EXTRA_LEFS="$(PICTURE_LEFS)" PPC_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 
+ifeq ($(LEVEL),ppc_slice)
 check: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG)
+else
+check: $(PLACED_DEF)
+	python3 flow/check_top_floorplan.py --def $(PLACED_DEF) --config $(FLOW_CONFIG) \
+	    --slice-lef build/ppc_slice/views/ppc_slice.lef
+endif
 
 early: $(PLACED_DEF)
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF)

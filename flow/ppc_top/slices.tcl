@@ -24,3 +24,7 @@ puts $figures [format "channels       %.3f um between columns, %.3f um between r
 puts $figures [format "strips         %.3f um west, %.3f um east, %.3f um of rows cut beside each slice" $west_rows $east_rows $slice_halo]
 close $figures
 puts [exec cat $::env(REPORTS_DIR)/floorplan_figures.txt]
+
+# Every flop of the strips becomes a scan flop; the chains are stitched later.
+source $::env(PPC_ROOT)/flow/common/scan_swap.tcl
+ppc_scan_swap scan_en
