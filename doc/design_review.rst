@@ -6,7 +6,7 @@ in it and who had only the requirements and the plan. They worked concrete
 cases through it and reported faults that they could show. A second review
 of the plan added cases 11 to 13. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
-their plusargs (see the testbench section of the README).
+their plusargs and cases by the name that the bench prints for them.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,8 @@ their plusargs (see the testbench section of the README).
        joins the wake-up, a held lookup is repeated every cycle, and tag
        updates forward into T and D.
      - Pipeline model (one valid way per tag, no fetch of a valid line);
-       bench case ``held_fill``.
+       bench cases ``held_fill`` and ``held_fill_corner_0`` to ``_3``
+       (``+test=directed``, ``+test=lanes``).
    * - 2
      - A registered ready cannot stop a request already on the wire, so a
        stalled slice overwrites a held request. The return path has the same
@@ -35,23 +36,25 @@ their plusargs (see the testbench section of the README).
      - medium
      - Credits both ways: a 4-entry slice input FIFO with ``req_credit`` and
        a 12-entry return FIFO per lane whose credits stage A takes.
-     - Bench runs ``random``, with full-rate requests, random fills and
-       random ``trk_rsp_ready``; FIFO assertions; the workload's figures.
+     - Bench runs ``+test=random`` (three seeds) and the case
+       ``full_rate``; the lane and slice FIFO assertions; the workload's
+       figures.
    * - 3
      - The hit latency missed the lane interface's registers and a register
        in front of the SRAM latch, giving 14 to 16 cycles.
      - medium
      - No register between the pin register and the slice; the SRAM latch
        is stage A; every edge is listed in the specification.
-     - ``FIGURE hit_latency_cycles`` of the workload run.
+     - ``FIGURE hit_latency_cycles`` of ``+test=workload`` and the case
+       ``hit_latency``.
    * - 4
      - A width of 4096 lets the right column of a quad at x = 4095 fall in
        tile 256, which wraps to tile 0.
      - high
      - Widths 1 to 4080 and heights 1 to 4092; other writes are refused and
        set ``RANGE_ERR``.
-     - Bench run ``edges`` (largest size with distinct data in tile 0 and
-       the padded tiles; refused writes).
+     - Bench cases ``largest_level`` and ``range_errors``
+       (``+test=edges``).
    * - 5
      - A hit held between D and its SRAM read by return backpressure is not
        pinned, so its way can be victimised and overwritten before the read.
@@ -66,7 +69,9 @@ their plusargs (see the testbench section of the README).
      - medium
      - The replicate is encoded as a zero weight in stage C; corners with a
        zero weight are hits, and the texel select takes the in-image pixel.
-     - Bench run ``edges`` with ``PPC_REVISION_B``; the ECO's cell count.
+     - Bench case ``revision_b_waiting`` (``+test=edges``), which needs the
+       revision B netlist and has not run on it yet; the ECO's cell count,
+       not built yet.
    * - 7
      - The register port could acknowledge a read after ``rst_n`` cleared its
        data.
@@ -74,28 +79,31 @@ their plusargs (see the testbench section of the README).
      - The read data hold register has no reset; an access taken before the
        reset completes with its old result; no acknowledge after that until
        the ``clk`` domain leaves reset.
-     - Bench run ``reset_sweep``.
+     - Bench cases ``rst_n_sweep_read`` and ``rst_n_sweep_write``
+       (``+test=reset_sweep``).
    * - 8
      - Port registers of the two edges were not kept within 30 ps of one
        mean arrival once the strips were balanced to the slice leaves.
      - medium
      - Port registers of both edges form one balanced group; only the
        slice-facing strip registers are balanced to the slice leaves.
-     - Routed timing of the top at both corners (first full pass).
+     - Routed timing of the top at both corners, with port-register skew;
+       not run yet (needs the clock trees).
    * - 9
      - The texel channel was sized from one pair's pins; four macros put 552
        pins and 512 fill wires through it.
      - medium
      - Channel of at least 18 um and a 12 to 20 um band north of the macros.
-     - Slice global-route congestion map; the floorplan check in CI.
+     - The slice floorplan check in CI (channel of 20 um, at least 18);
+       the global-route congestion map, not run yet.
    * - 10
      - Drop along the slice's M5 straps between sparse M6 taps exceeds the
        slice's share.
      - medium
      - M6 straps at 10 um or less over the macro block; the slice's own
        analysis is fed only at the M6 crossings.
-     - Slice IR run with those sources; the flat IR script (first full
-       pass).
+     - Slice IR run fed at the M6 crossings and the flat IR script; not
+       run yet.
    * - 11
      - A request held in stage D acts on its old lookup: a fill of its line
        lands while it is held, and it allocates the line a second time; or a
@@ -105,20 +113,22 @@ their plusargs (see the testbench section of the README).
      - Stage D corrects every corner each cycle from the same cycle's tag
        write and victim invalidation, which replaces the two-cycle victim
        rule.
-     - Pipeline model; bench cases ``pfb_full_fill`` and
-       ``credits_out_same_set``.
+     - Pipeline model; bench cases ``pfb_full_fill``,
+       ``credits_out_same_set`` and ``held_fill_corner_0`` to ``_3``.
    * - 12
      - With a registered ready at both ends of the miss port, one miss can
        be taken twice while the next is lost, and its tracks wait forever.
      - high
      - Credits on the miss port: a 4-entry miss FIFO for each slice in the
        east strip and ``miss_credit`` in place of ``miss_ready``.
-     - Message model; bench run ``random`` (every request returns).
+     - Message model; bench runs ``+test=random`` and the cases
+       ``many_outstanding_0`` to ``_4`` (every request returns once).
    * - 13
      - Replays enter stage A without a return credit and can overflow the
        return FIFO while the tracker holds ``trk_rsp_ready`` low.
      - high
      - Every read that enters stage A, replay or new, takes a return credit
        at the stage A arbitration.
-     - Pipeline model (no read without a credit); bench case
-       ``rsp_stall_wakeups``.
+     - Pipeline model (no read without a credit); bench cases
+       ``rsp_stall_wakeups``, ``credit_stalls_lockstep`` and
+       ``credit_stalls_misses``.

@@ -436,8 +436,8 @@ the tile to the right of the last pixel and the tile below it inside the 8-bit
 tile column and the 10-bit tile row of a line.
 
 Software must keep the tracker lanes quiet while it writes the tables.
-``IDLE`` follows the block up to 4 ``clk`` cycles late, so a request taken in
-the 4 cycles before a write is performed, or between then and the rise of the
+``IDLE`` follows the block up to 5 ``clk`` cycles late, so a request taken in
+the 5 cycles before a write is performed, or between then and the rise of the
 write's ``cfg_ack``, may use the old or the new entry.
 
 Same address and same resource

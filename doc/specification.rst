@@ -414,10 +414,10 @@ the bus spans the die. A fill therefore reaches its slice two edges after its
 second beat is registered at the pins, and a table write three edges after the
 register file performs it.
 
-The block's idle term is gathered by a register beside the lanes, one for
-the slices and one in the east strip, and then by the block register, so
-``IDLE`` follows the block four cycles late. A request on its way from a lane
-into a slice is counted.
+The block's idle term is gathered by a register beside the lanes, one beside
+each slice row and then one for the slices, one in the east strip, and then by
+the block register, so ``IDLE`` follows the block up to five cycles late. A
+request on its way from a lane into a slice is counted.
 
 Hit latency
 -----------

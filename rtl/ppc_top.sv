@@ -72,14 +72,14 @@ module ppc_top (
   logic       west_rst_early_n;
   logic       east_rst_early_n;
   logic [5:0] west_rst_n;
-  logic [9:0] east_rst_n;
+  logic [10:0] east_rst_n;
 
   always_ff @(posedge clk) begin
     row_rst_n        <= {3{reset_sync_n}};
     west_rst_early_n <= reset_sync_n;
     east_rst_early_n <= reset_sync_n;
     west_rst_n       <= {6{west_rst_early_n}};
-    east_rst_n       <= {10{east_rst_early_n}};
+    east_rst_n       <= {11{east_rst_early_n}};
   end
 
   // Lane to slice
@@ -670,7 +670,7 @@ module ppc_top (
   for (genvar r = 0; r < 3; r++) begin : g_row
     ppc_row_repeater u_repeater (
       .clk               (clk),
-      .rst_n             (east_rst_n[6 + r]),
+      .rst_n             (east_rst_n[7 + r]),
       .scan_en           (scan_en),
       .in_fill_valid     (fill_valid[2*r +: 2]),
       .in_fill_mshr      (fill_mshr[6*r +: 6]),
@@ -692,30 +692,35 @@ module ppc_top (
     );
   end
 
-  // Idle, gathered by a register beside each group of sources and then one
-  // for the block, because the lanes and the east strip lie on opposite sides
-  // of the die. A request sent in the last cycle is counted, since it sits in
-  // a slice's input register before the slice's own idle register sees it.
-  logic lanes_idle_q;
-  logic slices_idle_q;
-  logic east_idle_q;
-  logic request_sent_q;
-  logic block_idle;
+  // Idle, gathered by registers beside each group of sources and then one for
+  // the block, because the lanes, the slice rows and the east strip lie apart.
+  // The slices' term passes a register beside each row first. A request sent
+  // in the last two cycles is counted, since it sits in a slice's input
+  // register before the slice's row register sees it.
+  logic       lanes_idle_q;
+  logic [2:0] row_slices_idle_q;
+  logic       slices_idle_q;
+  logic       east_idle_q;
+  logic [1:0] request_sent_q;
+  logic       block_idle;
 
   always_ff @(posedge clk) begin
-    if (!east_rst_n[9]) begin
-      request_sent_q <= 1'b0;
-      lanes_idle_q   <= 1'b0;
-      slices_idle_q  <= 1'b0;
-      east_idle_q    <= 1'b0;
-      block_idle     <= 1'b0;
+    if (!east_rst_n[10]) begin
+      request_sent_q    <= '0;
+      lanes_idle_q      <= 1'b0;
+      row_slices_idle_q <= '0;
+      slices_idle_q     <= 1'b0;
+      east_idle_q       <= 1'b0;
+      block_idle        <= 1'b0;
     end else begin
-      request_sent_q <= |req_valid;
-      lanes_idle_q   <= &lane_idle && !request_sent_q;
-      slices_idle_q  <= &slice_idle;
-      east_idle_q    <= arbiter_idle && coalescer_idle && address_idle && axi_idle && fill_idle
-                     && &row_idle;
-      block_idle     <= lanes_idle_q && slices_idle_q && east_idle_q;
+      request_sent_q    <= {request_sent_q[0], |req_valid};
+      lanes_idle_q      <= &lane_idle && !(|request_sent_q);
+      for (int r = 0; r < 3; r++)
+        row_slices_idle_q[r] <= &slice_idle[2*r +: 2];
+      slices_idle_q     <= &row_slices_idle_q;
+      east_idle_q       <= arbiter_idle && coalescer_idle && address_idle && axi_idle && fill_idle
+                        && &row_idle;
+      block_idle        <= lanes_idle_q && slices_idle_q && east_idle_q;
     end
   end
 
