@@ -17,6 +17,8 @@ module ppc_line_address (
 
   input  logic [1087:0]  level_base,
   input  logic [287:0]   level_stride,
+  input  logic [63:0]    level_base_set,
+  input  logic [31:0]    level_stride_set,
 
   output logic           out_valid,
   output logic [5:0]     out_index,
@@ -39,13 +41,21 @@ module ppc_line_address (
 
   assign entry = in_line[22:18];
 
+  // A field that was never written reads as 0
+  logic [1:0] entry_base_set;
+  logic       entry_stride_set;
+
   always_comb begin
-    entry_base   = '0;
-    entry_stride = '0;
+    entry_base       = '0;
+    entry_stride     = '0;
+    entry_base_set   = '0;
+    entry_stride_set = 1'b0;
     for (int e = 0; e < 32; e++) begin
       if (entry == 5'(e)) begin
-        entry_base   = entry_base | level_base[34*e +: 34];
-        entry_stride = entry_stride | level_stride[9*e +: 9];
+        entry_base       = entry_base | level_base[34*e +: 34];
+        entry_stride     = entry_stride | level_stride[9*e +: 9];
+        entry_base_set   = entry_base_set | level_base_set[2*e +: 2];
+        entry_stride_set = entry_stride_set | level_stride_set[e];
       end
     end
   end
@@ -61,8 +71,8 @@ module ppc_line_address (
     lookup_index  <= in_index;
     lookup_tile_x <= in_line[17:10];
     lookup_tile_y <= in_line[9:0];
-    lookup_base   <= entry_base;
-    lookup_stride <= entry_stride;
+    lookup_base   <= {entry_base_set[1] ? entry_base[33:26] : 8'b0, entry_base_set[0] ? entry_base[25:0] : 26'b0};
+    lookup_stride <= entry_stride_set ? entry_stride : 9'b0;
   end
 
   // Stage 2: partial products of the halves of tile_y, and column base

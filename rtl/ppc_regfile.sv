@@ -23,6 +23,8 @@ module ppc_regfile (
 
   output logic [1087:0] level_base,
   output logic [287:0]  level_stride,
+  output logic [63:0]   level_base_set,
+  output logic [31:0]   level_stride_set,
 
   output logic          ctl_wr_valid,
   output logic [4:0]    ctl_wr_index,
@@ -128,6 +130,7 @@ module ppc_regfile (
   logic [12:0] width   [32];
   logic [12:0] height  [32];
   logic [8:0]  stride  [32];
+  logic [3:0]  set_of  [32];
 
   for (genvar e = 0; e < 32; e++) begin : g_level
     logic [3:0]  field_write;
@@ -141,10 +144,21 @@ module ppc_regfile (
     logic [12:0] height_q;
     logic [8:0]  stride_q;
 
-    // Reset opens the gates so that the table clears
+    // The table itself has no reset. A field reads as 0 until it is first
+    // written, by a flag of its own, so that the reset reaches 128 flags and
+    // not the 2,200 table flops spread along the strip.
+    logic [3:0] field_set;
+
     always_comb begin
       for (int f = 0; f < 4; f++)
-        field_write[f] = !rst_n || (table_write_q && table_entry_q == 5'(e) && table_field_q == 2'(f));
+        field_write[f] = table_write_q && table_entry_q == 5'(e) && table_field_q == 2'(f);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        field_set <= '0;
+      else
+        field_set <= field_set | field_write;
     end
 
     ppc_clock_gate u_base_lo_gate (
@@ -175,42 +189,29 @@ module ppc_regfile (
       .gated_clk   (stride_clk)
     );
 
-    always_ff @(posedge base_lo_clk) begin
-      if (!rst_n)
-        base_lo_q <= '0;
-      else
-        base_lo_q <= table_data_q[31:6];
-    end
+    always_ff @(posedge base_lo_clk)
+      base_lo_q <= table_data_q[31:6];
 
-    always_ff @(posedge base_hi_clk) begin
-      if (!rst_n)
-        base_hi_q <= '0;
-      else
-        base_hi_q <= table_data_q[7:0];
-    end
+    always_ff @(posedge base_hi_clk)
+      base_hi_q <= table_data_q[7:0];
 
     always_ff @(posedge size_clk) begin
-      if (!rst_n) begin
-        width_q  <= '0;
-        height_q <= '0;
-      end else begin
-        width_q  <= table_data_q[12:0];
-        height_q <= table_data_q[28:16];
-      end
+      width_q  <= table_data_q[12:0];
+      height_q <= table_data_q[28:16];
     end
 
-    always_ff @(posedge stride_clk) begin
-      if (!rst_n)
-        stride_q <= '0;
-      else
-        stride_q <= table_data_q[8:0];
-    end
+    always_ff @(posedge stride_clk)
+      stride_q <= table_data_q[8:0];
 
     assign base_lo[e] = base_lo_q;
     assign base_hi[e] = base_hi_q;
     assign width[e]   = width_q;
     assign height[e]  = height_q;
     assign stride[e]  = stride_q;
+    assign set_of[e]  = field_set;
+
+    assign level_base_set[2*e +: 2] = {field_set[FIELD_BASE_HI], field_set[FIELD_BASE_LO]};
+    assign level_stride_set[e]      = field_set[FIELD_STRIDE];
 
     assign level_base[34*e +: 34] = {base_hi_q, base_lo_q};
     assign level_stride[9*e +: 9] = stride_q;
@@ -296,6 +297,8 @@ module ppc_regfile (
       FIELD_SIZE:    level_read = {3'b0, height[level_entry], 3'b0, width[level_entry]};
       default:       level_read = {23'b0, stride[level_entry]};
     endcase
+    if (!set_of[level_entry][level_field])
+      level_read = '0;
   end
 
   always_comb begin

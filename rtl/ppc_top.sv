@@ -585,6 +585,8 @@ module ppc_top (
   // Line address generator
   logic [1087:0] level_base;
   logic [287:0]  level_stride;
+  logic [63:0]   level_base_set;
+  logic [31:0]   level_stride_set;
   logic          address_valid;
   logic [5:0]    address_index;
   logic [33:0]   address_line;
@@ -597,8 +599,10 @@ module ppc_top (
     .in_valid     (alloc_valid),
     .in_index     (alloc_index),
     .in_line      (alloc_line),
-    .level_base   (level_base),
-    .level_stride (level_stride),
+    .level_base       (level_base),
+    .level_stride     (level_stride),
+    .level_base_set   (level_base_set),
+    .level_stride_set (level_stride_set),
     .out_valid    (address_valid),
     .out_index    (address_index),
     .out_address  (address_line),
@@ -762,8 +766,10 @@ module ppc_top (
     .idle           (block_idle),
     .error_valid    (error_valid),
     .error_address  (error_address),
-    .level_base     (level_base),
-    .level_stride   (level_stride),
+    .level_base       (level_base),
+    .level_stride     (level_stride),
+    .level_base_set   (level_base_set),
+    .level_stride_set (level_stride_set),
     .ctl_wr_valid   (ctl_wr_valid),
     .ctl_wr_index   (ctl_wr_index),
     .ctl_wr_width   (ctl_wr_width),
