@@ -1,0 +1,188 @@
+Layout runs
+===========
+
+One row for each run that decided something. Slack is at the slow corner
+(setup) with ideal clocks and placement parasitics, so hold is not judged
+before the clock tree. Overflow and DRC count need global and detailed
+routing, which no run has reached yet. Area is the standard-cell area of the
+placed design (macros and slices excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - ``slice-place-1``
+     - 4d308ef
+     - slice, ``PFB_DEPTH`` 32
+     - placement
+     - -0.007
+     - -0.038
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``slice_placement.rst``
+   * - ``slice-place-2``
+     - e7bad43
+     - slice, ``PFB_DEPTH`` 40
+     - placement
+     - +0.007
+     - 0.000
+     - not judged
+     - not run
+     - not run
+     - 4,954
+     - ``slice_placement.rst``
+   * - ``slice-place-3``
+     - ee47b46
+     - slice, spare flops clocked
+     - placement
+     - +0.007
+     - 0.000
+     - not judged
+     - not run
+     - not run
+     - 4,954
+     - ``slice_placement.rst``
+   * - ``top-place-1``
+     - 4d308ef
+     - top
+     - placement
+     - -0.522
+     - -13.923
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-2``
+     - bae855a
+     - top
+     - placement
+     - -0.396
+     - -8.782
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-3``
+     - 318bbe1
+     - top
+     - placement
+     - -0.122
+     - -0.331
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-4``
+     - 46ccdbb
+     - top
+     - placement
+     - -0.616
+     - -61.903
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-5``
+     - b8ff17f
+     - top
+     - placement
+     - -0.351
+     - -42.820
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-6``
+     - ee47b46
+     - top
+     - placement
+     - -0.283
+     - -484.476
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-7``
+     - 199be7d
+     - reset copies per unit, without the register-port change
+     - placement
+     - -0.084
+     - -0.907
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-8``
+     - 199be7d
+     - top
+     - placement
+     - -0.081
+     - -0.766
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-9``
+     - 7b3614b
+     - top with scan flops, lane select as in 199be7d
+     - placement
+     - -0.158
+     - -21.220
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-10``
+     - 7b3614b
+     - top with scan flops
+     - placement
+     - -0.400
+     - -165.896
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-11``
+     - 2ea9320
+     - top with scan flops
+     - placement
+     - -0.243
+     - -215.162
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-12``
+     - 7ff1554
+     - top with scan flops
+     - placement
+     - -0.083
+     - -0.606
+     - not judged
+     - not run
+     - not run
+     - 6,241 (synthesis)
+     - ``top_placement.rst``

@@ -1,0 +1,80 @@
+Top placement
+=============
+
+The top was placed on the slice's abstract and timing views written from
+``slice-place-3``, at the slow corner with both corners loaded. Rows exist only
+in the west strip (20.3 um) and the east strip (35.4 um), each about 300 um
+tall, so every path between a strip and the far slices, or along a strip,
+crosses a large part of the die. Each run below changed what its worst paths
+showed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Worst paths
+     - Change that followed
+     - WNS after (ns)
+   * - ``top-place-1``
+     - scan outputs from slice 5 (-0.522), the broadcast register's 48-way
+       requester lookup (-0.390), the idle term (-0.274)
+     - scan ports timed only in shift mode; requesters copied on the first
+       beat; idle gathered in two stages
+     - -0.396
+   * - ``top-place-2``
+     - fill bus from the broadcast register to the far slices (-0.396)
+     - a repeater register for each slice row
+     - -0.122
+   * - ``top-place-3``
+     - one reset register to the far slices (-0.122), AXI read data pins
+       (-0.059)
+     - reset register beside each row; memory pins held to the middle row
+     - -0.616
+   * - ``top-place-4``
+     - register port write data to the level table's gates (-0.616)
+     - memory pins back on the whole east edge
+     - -0.351
+   * - ``top-place-5``
+     - idle to the level table's gates (-0.351)
+     - table writes registered before the gates
+     - -0.283
+   * - ``top-place-6``
+     - one east reset register to the table (-0.283)
+     - a reset copy for each unit
+     - -0.084
+   * - ``top-place-7``
+     - range check of the write data (-0.084)
+     - access performed a cycle after it is copied
+     - -0.081
+   * - ``top-place-8``
+     - lane 3's request select fanned out to 53 bits (-0.081)
+     - scan swap at the top; replicated one-hot select registers
+     - -0.158, -0.400
+   * - ``top-place-10``
+     - slices' idle gathered in one register (-0.400)
+     - a register beside each row
+     - -0.243
+   * - ``top-place-11``
+     - the table's reset copy to 2,200 flops (-0.243)
+     - written-field flags in place of the table's reset
+     - -0.083
+
+``top-place-12`` ends at::
+
+    slow   setup WNS  -0.083 ns  TNS    -0.606 ns
+    fast   setup WNS   0.033 ns  TNS     0.000 ns
+    -82.8 u_slice3 u_lane3.body_count[3]
+    -63.6 axi_rdata[33] u_axi_read.beat_data[33]
+
+so the top stays 41 ps short of the -0.042 ns target, which is listed in
+``signoff/pending``. The remaining paths are slice 3's return into lane 3's
+return FIFO count across slice 2, and AXI data pins spread along the east edge
+to their registers. The runs also show that the placer spreads each east-strip
+unit along the strip, so that a different path fails in each run. The next
+step is to hold each unit to its part of the strip (the register port at the
+south end, the AXI port and coalescer beside the middle row, each row
+repeater beside its row) and to judge it at global route, where the long
+wires get their real layers.
+
+The placed top passes its floorplan check (aspect ratio 1.071, channels of
+9.72 um and 8.10 um, every pin on its interface's edge, 14,805 scan flops).

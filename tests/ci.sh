@@ -1,0 +1,67 @@
+#!/bin/bash
+# Checks of every landing: function at both levels, layout of both levels to
+# placement with the early sign-off and the floorplan checks, and equivalence.
+cd "$(dirname "$0")/.."
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), log $out/$name.log"
+        tail -20 "$out/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# function checks run beside the layout, four cores each
+function_check() {
+    signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants -j 4 --out "$out/$1_function"
+}
+function_check ppc_slice > "$out/ppc_slice_function.log" 2>&1 &
+slice_function=$!
+function_check ppc_top > "$out/ppc_top_function.log" 2>&1 &
+top_function=$!
+
+# slice layout to placement
+step slice_place make place LEVEL=ppc_slice
+step slice_floorplan make check LEVEL=ppc_slice
+step slice_slack python3 flow/check_slack.py ppc_slice
+step slice_layout_checks signoff run signoff/ppc_slice.toml --only placement,macros,grid \
+    -D layout=build/ppc_slice/ppc_slice_placed --out "$out/slice_layout"
+step slice_early signoff run signoff/ppc_slice.toml --early build/ppc_slice/ppc_slice_placed.def \
+    --out "$out/slice_early"
+
+# top layout to placement, on the slice's views
+step slice_views make abstract LEVEL=ppc_slice
+step top_place make place LEVEL=ppc_top
+step top_floorplan make check LEVEL=ppc_top
+step top_slack python3 flow/check_slack.py ppc_top
+step top_early signoff run signoff/ppc_top.toml --early build/ppc_top/ppc_top_placed.def \
+    --out "$out/top_early"
+
+# equivalence of the last netlists with the RTL
+step slice_equivalence make equiv LEVEL=ppc_slice
+step top_equivalence make equiv LEVEL=ppc_top
+
+wait_function() {
+    wait "$1"
+}
+step slice_function wait_function $slice_function
+cat "$out/ppc_slice_function.log" >> "$out/slice_function.log"
+step top_function wait_function $top_function
+cat "$out/ppc_top_function.log" >> "$out/top_function.log"
+tail -12 "$out/ppc_slice_function.log" "$out/ppc_top_function.log"
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
