@@ -542,6 +542,33 @@ Utilization. Every slice sits at 60% utilization, counted as standard cells
 and macros over the core on the final placement. The outline follows from the
 synthesized area, which the first synthesis gives.
 
+Sizes
+~~~~~
+
+The slice grows by about 300 cells for each PFB entry. Synthesis at the slow
+corner gave 17,068 cells at ``PFB_DEPTH`` 8 and 26,668 at 40, so no accepted
+depth reaches the 46,000 cells estimated for a slice; the depth is 40, the
+nearest, and nothing was added to make up the difference. With 4,954 um2 of
+standard cells after placement and four SRAMs of 361 um2 each, 60%
+utilization gives a slice of 122.04 x 91.26 um (core margin 1.08 um). The
+texel channel is 20 um wide, 2 um over the minimum for the macros' pin-access
+halos, and the band north of the macros is 16.2 um.
+
+The top synthesizes to 33,361 cells against the 32,000 estimated; the row
+repeaters added about 1,650 flops. With channels of 9.72 um between the
+columns and 8.10 um between the rows, a west strip of 20.27 um and an east
+strip of 35.39 um, the die is 321.62 x 300.24 um, an aspect ratio of 1.071.
+
+Slice port budgets. Every slice port meets a register just inside the
+boundary, and that path (a buffer, up to 30 um of wire and the setup time)
+takes about 100 ps at the slow corner. The lane ports and the miss port get
+60% of the period outside (500 ps) and keep 333 ps inside. The fill bus and
+the table writes come from the row repeaters across the neighbouring slice,
+so they get 75% outside (625 ps). ``scan_en`` changes only between shifts and
+its tree reaches every flop, so it gets 25% outside. Every input is driven by
+a ``BUFx4`` and every output loads 4 fF, which stands for a repeater of the
+top and about 20 um of wire.
+
 Power
 -----
 
