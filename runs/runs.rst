@@ -186,3 +186,14 @@ placed design (macros and slices excluded).
      - not run
      - 6,241 (synthesis)
      - ``top_placement.rst``
+   * - ``top-place-13``
+     - see its record
+     - top, open scan inputs tied to their own flop
+     - placement
+     - -0.085
+     - -0.772
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``

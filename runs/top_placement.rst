@@ -76,5 +76,11 @@ south end, the AXI port and coalescer beside the middle row, each row
 repeater beside its row) and to judge it at global route, where the long
 wires get their real layers.
 
+``top-place-13`` changed only the open scan inputs of the top's flops, which
+the equivalence check refused (``open pin SI has no source``): each now takes
+its own flop's output until the chains are stitched. It reads -0.085 ns
+(TNS -0.772 ns); the target's miss is the same 41 to 43 ps, and this run's
+figure stands in ``signoff/pending``.
+
 The placed top passes its floorplan check (aspect ratio 1.071, channels of
 9.72 um and 8.10 um, every pin on its interface's edge, 14,805 scan flops).

@@ -31,6 +31,26 @@ name = "scan_*"
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# In shift mode the interfaces keep their functional budgets, scaled to the
+# 10 ns shift clock where they are a share of the period.
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0, 0.375]
+output_ns = [0, 0.375]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]

@@ -28,3 +28,14 @@ puts [exec cat $::env(REPORTS_DIR)/floorplan_figures.txt]
 # Every flop of the strips becomes a scan flop; the chains are stitched later.
 source $::env(PPC_ROOT)/flow/common/scan_swap.tcl
 ppc_scan_swap scan_en
+
+# Until the top's chains are stitched, each scan input takes its own flop's
+# output, so that no input is left open; with scan_en low it is not read.
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} continue
+    set output_net [[$inst findITerm QN] getNet]
+    if {$output_net eq "NULL"} continue
+    $scan_input connect $output_net
+}
