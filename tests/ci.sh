@@ -61,7 +61,7 @@ step slice_function wait_function $slice_function
 cat "$out/ppc_slice_function.log" >> "$out/slice_function.log"
 step top_function wait_function $top_function
 cat "$out/ppc_top_function.log" >> "$out/top_function.log"
-tail -12 "$out/ppc_slice_function.log" "$out/ppc_top_function.log"
+tail -n 12 "$out/ppc_slice_function.log" "$out/ppc_top_function.log"
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
