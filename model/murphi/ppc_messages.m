@@ -81,7 +81,7 @@ var
   axi_reads: array[axi_slot_t] of axi_read_rec;
   axi_count: 0..AXI_READS;
 
--- Helpers
+-- Functions
 
 function slice_holds_mshr(s: slice_t; l: line_t): boolean;
 begin

@@ -101,7 +101,7 @@ type
 var
   slice: slice_rec;
 
--- Helpers
+-- Functions
 
 function set_of(l: line_t): set_t;
 begin
