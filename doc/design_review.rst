@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had taken no part
-in it and who had only the requirements and the plan. They worked concrete
-cases through it and reported faults that they could show. A second review
-of the plan added cases 11 to 13. Each row gives the failing case, its
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it; only faults shown by a failing
+case were kept. A second review of the plan added cases 11 to 13. The fixes
+are in the specification. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
 their plusargs and cases by the name that the bench prints for them.
 
