@@ -214,8 +214,15 @@ module ppc_lane (
   logic [3:0] write_ptr_if_free;
   logic [3:0] read_ptr_step;
 
-  assign count_if_held = body_count + 4'(slc_rsp_valid);
-  assign count_if_free = body_empty ? 4'd0 : body_count - 4'd1 + 4'(slc_rsp_valid);
+  // slc_rsp_valid comes across a slice, so both sums are formed without it and
+  // it only selects between them.
+  logic [3:0] count_up;
+  logic [3:0] count_down;
+
+  assign count_up      = body_count + 4'd1;
+  assign count_down    = body_empty ? 4'd0 : body_count - 4'd1;
+  assign count_if_held = slc_rsp_valid ? count_up : body_count;
+  assign count_if_free = slc_rsp_valid ? (body_empty ? 4'd0 : body_count) : count_down;
   assign write_ptr_step = body_write_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_write_ptr + 4'd1;
   assign write_ptr_if_held = slc_rsp_valid ? write_ptr_step : body_write_ptr;
   assign write_ptr_if_free = slc_rsp_valid && !body_empty ? write_ptr_step : body_write_ptr;

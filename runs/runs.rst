@@ -197,3 +197,25 @@ placed design (macros and slices excluded).
      - not run
      - not kept
      - ``top_placement.rst``
+   * - ``top-place-14``
+     - see its record
+     - top, memory pins facing the middle row again
+     - placement
+     - -0.128
+     - -1.207
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``
+   * - ``top-place-15``
+     - see its record
+     - top, return FIFO count formed ahead of the valid
+     - placement
+     - -0.073
+     - -0.585
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_placement.rst``

@@ -82,5 +82,21 @@ its own flop's output until the chains are stitched. It reads -0.085 ns
 (TNS -0.772 ns); the target's miss is the same 41 to 43 ps, and this run's
 figure stands in ``signoff/pending``.
 
+With the level table's reset gone, ``top-place-14`` held the memory port's
+pins to the middle row again: the AXI read data paths left the worst list
+(they were -0.083 ns) and the register file stayed clean, leaving slice 3's
+return valid into lane 3's return FIFO count at -0.128 ns. That path is a
+400 ps wire across slice 2 followed by the count's adder. ``top-place-15``
+forms both counts ahead of the valid, so that it only selects, and reads::
+
+    slow   setup WNS  -0.073 ns  TNS    -0.585 ns
+    -72.9 u_slice3 u_lane3.body_count[1]
+    -59.6 g_row[0].u_repeater.ctl_wr_valid u_slice1
+
+The rest of the miss is the wire itself. The plan leaves room for a repeater
+register pair on the return path (four spare cycles of hit latency), which
+would add one cycle to every hit; it has not been taken yet. ``top-place-15``
+is the figure in ``signoff/pending``.
+
 The placed top passes its floorplan check (aspect ratio 1.071, channels of
 9.72 um and 8.10 um, every pin on its interface's edge, 14,805 scan flops).

@@ -31,8 +31,12 @@ foreach lane {0 1 2 3 4 5} {
     set_io_pin_constraint -pin_names $names -region left:$y0-$y1
 }
 
-# memory port
-set_io_pin_constraint -pin_names [ports_named $block axi_*] -region right:*
+# The memory port faces the middle slice row, where the AXI unit, the coalescer
+# and the broadcast register sit, so that its pin registers stay beside it.
+set middle_row [[$block findInst u_slice3] getBBox]
+set memory_y0 [ord::dbu_to_microns [$middle_row yMin]]
+set memory_y1 [ord::dbu_to_microns [$middle_row yMax]]
+set_io_pin_constraint -pin_names [ports_named $block axi_*] -region right:$memory_y0-$memory_y1
 
 # The register port and its clock and reset sit under the bridge at the south end of
 # the east strip, the test ports and rst_n under the west column.
