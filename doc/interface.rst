@@ -225,8 +225,8 @@ Latency
 ~~~~~~~
 
 A request that hits in its slice, with no fill, replay or backpressure in its
-way, returns 12 cycles after it is taken: the return handshake can complete at
-the twelfth rising edge after the edge that took the request, when
+way, returns 13 cycles after it is taken: the return handshake can complete at
+the thirteenth rising edge after the edge that took the request, when
 ``trk_rsp_ready`` is high. An outside quad has the same latency.
 
 AXI4 read port (east edge)

@@ -370,8 +370,8 @@ Top
      - west strip
      - For each lane a pin register, a two-entry skid buffer that passes
        straight through when empty, a credit counter for the slice input
-       FIFO (4), and the 12-entry return FIFO whose head is the return pin
-       register.
+       FIFO (4), a return repeater register, and the 12-entry return FIFO
+       whose head is the return pin register.
    * - miss arbiter and coalescer
      - east strip
      - A 4-entry miss FIFO for each slice, round-robin over the six, one
@@ -394,7 +394,8 @@ Top
    * - row repeaters
      - east strip, beside each slice row
      - One register stage for the fill bus, the fill valids and MSHR numbers
-       and the table writes of the row's two slices.
+       and the table writes of the row's two slices, with a copy of the table
+       write registers for each slice.
    * - register bridge
      - east strip, south end
      - ``clk_cfg`` side handshake, two-flop synchronizers on request and
@@ -452,13 +453,19 @@ Counted in ``clk`` edges from the edge that takes the request at the pins:
    * - 10
      - O, the slice return register
    * - 11
-     - return FIFO head, which drives the return pins
+     - return repeater in the west strip
    * - 12
+     - return FIFO head, which drives the return pins
+   * - 13
      - the tracker takes the sample
 
-A hit therefore takes 12 cycles against the limit of 16. The skid buffer, the
-input FIFO and the return FIFO pass straight through when empty. The four
-spare cycles allow at most two repeater register pairs.
+A hit therefore takes 13 cycles against the limit of 16. The return repeater
+is the one repeater register of the return direction. Placement showed the
+return of an east-column slice, which crosses the west-column slice of its
+row, 73 ps too long when it had to reach the return FIFO's count in the same
+cycle. The skid buffer, the
+input FIFO and the return FIFO pass straight through when empty. The three
+spare cycles allow one more repeater register in each direction.
 
 Clocks, resets and test
 -----------------------

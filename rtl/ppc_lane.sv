@@ -1,8 +1,9 @@
 // Tracker lane interface in the west strip, one per lane.
 // Requests are registered at the pins and go to the slice while a credit for its input
 // FIFO is held, and a two-entry skid buffer catches what arrives while they cannot.
-// Samples from the slice pass through a 12-entry return FIFO whose head is the return
-// pin register, and each sample the tracker takes returns one credit to the slice.
+// Samples from the slice pass a repeater register and then a 12-entry return FIFO whose
+// head is the return pin register, and each sample the tracker takes returns one credit
+// to the slice.
 
 module ppc_lane (
   input  logic        clk,
@@ -183,6 +184,31 @@ module ppc_lane (
     end
   end
 
+  // Return repeater. A sample from a slice of the east column crosses the west
+  // column's slice, so it is registered as it reaches the strip and the FIFO
+  // logic below starts from a register.
+  logic                   return_valid;
+  logic                   return_clk;
+  logic [SAMPLE_BITS-1:0] slice_sample;
+
+  ppc_clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (slc_rsp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
+    slice_sample <= {slc_rsp_track, slc_rsp_sample, slc_rsp_outside};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      return_valid <= 1'b0;
+    else
+      return_valid <= slc_rsp_valid;
+  end
+
   // Return FIFO: head register at the pins and a body of the other entries
   logic                   head_free;
   logic                   head_load;
@@ -193,19 +219,17 @@ module ppc_lane (
   logic [3:0]             body_read_ptr;
   logic [SAMPLE_BITS-1:0] body_entry [BODY_DEPTH];
   logic [SAMPLE_BITS-1:0] body_head;
-  logic [SAMPLE_BITS-1:0] slice_sample;
   logic                   body_push;
   logic                   body_pop;
 
-  assign slice_sample = {slc_rsp_track, slc_rsp_sample, slc_rsp_outside};
   assign body_empty = body_count == 4'd0;
 
   // trk_rsp_ready arrives late in the cycle, so every next state below is formed
   // for both values of head_free and head_free only selects at the end.
   assign head_free = !trk_rsp_valid | trk_rsp_ready;
-  assign head_load = head_free & (!body_empty | slc_rsp_valid);
+  assign head_load = head_free & (!body_empty | return_valid);
   assign body_pop = head_free & !body_empty;
-  assign body_push = slc_rsp_valid & (!head_free | !body_empty);
+  assign body_push = return_valid & (!head_free | !body_empty);
 
   logic [3:0] count_if_held;
   logic [3:0] count_if_free;
@@ -214,18 +238,17 @@ module ppc_lane (
   logic [3:0] write_ptr_if_free;
   logic [3:0] read_ptr_step;
 
-  // slc_rsp_valid comes across a slice, so both sums are formed without it and
-  // it only selects between them.
+  // Both sums are formed without return_valid, which only selects between them.
   logic [3:0] count_up;
   logic [3:0] count_down;
 
   assign count_up      = body_count + 4'd1;
   assign count_down    = body_empty ? 4'd0 : body_count - 4'd1;
-  assign count_if_held = slc_rsp_valid ? count_up : body_count;
-  assign count_if_free = slc_rsp_valid ? (body_empty ? 4'd0 : body_count) : count_down;
+  assign count_if_held = return_valid ? count_up : body_count;
+  assign count_if_free = return_valid ? (body_empty ? 4'd0 : body_count) : count_down;
   assign write_ptr_step = body_write_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_write_ptr + 4'd1;
-  assign write_ptr_if_held = slc_rsp_valid ? write_ptr_step : body_write_ptr;
-  assign write_ptr_if_free = slc_rsp_valid && !body_empty ? write_ptr_step : body_write_ptr;
+  assign write_ptr_if_held = return_valid ? write_ptr_step : body_write_ptr;
+  assign write_ptr_if_free = return_valid && !body_empty ? write_ptr_step : body_write_ptr;
   assign read_ptr_step = body_read_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_read_ptr + 4'd1;
 
   // Body entries. Every sample from the slice is written at the write pointer, which
@@ -237,7 +260,7 @@ module ppc_lane (
 
     ppc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slc_rsp_valid && body_write_ptr == 4'(i)),
+      .enable      (return_valid && body_write_ptr == 4'(i)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -278,7 +301,7 @@ module ppc_lane (
       body_write_ptr <= '0;
       body_read_ptr <= '0;
     end else begin
-      trk_rsp_valid <= !head_free | !body_empty | slc_rsp_valid;
+      trk_rsp_valid <= !head_free | !body_empty | return_valid;
       slc_rsp_credit <= trk_rsp_valid & trk_rsp_ready;
       body_count <= head_free ? count_if_free : count_if_held;
       body_write_ptr <= head_free ? write_ptr_if_free : write_ptr_if_held;
@@ -288,7 +311,7 @@ module ppc_lane (
     end
   end
 
-  assign idle = !pin_valid & skid_empty & !trk_rsp_valid & body_empty;
+  assign idle = !pin_valid & skid_empty & !return_valid & !trk_rsp_valid & body_empty;
 
   // Checks
   request_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slc_req_valid |-> request_out == (skid_empty ? pin_request : skid_entry[skid_read_ptr]));

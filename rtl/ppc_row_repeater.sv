@@ -3,9 +3,10 @@
 // The fill data, fill valids and table writes are broadcast from the east strip
 // to all six slices, across the die. Each row of two slices takes them through
 // its own register stage, placed in the strip beside the row, so that no wire
-// from the broadcast register has to reach the far slices in one cycle. Fills
-// and table writes arrive one cycle later than without it, which only the miss
-// latency sees.
+// from the broadcast register has to reach the far slices in one cycle. The
+// table writes have a copy for each slice, because the level table pins of the
+// west column's slice lie next to the west strip. Fills and table writes arrive
+// one cycle later than without it, which only the miss latency sees.
 
 module ppc_row_repeater (
   input  logic         clk,
@@ -24,11 +25,11 @@ module ppc_row_repeater (
   output logic [1:0]   fill_valid,
   output logic [5:0]   fill_mshr,
   output logic [511:0] fill_data,
-  output logic         ctl_wr_valid,
-  output logic [4:0]   ctl_wr_index,
-  output logic [12:0]  ctl_wr_width,
-  output logic [12:0]  ctl_wr_height,
-  output logic         ctl_invalidate,
+  output logic [1:0]   ctl_wr_valid,
+  output logic [9:0]   ctl_wr_index,
+  output logic [25:0]  ctl_wr_width,
+  output logic [25:0]  ctl_wr_height,
+  output logic [1:0]   ctl_invalidate,
 
   output logic         idle
 );
@@ -37,12 +38,12 @@ module ppc_row_repeater (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid     <= '0;
-      ctl_wr_valid   <= 1'b0;
-      ctl_invalidate <= 1'b0;
+      ctl_wr_valid   <= '0;
+      ctl_invalidate <= '0;
     end else begin
       fill_valid     <= in_fill_valid;
-      ctl_wr_valid   <= in_ctl_wr_valid;
-      ctl_invalidate <= in_ctl_invalidate;
+      ctl_wr_valid   <= {2{in_ctl_wr_valid}};
+      ctl_invalidate <= {2{in_ctl_invalidate}};
     end
   end
 
@@ -61,20 +62,22 @@ module ppc_row_repeater (
     fill_data <= in_fill_data;
   end
 
-  // Table write fields
-  logic table_clk;
+  // Table write fields, one copy for each slice
+  for (genvar i = 0; i < 2; i++) begin : g_table
+    logic table_clk;
 
-  ppc_clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (in_ctl_wr_valid),
-    .test_enable (scan_en),
-    .gated_clk   (table_clk)
-  );
+    ppc_clock_gate u_table_gate (
+      .clk         (clk),
+      .enable      (in_ctl_wr_valid),
+      .test_enable (scan_en),
+      .gated_clk   (table_clk)
+    );
 
-  always_ff @(posedge table_clk) begin
-    ctl_wr_index  <= in_ctl_wr_index;
-    ctl_wr_width  <= in_ctl_wr_width;
-    ctl_wr_height <= in_ctl_wr_height;
+    always_ff @(posedge table_clk) begin
+      ctl_wr_index[5*i +: 5]    <= in_ctl_wr_index;
+      ctl_wr_width[13*i +: 13]  <= in_ctl_wr_width;
+      ctl_wr_height[13*i +: 13] <= in_ctl_wr_height;
+    end
   end
 
   assign idle = ~|fill_valid;

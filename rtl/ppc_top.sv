@@ -116,11 +116,11 @@ module ppc_top (
   logic [5:0]   row_fill_valid;
   logic [17:0]  row_fill_mshr;
   logic [511:0] row_fill_data [3];
-  logic [2:0]   row_ctl_wr_valid;
-  logic [4:0]   row_ctl_wr_index [3];
-  logic [12:0]  row_ctl_wr_width [3];
-  logic [12:0]  row_ctl_wr_height [3];
-  logic [2:0]   row_ctl_invalidate;
+  logic [5:0]   row_ctl_wr_valid;
+  logic [29:0]  row_ctl_wr_index;
+  logic [77:0]  row_ctl_wr_width;
+  logic [77:0]  row_ctl_wr_height;
+  logic [5:0]   row_ctl_invalidate;
   logic [2:0]   row_idle;
 
   // Scan chain j passes its top segment, which the layout stitches, and then
@@ -355,9 +355,9 @@ module ppc_top (
     .fill_mshr      (row_fill_mshr[2:0]),
     .fill_data      (row_fill_data[0]),
     .ctl_wr_valid   (row_ctl_wr_valid[0]),
-    .ctl_wr_index   (row_ctl_wr_index[0]),
-    .ctl_wr_width   (row_ctl_wr_width[0]),
-    .ctl_wr_height  (row_ctl_wr_height[0]),
+    .ctl_wr_index   (row_ctl_wr_index[4:0]),
+    .ctl_wr_width   (row_ctl_wr_width[12:0]),
+    .ctl_wr_height  (row_ctl_wr_height[12:0]),
     .ctl_invalidate (row_ctl_invalidate[0]),
     .sts_idle       (slice_idle[0]),
     .scan_en        (scan_en),
@@ -387,11 +387,11 @@ module ppc_top (
     .fill_valid     (row_fill_valid[1]),
     .fill_mshr      (row_fill_mshr[5:3]),
     .fill_data      (row_fill_data[0]),
-    .ctl_wr_valid   (row_ctl_wr_valid[0]),
-    .ctl_wr_index   (row_ctl_wr_index[0]),
-    .ctl_wr_width   (row_ctl_wr_width[0]),
-    .ctl_wr_height  (row_ctl_wr_height[0]),
-    .ctl_invalidate (row_ctl_invalidate[0]),
+    .ctl_wr_valid   (row_ctl_wr_valid[1]),
+    .ctl_wr_index   (row_ctl_wr_index[9:5]),
+    .ctl_wr_width   (row_ctl_wr_width[25:13]),
+    .ctl_wr_height  (row_ctl_wr_height[25:13]),
+    .ctl_invalidate (row_ctl_invalidate[1]),
     .sts_idle       (slice_idle[1]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[15:8]),
@@ -420,11 +420,11 @@ module ppc_top (
     .fill_valid     (row_fill_valid[2]),
     .fill_mshr      (row_fill_mshr[8:6]),
     .fill_data      (row_fill_data[1]),
-    .ctl_wr_valid   (row_ctl_wr_valid[1]),
-    .ctl_wr_index   (row_ctl_wr_index[1]),
-    .ctl_wr_width   (row_ctl_wr_width[1]),
-    .ctl_wr_height  (row_ctl_wr_height[1]),
-    .ctl_invalidate (row_ctl_invalidate[1]),
+    .ctl_wr_valid   (row_ctl_wr_valid[2]),
+    .ctl_wr_index   (row_ctl_wr_index[14:10]),
+    .ctl_wr_width   (row_ctl_wr_width[38:26]),
+    .ctl_wr_height  (row_ctl_wr_height[38:26]),
+    .ctl_invalidate (row_ctl_invalidate[2]),
     .sts_idle       (slice_idle[2]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[23:16]),
@@ -453,11 +453,11 @@ module ppc_top (
     .fill_valid     (row_fill_valid[3]),
     .fill_mshr      (row_fill_mshr[11:9]),
     .fill_data      (row_fill_data[1]),
-    .ctl_wr_valid   (row_ctl_wr_valid[1]),
-    .ctl_wr_index   (row_ctl_wr_index[1]),
-    .ctl_wr_width   (row_ctl_wr_width[1]),
-    .ctl_wr_height  (row_ctl_wr_height[1]),
-    .ctl_invalidate (row_ctl_invalidate[1]),
+    .ctl_wr_valid   (row_ctl_wr_valid[3]),
+    .ctl_wr_index   (row_ctl_wr_index[19:15]),
+    .ctl_wr_width   (row_ctl_wr_width[51:39]),
+    .ctl_wr_height  (row_ctl_wr_height[51:39]),
+    .ctl_invalidate (row_ctl_invalidate[3]),
     .sts_idle       (slice_idle[3]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[31:24]),
@@ -486,11 +486,11 @@ module ppc_top (
     .fill_valid     (row_fill_valid[4]),
     .fill_mshr      (row_fill_mshr[14:12]),
     .fill_data      (row_fill_data[2]),
-    .ctl_wr_valid   (row_ctl_wr_valid[2]),
-    .ctl_wr_index   (row_ctl_wr_index[2]),
-    .ctl_wr_width   (row_ctl_wr_width[2]),
-    .ctl_wr_height  (row_ctl_wr_height[2]),
-    .ctl_invalidate (row_ctl_invalidate[2]),
+    .ctl_wr_valid   (row_ctl_wr_valid[4]),
+    .ctl_wr_index   (row_ctl_wr_index[24:20]),
+    .ctl_wr_width   (row_ctl_wr_width[64:52]),
+    .ctl_wr_height  (row_ctl_wr_height[64:52]),
+    .ctl_invalidate (row_ctl_invalidate[4]),
     .sts_idle       (slice_idle[4]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[39:32]),
@@ -519,11 +519,11 @@ module ppc_top (
     .fill_valid     (row_fill_valid[5]),
     .fill_mshr      (row_fill_mshr[17:15]),
     .fill_data      (row_fill_data[2]),
-    .ctl_wr_valid   (row_ctl_wr_valid[2]),
-    .ctl_wr_index   (row_ctl_wr_index[2]),
-    .ctl_wr_width   (row_ctl_wr_width[2]),
-    .ctl_wr_height  (row_ctl_wr_height[2]),
-    .ctl_invalidate (row_ctl_invalidate[2]),
+    .ctl_wr_valid   (row_ctl_wr_valid[5]),
+    .ctl_wr_index   (row_ctl_wr_index[29:25]),
+    .ctl_wr_width   (row_ctl_wr_width[77:65]),
+    .ctl_wr_height  (row_ctl_wr_height[77:65]),
+    .ctl_invalidate (row_ctl_invalidate[5]),
     .sts_idle       (slice_idle[5]),
     .scan_en        (scan_en),
     .scan_in        (slice_scan_in[47:40]),
@@ -687,11 +687,11 @@ module ppc_top (
       .fill_valid        (row_fill_valid[2*r +: 2]),
       .fill_mshr         (row_fill_mshr[6*r +: 6]),
       .fill_data         (row_fill_data[r]),
-      .ctl_wr_valid      (row_ctl_wr_valid[r]),
-      .ctl_wr_index      (row_ctl_wr_index[r]),
-      .ctl_wr_width      (row_ctl_wr_width[r]),
-      .ctl_wr_height     (row_ctl_wr_height[r]),
-      .ctl_invalidate    (row_ctl_invalidate[r]),
+      .ctl_wr_valid      (row_ctl_wr_valid[2*r +: 2]),
+      .ctl_wr_index      (row_ctl_wr_index[10*r +: 10]),
+      .ctl_wr_width      (row_ctl_wr_width[26*r +: 26]),
+      .ctl_wr_height     (row_ctl_wr_height[26*r +: 26]),
+      .ctl_invalidate    (row_ctl_invalidate[2*r +: 2]),
       .idle              (row_idle[r])
     );
   end

@@ -30,6 +30,7 @@ module ppc_tb;
   localparam logic [31:0] STATUS_BUSY_ERR  = 32'h4;
   localparam logic [31:0] STATUS_AXI_ERR   = 32'h8;
 
+  localparam int HIT_LATENCY      = 13;
   localparam int RST_N_CYCLES     = 8;
   localparam int RST_CFG_N_CYCLES = 3;
   localparam real CFG_PERIOD_NS   = 10.0;
@@ -807,9 +808,9 @@ module ppc_tb;
     wait_quiet("latency probes");
     latency_probe = 0;
     $display("FIGURE hit_latency_cycles %0d", probe_latency_worst);
-    if (probe_latency_worst > 16 || probe_latency_best != 12 || probe_latency_worst != 12)
-      fail($sformatf("hit latency %0d to %0d cycles, expected 12", probe_latency_best,
-                     probe_latency_worst));
+    if (probe_latency_worst > 16 || probe_latency_best != HIT_LATENCY || probe_latency_worst != HIT_LATENCY)
+      fail($sformatf("hit latency %0d to %0d cycles, expected %0d", probe_latency_best,
+                     probe_latency_worst, HIT_LATENCY));
 
     subtest("six_lanes");
     window = 1000;
@@ -1134,9 +1135,9 @@ module ppc_tb;
     latency_probe = 0;
     $display("  uncontended hit and outside latency %0d to %0d cycles", probe_latency_best,
              probe_latency_worst);
-    if (probe_latency_best != 12 || probe_latency_worst != 12)
-      fail($sformatf("uncontended latency %0d to %0d cycles, expected 12", probe_latency_best,
-                     probe_latency_worst));
+    if (probe_latency_best != HIT_LATENCY || probe_latency_worst != HIT_LATENCY)
+      fail($sformatf("uncontended latency %0d to %0d cycles, expected %0d", probe_latency_best,
+                     probe_latency_worst, HIT_LATENCY));
   endtask
 
   task automatic run_backpressure();
