@@ -219,3 +219,25 @@ placed design (macros and slices excluded).
      - not run
      - not kept
      - ``top_placement.rst``
+   * - ``top-place-16``
+     - c1e2ad7
+     - top, return repeater, table write copies
+     - placement
+     - -0.158
+     - -0.478
+     - not judged
+     - not run
+     - not run
+     - 8,874
+     - ``top_placement.rst``
+   * - ``top-place-17``
+     - see its record
+     - top, setup repair after detailed placement
+     - placement
+     - +0.021
+     - 0.000
+     - not judged
+     - not run
+     - not run
+     - 8,874
+     - ``top_placement.rst``

@@ -98,5 +98,28 @@ register pair on the return path (four spare cycles of hit latency), which
 would add one cycle to every hit; it has not been taken yet. ``top-place-15``
 is the figure in ``signoff/pending``.
 
+``top-place-16`` (commit c1e2ad7) takes that pair's return half: a repeater
+register in each lane ahead of the return FIFO, so that a hit takes 13
+cycles. It also gives each slice its own copy of the table write registers.
+Lane 3's paths left the list, and a new one led it::
+
+    slow   setup WNS  -0.158 ns  TNS    -0.478 ns
+    -158.2 g_row[2].u_repeater.fill_data[131] u_slice5
+    -108.7 g_row[2].u_repeater.fill_data[215] u_slice5
+
+The fill register of row 2 drives slice 5's pin, which is next to it, through
+an ``INVx1`` that carries 46 fF of wire with a 578 ps slew. No RTL change can
+mend a cell that placement left undersized: the flow repairs setup only from
+the clock tree on, so placed timing showed whatever the resizer's design
+rules let through. ``top-place-17`` adds setup repair after detailed
+placement at the top, with the same netlist::
+
+    slow   setup WNS   0.021 ns  TNS     0.000 ns  hold WNS   0.002 ns
+    fast   setup WNS   0.129 ns  TNS     0.000 ns
+    21.0 trk_rsp_ready[3] u_lane3.body_count[2]
+
+The top now meets the placed target with 21 ps to spare, and the entry in
+``signoff/pending`` is gone.
+
 The placed top passes its floorplan check (aspect ratio 1.071, channels of
 9.72 um and 8.10 um, every pin on its interface's edge, 14,805 scan flops).

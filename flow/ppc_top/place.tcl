@@ -1,0 +1,93 @@
+# ppc_top after global placement: the scan segments of the strips
+
+source $::env(PPC_ROOT)/flow/common/scan_stitch.tcl
+
+set block [ord::get_db_block]
+set clk_cfg_net [[$block findBTerm clk_cfg] getNet]
+
+# Flops clocked from clk_cfg, directly or through a clock gate, form the clk_cfg
+# chain; every other flop joins a clk segment.
+proc ppc_on_clk_cfg {inst clk_cfg_net} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq $clk_cfg_net} { return 1 }
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set gate [$driver getInst]
+        if {[string match ICG* [[$gate getMaster] getName]]} {
+            return [expr {[[$gate findITerm CLK] getNet] eq $clk_cfg_net}]
+        }
+    }
+    return 0
+}
+
+set clk_flops {}
+set cfg_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set entry [list {*}[ppc_center $inst] $inst]
+    if {[ppc_on_clk_cfg $inst $clk_cfg_net]} {
+        lappend cfg_flops $entry
+    } else {
+        lappend clk_flops $entry
+    }
+}
+
+# Thread a list of flops from a net: each SI takes the net before it, and the
+# last QN net is returned.
+proc ppc_thread {block chain previous} {
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        if {[$si getNet] ne "NULL"} { $si disconnect }
+        $si connect $previous
+        set qn [$inst findITerm QN]
+        set previous [$qn getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "[$inst getName]__scan_qn"]
+            $qn connect $previous
+        }
+    }
+    return $previous
+}
+
+# Up the strip and back down, ending on a flop that is not a synchronizer's
+# first stage
+proc ppc_serpentine {entries} {
+    set entries [lsort -integer -index 0 $entries]
+    set half [expr {[llength $entries] / 2}]
+    set up [lsort -integer -index 1 [lrange $entries 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 1 [lrange $entries $half end]]
+    set chain [lmap entry [concat $up $down] { lindex $entry 2 }]
+    for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+        if {![string match *stage1_q* [[lindex $chain $k] getName]]} break
+    }
+    if {$k < 0} { error "a scan segment holds synchronizer stages only" }
+    set last [lindex $chain $k]
+    return [concat [lreplace $chain $k $k] [list $last]]
+}
+
+# clk chains: segment j lies in the j-th sixteenth of the flops from west to
+# east and feeds the first slice of its chain, slice 0 (j < 8) or slice 3.
+set count 16
+set clk_flops [lsort -integer -index 0 $clk_flops]
+set total [llength $clk_flops]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+puts $report "chain  top flops  slice chains  first  last"
+for {set j 0} {$j < $count} {incr j} {
+    set segment [ppc_serpentine [lrange $clk_flops [expr {$j * $total / $count}] [expr {($j + 1) * $total / $count - 1}]]]
+    set slice [expr {$j < 8 ? "u_slice0" : "u_slice3"}]
+    set slice_pin [[$block findInst $slice] findITerm "scan_in\[[expr {$j % 8}]\]"]
+    set port_net [ppc_port_net $block "scan_in\[$j\]"]
+    if {[$slice_pin getNet] eq $port_net} { $slice_pin disconnect }
+    set last [ppc_thread $block $segment $port_net]
+    if {[$slice_pin getNet] ne "NULL"} { $slice_pin disconnect }
+    $slice_pin connect $last
+    puts $report [format "%5d  %9d  %12d  %s  %s" $j [llength $segment] 3 [[lindex $segment 0] getName] [[lindex $segment end] getName]]
+}
+
+# clk_cfg chain
+set chain [ppc_serpentine $cfg_flops]
+set last [ppc_thread $block $chain [ppc_port_net $block scan_cfg_in]]
+ppc_connect_output $block scan_cfg_out $last
+puts $report [format "%5s  %9d  %12d  %s  %s" cfg [llength $chain] 0 [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+close $report
+puts "Scan: $total clk flops in $count segments, [llength $cfg_flops] clk_cfg flops in one chain"
