@@ -19,6 +19,7 @@ SLICE_LEF ?= $(SLICE_VIEWS)/ppc_slice.lef
 SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppc_slice_slow.lib
 SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppc_slice_fast.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/ppc_slice.gds
 export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
 
 # Every scan_en load is timed and repaired in layout; sign-off holds it per mode.
@@ -55,7 +56,16 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export OR_SEED = 1
 
-# clock tree: port budgets follow the tree, so timing is repaired after the SDC is read again
+# scan segments of the strips, stitched by location after global placement
+export POST_GLOBAL_PLACE_TCL = $(PPC_TOP_DIR)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
+
+# clock tree: one tree from the south pin to the strips and the six slice clock
+# pins, balanced against the slices' own insertion delay, with skew bounded for
+# the port registers. Port budgets follow the tree, so timing is repaired after
+# the SDC is read again.
+export PRE_CTS_TCL = $(PPC_ROOT)/flow/common/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PPC_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.01
