@@ -33,19 +33,24 @@ module ppc_datapath (
   output logic         busy
 );
 
-  // Fill register
-  logic         fill_clk;
+  // Fill register, with a clock gate for each 64-bit word. The load comes from
+  // the fill_valid pin late in the cycle, and one gate for all 512 flops sat so
+  // early in the tree that routed timing missed its enable by 8 ps.
   logic [511:0] fill_line;
 
-  ppc_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (fill_load),
-    .test_enable (scan_en),
-    .gated_clk   (fill_clk)
-  );
+  for (genvar w = 0; w < 8; w++) begin : g_fill_word
+    logic fill_clk;
 
-  always_ff @(posedge fill_clk) begin
-    fill_line <= fill_data;
+    ppc_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (fill_load),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      fill_line[64*w +: 64] <= fill_data[64*w +: 64];
+    end
   end
 
   // Fill write data, bank b in half h takes line bits [64*(4h+b) +: 64]
