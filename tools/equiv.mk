@@ -4,12 +4,16 @@ EQUIV_DIR = build/equiv
 EQUIV_BUDGET = 600
 EQUIV_PLACED_ODB = build/$(LEVEL)/pnr/results/asap7/$(LEVEL)/base/3_place.odb
 EQUIV_PLACED = $(EQUIV_DIR)/netlists/$(LEVEL)_placed.v
+EQUIV_FINAL_ODB = build/$(LEVEL)/pnr/results/asap7/$(LEVEL)/base/6_final.odb
+EQUIV_FINAL = $(EQUIV_DIR)/netlists/$(LEVEL)_final.v
 EQUIV_STAGES = $(EQUIV_DIR)/stages/$(LEVEL)
 
-# The placed netlist once the layout has one, else the synthesized one. The
+# The last netlist of the layout: routed, else placed, else synthesized. The
 # Makefile's NETLIST names the synthesized netlist unless the command line sets it.
 ifeq ($(origin NETLIST),command line)
 EQUIV_NETLIST = $(NETLIST)
+else ifneq ($(wildcard $(EQUIV_FINAL_ODB)),)
+EQUIV_NETLIST = $(EQUIV_FINAL)
 else ifneq ($(wildcard $(EQUIV_PLACED_ODB)),)
 EQUIV_NETLIST = $(EQUIV_PLACED)
 else
@@ -30,7 +34,7 @@ EQUIV_SCAN_CELLS = SDF*
 
 # Only the placed netlist and the hints are made here. A synthesized or given
 # netlist must exist, so that a check never starts the flow's own synthesis.
-equiv: $(filter $(EQUIV_PLACED),$(EQUIV_NETLIST)) $(EQUIV_STAGES)/$(LEVEL).v
+equiv: $(filter $(EQUIV_PLACED) $(EQUIV_FINAL),$(EQUIV_NETLIST)) $(EQUIV_STAGES)/$(LEVEL).v
 	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST), run make synth LEVEL=$(LEVEL) first"; exit 1; }
 	python3 tools/equiv/check.py --top $(LEVEL) --netlist $(EQUIV_NETLIST) \
 	    --work $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_NETLIST))) \
@@ -51,3 +55,7 @@ $(EQUIV_STAGES)/$(LEVEL).v: $(RTL_FILES) $(wildcard constraints/$(LEVEL)_*.sdc) 
 $(EQUIV_PLACED): $(EQUIV_PLACED_ODB)
 	mkdir -p $(@D)
 	PPC_ODB=$< PPC_VERILOG=$@ $(call pnr_script,tools/equiv/write_netlist.tcl,$(@D)/$(LEVEL)_placed.log)
+
+$(EQUIV_FINAL): $(EQUIV_FINAL_ODB)
+	mkdir -p $(@D)
+	PPC_ODB=$< PPC_VERILOG=$@ $(call pnr_script,tools/equiv/write_netlist.tcl,$(@D)/$(LEVEL)_final.log)

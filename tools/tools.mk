@@ -22,3 +22,9 @@ pnr_script = $(LAYPNR) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 # simulation and equivalence, for the testbench and sign-off targets
 SIMULATE = $(POPPY) sim
 EQUIVALENCE = $(EQCHECK) --config
+
+# Gate-level checks. The shift runs in two states from a random start, which
+# is ten times faster at the top; the reset check needs all four states.
+SIMULATE_TWO_STATE = $(SIMULATE) --threads $(THREADS) --seed 1 --two-state=random:1 -f {files} --top {top} {plusargs}
+SIMULATE_FOUR_STATE = $(SIMULATE) --threads $(THREADS) --seed 1 -f {files} --top {top} {plusargs}
+LAYOUT_SCRIPT = $(LAYPNR) -no_splash -threads $(THREADS) -exit
