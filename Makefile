@@ -33,7 +33,7 @@ VIEW_SLOW_LIBS = $(ROOT)/build/ppc_slice/views/ppc_slice_slow.lib
 VIEW_FAST_LIBS = $(ROOT)/build/ppc_slice/views/ppc_slice_fast.lib
 endif
 
-.PHONY: synth pfb_sweep place def picture check report early clean clean_layout abstract
+.PHONY: synth pfb_sweep place def picture check report routed_report early clean clean_layout abstract
 
 # synthesis
 synth: $(NETLIST)
@@ -60,15 +60,31 @@ PNR = $(PNR_MAKE) DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) WORK_HOME=$(PNR_DIR) \
     PPC_ROOT=$(ROOT) PPC_NETLIST=$(ROOT)/$(NETLIST) PPC_SDC=$(ROOT)/$(SDC) \
     -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# The layout starts again only when the netlist's content changes.
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/[123456]_*
-	cp $(NETLIST) $@
-	echo "source $(ROOT)/$(SDC)" > $(RESULTS)/1_2_yosys.sdc
+	if ! cmp -s $(NETLIST) $@; then \
+	    rm -f $(RESULTS)/[123456]_*; \
+	    cp $(NETLIST) $@; \
+	    echo "source $(ROOT)/$(SDC)" > $(RESULTS)/1_2_yosys.sdc; \
+	fi
 
 place: $(RESULTS)/1_2_yosys.v
 	$(PNR) place
 	$(MAKE) --no-print-directory def report LEVEL=$(LEVEL)
+
+# later stages, each from the saved database of the one before
+LAYOUT_STAGES = cts grt route finish
+.PHONY: $(LAYOUT_STAGES) final
+$(LAYOUT_STAGES): $(RESULTS)/1_2_yosys.v
+	$(PNR) $@
+
+# final layout as DEF and GDS, for the checks and sign-off
+FINAL = $(BUILD)/$(LEVEL)_final
+final: $(FINAL).def
+$(FINAL).def: $(RESULTS)/6_final.odb
+	PPC_ODB=$< PPC_DEF=$@ $(call pnr_script,flow/common/write_def.tcl,$(BUILD)/write_final_def.log)
+	cp $(RESULTS)/6_final.gds $(FINAL).gds
 
 # picture: micrometres a pixel, and the slice's abstract at the top
 PICTURE_RESOLUTION ?= 0.1
@@ -85,6 +101,16 @@ report: $(RESULTS)/3_place.odb
 	    SLOW_LIB_FILES="$(SLOW_LIBS) $(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(VIEW_FAST_LIBS)" \
 	    $(call pnr_script,flow/common/report_timing.tcl,$(BUILD)/report_timing.log)
 	cat $(BUILD)/reports/summary.txt
+
+# routed timing on extracted parasitics, with the router's DRC count
+ROUTED_REPORTS = $(BUILD)/routed_reports
+routed_report: $(RESULTS)/6_final.odb
+	PPC_ODB=$< PPC_SDC=$(SDC) PPC_REPORTS=$(ROUTED_REPORTS) PPC_ROUTED=1 PPC_SCAN_FREE=1 \
+	    SLOW_LIB_FILES="$(SLOW_LIBS) $(VIEW_SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS) $(VIEW_FAST_LIBS)" \
+	    $(call pnr_script,flow/common/report_timing.tcl,$(BUILD)/routed_report.log)
+	echo "router violations $$(grep -c '^violation type' $(PNR_DIR)/reports/asap7/$(LEVEL)/base/5_route_drc.rpt)" \
+	    >> $(ROUTED_REPORTS)/summary.txt
+	cat $(ROUTED_REPORTS)/summary.txt
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PPC_DEF=$(PLACED_DEF) PPC_PNG=$(BUILD)/$(LEVEL)_placed.png \
@@ -113,15 +139,118 @@ clean:
 # Slice views for the top: the abstract and one timing view a corner, each
 # corner in a session of its own, because with both corners loaded the fast
 # view takes the slow clock-to-output.
-ABSTRACT_STAGE ?= 3_place
+# From the routed slice by default; ABSTRACT_STAGE=3_place lets the top start
+# from the placed one.
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_ROUTED = $(if $(filter 6_final,$(ABSTRACT_STAGE)),1,0)
 SLICE_VIEWS = build/ppc_slice/views
 abstract: $(RESULTS)/$(ABSTRACT_STAGE).odb
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow fast typical; do \
-	    PPC_ODB=$< PPC_SDC=$(SDC) PPC_CORNER=$$corner PPC_VIEWS_DIR=$(SLICE_VIEWS) \
+	    PPC_ODB=$< PPC_SDC=$(SDC) PPC_CORNER=$$corner PPC_VIEWS_DIR=$(SLICE_VIEWS) PPC_ROUTED=$(ABSTRACT_ROUTED) \
 	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" \
 	    $(call pnr_script,flow/common/write_views.tcl,$(BUILD)/views_$$corner.log) || exit 1; \
 	done
+	if [ $(ABSTRACT_ROUTED) = 1 ]; then cp $(RESULTS)/6_final.gds $(SLICE_VIEWS)/ppc_slice.gds; fi
+
+# Flat timing of the whole block and its clock targets, from the final layouts of
+# both levels. FLAT_STAGE=place takes the placed ones, with estimated wires and
+# ideal clocks.
+FLAT = build/flat
+FLAT_STAGE ?= final
+FLAT_MODES ?= func shift
+FLAT_CHECK_ARGS ?=
+CLOCK_CHECK_ARGS ?=
+SLICE_VIEW_SLOW = $(ROOT)/build/ppc_slice/views/ppc_slice_slow.lib
+SLICE_VIEW_FAST = $(ROOT)/build/ppc_slice/views/ppc_slice_fast.lib
+FLAT_LOAD = PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
+    PPC_VIEW_SLOW_LIB=$(SLICE_VIEW_SLOW) PPC_VIEW_FAST_LIB=$(SLICE_VIEW_FAST) \
+    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
+
+.PHONY: flat_parts flat_timing clock_targets
+flat_parts:
+	mkdir -p $(FLAT)/parts
+	PPC_LEVEL=ppc_slice PPC_RESULTS=build/ppc_slice/pnr/results/asap7/ppc_slice/base \
+	    PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
+	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	    $(call pnr_script,flow/common/flat_parts.tcl,$(FLAT)/parts/ppc_slice.log)
+	PPC_LEVEL=ppc_top PPC_RESULTS=build/ppc_top/pnr/results/asap7/ppc_top/base \
+	    PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
+	    SLOW_LIB_FILES="$(SLOW_LIBS) $(SLICE_VIEW_SLOW)" FAST_LIB_FILES="$(FAST_LIBS) $(SLICE_VIEW_FAST)" \
+	    $(call pnr_script,flow/common/flat_parts.tcl,$(FLAT)/parts/ppc_top.log)
+
+flat_timing: flat_parts
+	for mode in $(FLAT_MODES); do \
+	    for model in netlist views; do \
+	        mkdir -p $(FLAT)/$$mode && \
+	        PPC_MODE=$$mode PPC_SLICE_MODEL=$$model PPC_REPORTS=$(FLAT)/$$mode/$$model $(FLAT_LOAD) \
+	            $(call pnr_script,flow/common/flat_timing.tcl,$(FLAT)/$$mode/$$model.log) || exit 1; \
+	    done; \
+	done
+	python3 flow/check_flat.py timing --dir $(FLAT) --modes $(FLAT_MODES) $(FLAT_CHECK_ARGS)
+
+clock_targets: flat_parts
+	mkdir -p $(FLAT)/clocks
+	PPC_REPORTS=$(FLAT)/clocks $(FLAT_LOAD) \
+	    $(call pnr_script,flow/common/clock_targets.tcl,$(FLAT)/clocks/clock_targets.log)
+	python3 flow/check_flat.py clocks --dir $(FLAT) $(CLOCK_CHECK_ARGS)
+
+# Gate-level checks: scan shift through every chain, and control outputs
+# known after reset from an unknown start. NETLIST_FOR_SIM (and at the top
+# SLICE_NETLIST_FOR_SIM) is Verilog, a layout database or DEF.
+#   make scan_check LEVEL=ppc_slice [NETLIST_FOR_SIM=path]
+#   make xcheck LEVEL=ppc_top
+.PHONY: scan_check xcheck
+GATE_SIM = build/gate_sim
+layout_stage = $(firstword $(wildcard build/$(1)/pnr/results/asap7/$(1)/base/6_final.odb) \
+    build/$(1)/pnr/results/asap7/$(1)/base/3_place.odb)
+chain_report = build/$(1)/pnr/reports/asap7/$(1)/base/scan_chains.rpt
+GATE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(SRAM_LEF) build/ppc_slice/views/ppc_slice.lef
+GATE_CHECK = python3 tb/gate/gate_check.py --level $(LEVEL) --netlist $(NETLIST_FOR_SIM) \
+    $(if $(filter ppc_top,$(LEVEL)),--slice-netlist $(SLICE_NETLIST_FOR_SIM)) \
+    --lib $(TYPICAL_LIBS) --lef $(GATE_LEFS) --sram-model model/fakeram7_128x64.sv \
+    --layout-tool "$(LAYOUT_SCRIPT)"
+
+scan_check: NETLIST_FOR_SIM ?= $(call layout_stage,$(LEVEL))
+scan_check: SLICE_NETLIST_FOR_SIM ?= $(call layout_stage,ppc_slice)
+scan_check:
+	$(GATE_CHECK) scan --simulate "$(SIMULATE_TWO_STATE)" --work $(GATE_SIM)/$(LEVEL)_scan \
+	    --chain-report $(call chain_report,$(LEVEL)) --slice-chain-report $(call chain_report,ppc_slice)
+
+xcheck: NETLIST_FOR_SIM ?= build/$(LEVEL)/synth/$(LEVEL).v
+xcheck: SLICE_NETLIST_FOR_SIM ?= build/ppc_slice/synth/ppc_slice.v
+xcheck:
+	$(GATE_CHECK) xcheck --simulate "$(SIMULATE_FOUR_STATE)" --work $(GATE_SIM)/$(LEVEL)_xcheck
+
+# Static drop of slice and top together at every SRAM, from the final layouts
+# where they exist, else the placed ones. IR_ARGS goes to check_ir.py prepare
+# (a workload dump, another activity) and IR_JUDGE_ARGS to its judge.
+IR = build/ir
+IR_ARGS ?=
+IR_JUDGE_ARGS ?=
+ir_layout = $(firstword $(wildcard build/$(1)/$(1)_final.def) build/$(1)/$(1)_placed.def)
+IR_LOAD = PPC_ROOT=$(ROOT) PPC_IR_OUT=$(ROOT)/$(IR) PPC_IR_PLATFORM=$(PLATFORM_DIR)
+IR_SLICE = $(IR_LOAD) PPC_IR_DESIGN=$(call ir_layout,ppc_slice) PPC_IR_SDC=constraints/ppc_slice_func.sdc \
+    PPC_IR_LEFS= PPC_IR_LIBS="$(TYPICAL_LIBS)"
+IR_TOP = $(IR_LOAD) PPC_IR_DESIGN=$(call ir_layout,ppc_top) PPC_IR_SDC=constraints/ppc_top_func.sdc \
+    PPC_IR_LEFS=build/ppc_slice/views/ppc_slice.lef \
+    PPC_IR_LIBS="$(TYPICAL_LIBS) build/ppc_slice/views/ppc_slice_typical.lib"
+
+.PHONY: flat_ir targets
+flat_ir:
+	mkdir -p $(IR)
+	python3 flow/check_ir.py prepare --out $(IR) $(IR_ARGS)
+	PPC_IR_STEP=slice_power $(IR_SLICE) $(call pnr_script,flow/common/flat_ir.tcl,$(IR)/slice_power.log)
+	python3 flow/check_ir.py power --out $(IR)
+	PPC_IR_STEP=top $(IR_TOP) $(call pnr_script,flow/common/flat_ir.tcl,$(IR)/top.log)
+	PPC_IR_STEP=slice $(IR_SLICE) $(call pnr_script,flow/common/flat_ir.tcl,$(IR)/slice.log)
+	python3 flow/check_ir.py judge --out $(IR) $(IR_JUDGE_ARGS)
+
+# Floorplan targets that the sign-off does not measure, on the final layout where
+# there is one
+targets:
+	python3 flow/report_targets.py --level $(LEVEL) --out build/targets
 
 # checks of every landing; prints 'ci: N passed, N failed'
 .PHONY: ci

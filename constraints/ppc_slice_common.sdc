@@ -35,7 +35,8 @@ set_load 4 [all_outputs]
 # port groups
 set lane_inputs [get_ports {rst_n req_valid req_track* req_image* req_level* req_x* req_y* rsp_credit miss_credit scan_in*}]
 set lane_outputs [get_ports {req_credit rsp_valid rsp_track* rsp_sample* rsp_outside miss_valid miss_line* miss_mshr* sts_idle scan_out*}]
-set broadcast_inputs [get_ports {fill_valid fill_mshr* fill_data* ctl_wr_valid ctl_wr_index* ctl_wr_width* ctl_wr_height* ctl_invalidate}]
+set broadcast_inputs [get_ports {fill_mshr* fill_data* ctl_wr_valid ctl_wr_index* ctl_wr_width* ctl_wr_height* ctl_invalidate}]
+set gate_inputs [get_ports fill_valid]
 set test_inputs [get_ports scan_en]
 
 # Port budgets, from the mean clock arrival at the registers. Every slice port meets
@@ -46,15 +47,25 @@ set test_inputs [get_ports scan_en]
 # to every slice, across the others, so they get 75% outside (625 ps) and keep 208 ps.
 # scan_en changes only between shifts, and its tree reaches every flop, so it gets
 # 25% outside and keeps 625 ps.
+# Every lane and broadcast input leaves a register of the top whose clock is
+# balanced to the slice's leaves, so it changes no earlier than 4% of the period
+# (33 ps, a fast-corner clock-to-output and a buffer) after the mean arrival.
 set lane_share 0.60
 set broadcast_share 0.75
 set test_share 0.25
+set hold_share 0.04
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {$lane_share * $ppc_period}] $lane_inputs
-set_input_delay {*}$outside -min 0 $lane_inputs
+set_input_delay {*}$outside -min [expr {$hold_share * $ppc_period}] $lane_inputs
 set_input_delay {*}$outside -max [expr {$broadcast_share * $ppc_period}] $broadcast_inputs
-set_input_delay {*}$outside -min 0 $broadcast_inputs
+set_input_delay {*}$outside -min [expr {$hold_share * $ppc_period}] $broadcast_inputs
+
+# fill_valid enables the fill register's clock gates, whose clock arrives about
+# 110 ps ahead of the registers' mean, so it gets 70% outside.
+set gate_share 0.70
+set_input_delay {*}$outside -max [expr {$gate_share * $ppc_period}] $gate_inputs
+set_input_delay {*}$outside -min [expr {$hold_share * $ppc_period}] $gate_inputs
 set_input_delay {*}$outside -max [expr {$test_share * $ppc_period}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max [expr {$lane_share * $ppc_period}] $lane_outputs

@@ -555,11 +555,17 @@ Sizes
 The slice grows by about 300 cells for each PFB entry. Synthesis at the slow
 corner gave 17,068 cells at ``PFB_DEPTH`` 8 and 26,668 at 40, so no accepted
 depth reaches the 46,000 cells estimated for a slice; the depth is 40, the
-nearest, and nothing was added to make up the difference. With 4,954 um2 of
-standard cells after placement and four SRAMs of 361 um2 each, 60%
-utilization gives a slice of 122.04 x 91.26 um (core margin 1.08 um). The
-texel channel is 20 um wide, 2 um over the minimum for the macros' pin-access
-halos, and the band north of the macros is 16.2 um.
+nearest, and nothing was added to make up the difference.
+
+The outline follows from the routed area, because the clock tree and the
+hold repair add about a tenth to the placed cells. Each SRAM is 361 um2, and
+the routed slice holds about 5,300 um2 of standard cells (fill and decaps
+not counted), so 60% utilization needs a core of about 11,200 um2. With a
+core margin of 1.08 um the slice is 122.04 x 95.58 um. The texel channel is
+20 um wide, 2 um over the minimum for the macros' pin-access halos. The band
+north of the macros is 15.66 um, and the two rows of SRAMs stand 2.16 um
+apart (one period of the M4 tracks that their pins use), because pins at the
+corners of abutted macros left the router no room.
 
 The top synthesizes to 33,361 cells against the 32,000 estimated; the row
 repeaters added about 1,650 flops. With channels of 9.72 um between the
@@ -571,7 +577,13 @@ boundary, and that path (a buffer, up to 30 um of wire and the setup time)
 takes about 100 ps at the slow corner. The lane ports and the miss port get
 60% of the period outside (500 ps) and keep 333 ps inside. The fill bus and
 the table writes come from the row repeaters across the neighbouring slice,
-so they get 75% outside (625 ps). ``scan_en`` changes only between shifts and
+so they get 75% outside (625 ps). ``fill_valid`` enables the fill
+register's clock gates, which sit about 110 ps ahead of the registers' mean
+arrival in the tree, so it gets 70% (583 ps). Every lane and broadcast input
+leaves a register of the top whose clock is balanced to the slice's leaves,
+so it changes no earlier than 4% of the period (33 ps, a fast-corner
+clock-to-output and a buffer) after the mean arrival. Without that hold
+budget, every input took up to four hold buffers inside the slice. ``scan_en`` changes only between shifts and
 its tree reaches every flop, so it gets 25% outside. Every input is driven by
 a ``BUFx4`` and every output loads 4 fF, which stands for a repeater of the
 top and about 20 um of wire.

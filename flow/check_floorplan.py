@@ -139,8 +139,10 @@ def check_utilization(design, masters, low, high, report):
     xs = [row[0] for row in design["rows"]] + [row[0] + row[2] for row in design["rows"]]
     ys = [row[1] for row in design["rows"]] + [row[1] + row[3] for row in design["rows"]]
     core = (max(xs) - min(xs)) * (max(ys) - min(ys)) / scale ** 2
+    # Fill and decap cells fill what is left after routing, so they are not counted.
     used = sum(masters[c["master"]]["width"] * masters[c["master"]]["height"]
-               for c in design["components"].values() if c["master"] in masters)
+               for c in design["components"].values()
+               if c["master"] in masters and not c["master"].startswith(("FILLER", "DECAP")))
     missing = {c["master"] for c in design["components"].values() if c["master"] not in masters}
     report.item(not missing, f"cell sizes known ({', '.join(sorted(missing)) or 'all'})")
     share = used / core

@@ -21,7 +21,8 @@ sdc = ["constraints/ppc_slice_shift.sdc"]
 
 # Port budgets of the partition, derived in the specification: every port is
 # registered inside, so the top takes 60% of the period, the broadcasts from the
-# east strip 75%, and scan_en 25% for its tree into every flop.
+# east strip 75%, and scan_en 25% for its tree into every flop. Inputs from the
+# top's registers change no earlier than 4% of the period.
 [[timing.port]]
 name = "scan_en"
 input_pct = [0, 25]
@@ -29,18 +30,22 @@ driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
+input_pct = [4, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
+name = "fill_valid"
+input_pct = [4, 70]
+
+[[timing.port]]
 name = "fill_*"
-input_pct = [0, 75]
+input_pct = [4, 75]
 
 [[timing.port]]
 name = "ctl_*"
-input_pct = [0, 75]
+input_pct = [4, 75]
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Checks of every landing: function at both levels, layout of both levels to
-# placement with the early sign-off and the floorplan checks, and equivalence.
+# Checks of every landing: function at both levels, layout of both levels
+# through routing with the early sign-off and the floorplan checks, and
+# equivalence of the routed netlists.
 cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
@@ -33,7 +34,7 @@ slice_function=$!
 function_check ppc_top > "$out/ppc_top_function.log" 2>&1 &
 top_function=$!
 
-# slice layout to placement
+# slice layout: placement with its checks, then the tree, routing and GDS
 step slice_place make place LEVEL=ppc_slice
 step slice_floorplan make check LEVEL=ppc_slice
 step slice_slack python3 flow/check_slack.py ppc_slice
@@ -41,14 +42,20 @@ step slice_layout_checks signoff run signoff/ppc_slice.toml --only placement,mac
     -D layout=build/ppc_slice/ppc_slice_placed --out "$out/slice_layout"
 step slice_early signoff run signoff/ppc_slice.toml --early build/ppc_slice/ppc_slice_placed.def \
     --out "$out/slice_early"
+step slice_route make finish final LEVEL=ppc_slice
+step slice_routed_report make routed_report LEVEL=ppc_slice
+step slice_routed_slack python3 flow/check_slack.py ppc_slice --stage routed
 
-# top layout to placement, on the slice's views
+# top layout on the routed slice's views
 step slice_views make abstract LEVEL=ppc_slice
 step top_place make place LEVEL=ppc_top
 step top_floorplan make check LEVEL=ppc_top
 step top_slack python3 flow/check_slack.py ppc_top
 step top_early signoff run signoff/ppc_top.toml --early build/ppc_top/ppc_top_placed.def \
     --out "$out/top_early"
+step top_route make finish final LEVEL=ppc_top
+step top_routed_report make routed_report LEVEL=ppc_top
+step top_routed_slack python3 flow/check_slack.py ppc_top --stage routed
 
 # equivalence of the last netlists with the RTL
 step slice_equivalence make equiv LEVEL=ppc_slice

@@ -3,7 +3,11 @@ source flow/common/load_stage.tcl
 set reports $::env(PPC_REPORTS)
 file mkdir $reports
 
-estimate_parasitics -placement
+if {$routed} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/hold_paths.rpt
@@ -15,5 +19,19 @@ foreach corner {slow fast} {
         [expr {[total_negative_slack -max -corner $corner] / 1000.0}] \
         [expr {[worst_slack -min -corner $corner] / 1000.0}] \
         [expr {[total_negative_slack -min -corner $corner] / 1000.0}]]
+}
+
+# Nets with two or more pins and no wire, once routed
+if {$routed} {
+    set open_nets 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr open_nets
+            if {$open_nets <= 20} { puts "unrouted net [$net getName]" }
+        }
+    }
+    puts $summary "unrouted nets $open_nets"
 }
 close $summary

@@ -90,3 +90,23 @@ proc ppc_connect_output {block name net} {
         if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
     }
 }
+
+# A scan output leaves through a buffer of its own beside its pin, so that the
+# top's scan wire does not load the last flop's functional net.
+proc ppc_buffer_output {block name master} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set base [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${base}_buffer"]
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin xMin] + [$pin xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin yMin] + [$pin yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    $bterm disconnect
+    set output [odb::dbNet_create $block "${base}_buffered"]
+    $bterm connect $output
+    [$buffer findITerm Y] connect $output
+}

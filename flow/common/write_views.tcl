@@ -1,13 +1,22 @@
-# Abstract and timing view of a placed block at one corner (PPC_CORNER)
+# Abstract and timing view of the block at one corner (PPC_CORNER), from the
+# placed design with estimated wires or from the routed one with extracted
+# parasitics and its clock tree (PPC_ROUTED)
 set platform /opt/orfs/flow/platforms/asap7
 set corner $::env(PPC_CORNER)
+set routed [expr {[info exists ::env(PPC_ROUTED)] && $::env(PPC_ROUTED)}]
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
 read_db $::env(PPC_ODB)
 set ::env(PPC_VIEWS) 1
+if {$routed} { set ::clock_tree_built 1 }
 read_sdc $::env(PPC_SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # The view carries the block's own insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -24,12 +24,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan: outline, macros, pins and scan swap
 SLICE_WIDTH ?= 122.04
-SLICE_HEIGHT ?= 91.26
+SLICE_HEIGHT ?= 95.58
 CORE_MARGIN_UM = 1.08
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = $(shell python3 -c "m = $(CORE_MARGIN_UM); print(m, m, round($(SLICE_WIDTH) - m, 3), round($(SLICE_HEIGHT) - m, 3))")
 export SLICE_CHANNEL_UM ?= 20.0
 export SLICE_NORTH_BAND_UM ?= 15.12
+export SLICE_SRAM_GAP_UM ?= 2.16
 export MACRO_HALO_UM = 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
@@ -59,7 +60,18 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export OR_SEED = 1
 
-# clock tree: port budgets follow the tree, so timing is repaired after the SDC is read again
+# clock tree: skew bounded, because the partition's port registers must stay
+# within 30 ps of the mean arrival. Port budgets follow the tree, so timing is
+# repaired after the SDC is read again.
+export PRE_CTS_TCL = $(PPC_ROOT)/flow/common/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PPC_ROOT)/flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.01
+# Hold inside the block reads a few ps worse in the top's flat timing.
+export HOLD_SLACK_MARGIN = 0.006
+
+# routing, with a hold repair on the routed design
+export POST_DETAIL_ROUTE_TCL = $(PPC_ROOT)/flow/common/route_eco.tcl
+export PPC_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
+export PPC_MAX_LAYER = $(MAX_ROUTING_LAYER)

@@ -19,12 +19,13 @@ set srams [lmap name [lsort -dictionary [dict keys $by_name]] { dict get $by_nam
 if {[llength $srams] != 4} { error "expected 4 SRAMs, found [llength $srams]" }
 
 # All signal pins face the channel: the west column is mirrored, and the east
-# column stands flush with the core.
+# column stands flush with the core. The two rows stand one M4 period apart,
+# because pins at the corners of abutted macros left the router no room.
 set places [list \
     [list $west_x [expr {$top_y - $sram_height}] MY] \
     [list $east_x [expr {$top_y - $sram_height}] R0] \
-    [list $west_x [expr {$top_y - 2 * $sram_height}] MY] \
-    [list $east_x [expr {$top_y - 2 * $sram_height}] R0]]
+    [list $west_x $bottom_y MY] \
+    [list $east_x $bottom_y R0]]
 foreach inst $srams place $places {
     lassign $place x y orient
     $inst setOrient $orient

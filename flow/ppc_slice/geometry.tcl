@@ -16,7 +16,7 @@ proc ppc_slice_geometry {} {
     set east_x [expr {floor(([$core xMax] / $scale - $sram_width) / 0.432) * 0.432}]
     set west_x [expr {floor(($east_x - $::env(SLICE_CHANNEL_UM) - $sram_width) / 0.432 + 1e-6) * 0.432}]
     set top_y [expr {floor(($height - $::env(SLICE_NORTH_BAND_UM)) / 2.16 + 1e-6) * 2.16}]
-    set bottom_y [expr {$top_y - 2 * $sram_height}]
+    set bottom_y [expr {$top_y - 2 * $sram_height - $::env(SLICE_SRAM_GAP_UM)}]
     set channel_left [expr {$west_x + $sram_width}]
     set mouth 3.0
 

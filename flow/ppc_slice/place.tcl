@@ -16,3 +16,10 @@ ppc_add_spares miss [ppc_centroid {u_miss_unit.u_mshr_file.* u_miss_unit.u_miss_
 global_connect
 
 ppc_scan_stitch $::env(SCAN_CHAINS) scan_in scan_out $::env(REPORTS_DIR)/scan_chains.rpt
+
+# scan outputs buffered at the pins
+set block [ord::get_db_block]
+for {set i 0} {$i < $::env(SCAN_CHAINS)} {incr i} {
+    ppc_buffer_output $block "scan_out\[$i\]" BUFx2_ASAP7_75t_L
+}
+global_connect

@@ -72,3 +72,9 @@ export HOLD_SLACK_MARGIN = 0.01
 
 # final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PPC_TOP_DIR)/final_report.tcl
+
+# routing, with a hold repair on the routed design
+export POST_DETAIL_ROUTE_TCL = $(PPC_ROOT)/flow/common/route_eco.tcl
+export PPC_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
+export PPC_MAX_LAYER = $(MAX_ROUTING_LAYER)
