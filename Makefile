@@ -75,7 +75,7 @@ place: $(RESULTS)/1_2_yosys.v
 
 # later stages, each from the saved database of the one before
 LAYOUT_STAGES = cts grt route finish
-.PHONY: $(LAYOUT_STAGES) final
+.PHONY: $(LAYOUT_STAGES) final final_picture
 $(LAYOUT_STAGES): $(RESULTS)/1_2_yosys.v
 	$(PNR) $@
 
@@ -116,6 +116,12 @@ picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PPC_DEF=$(PLACED_DEF) PPC_PNG=$(BUILD)/$(LEVEL)_placed.png \
 	    PPC_EXTRA_LEFS="$(PICTURE_LEFS)" PPC_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# picture of the routed level
+final_picture: $(FINAL).def
+	QT_QPA_PLATFORM=offscreen PPC_DEF=$(FINAL).def PPC_PNG=$(BUILD)/$(LEVEL)_final.png \
+	    PPC_EXTRA_LEFS="$(PICTURE_LEFS)" PPC_RESOLUTION=$(PICTURE_RESOLUTION) \
+	    openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/final_picture.log 2>&1
 
 ifeq ($(LEVEL),ppc_slice)
 check: $(PLACED_DEF)

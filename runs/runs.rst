@@ -3,8 +3,10 @@ Layout runs
 
 One row for each run that decided something. Slack is at the slow corner
 (setup) with ideal clocks and placement parasitics, so hold is not judged
-before the clock tree. Overflow and DRC count need global and detailed
-routing, which no run has reached yet. Area is the standard-cell area of the
+before the clock tree; routed runs are timed on extracted parasitics with
+the tree propagated, setup at the slow corner and hold at the fast one.
+Overflow is the global router's after its repairs, and DRC the detailed
+router's count. Area is the standard-cell area of the
 placed design (macros and slices excluded).
 
 .. list-table::
@@ -241,3 +243,58 @@ placed design (macros and slices excluded).
      - not run
      - 8,874
      - ``top_placement.rst``
+   * - ``slice-route-1``
+     - see its record
+     - slice, placed outline
+     - GDS
+     - -0.013
+     - -0.583
+     - not read
+     - 0
+     - 2
+     - 5,543
+     - ``slice_routing.rst``
+   * - ``slice-route-2``
+     - see its record
+     - slice, hold budget on inputs, wider
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - not kept
+     - ``slice_routing.rst``
+   * - ``slice-route-3``
+     - see its record
+     - slice, scan output buffers, routed hold repair
+     - GDS
+     - -0.008
+     - -0.008
+     - +0.006
+     - 0
+     - 0
+     - 5,265
+     - ``slice_routing.rst``
+   * - ``slice-route-4``
+     - d842fb1
+     - slice, a fill gate for each word
+     - GDS
+     - -0.003
+     - -0.013
+     - +0.006
+     - 0
+     - 0
+     - not kept
+     - ``slice_routing.rst``
+   * - ``slice-route-5``
+     - f7970da
+     - slice, fill_valid budget
+     - GDS
+     - +0.019
+     - 0.000
+     - +0.005
+     - 0
+     - 0
+     - 5,275
+     - ``slice_routing.rst``

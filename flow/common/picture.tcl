@@ -1,4 +1,4 @@
-# Picture of a placed DEF
+# Picture of a placed or routed DEF
 set platform /opt/orfs/flow/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
