@@ -44,6 +44,16 @@ module ppc_axi_read (
   output logic         idle
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int QUEUE_DEPTH = 48;
   localparam int TABLE_DEPTH = 32;
 
@@ -234,16 +244,16 @@ module ppc_axi_read (
 
   // Checks. They stay off while the reset is unknown, as it is in the
   // first cycles of a four-state simulation.
-  address_queue_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  address_queue_no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     in_valid |-> (queue_count < 6'(QUEUE_DEPTH) || issue));
 
-  inorder_table_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  inorder_table_no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     outstanding <= 6'(TABLE_DEPTH));
 
-  read_beat_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_beat_expected: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     beat_valid |-> outstanding != 6'd0);
 
-  read_last_on_second_beat: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  read_last_on_second_beat: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     beat_valid |-> beat_last == beat_second);
 
 endmodule

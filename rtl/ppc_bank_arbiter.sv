@@ -42,6 +42,16 @@ module ppc_bank_arbiter (
   output logic        a_y0
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int RSP_CREDITS = 12;
 
   // Second fill cycle
@@ -110,23 +120,23 @@ module ppc_bank_arbiter (
 
   // Checks
   a_no_read_in_fill: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(a_valid && fill_cycle)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(a_valid && fill_cycle)
   );
 
   a_issue_when_free: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) issue |-> issue_free
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) issue |-> issue_free
   );
 
   a_rsp_credit_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) credits <= 4'(RSP_CREDITS)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) credits <= 4'(RSP_CREDITS)
   );
 
   a_rsp_credit_held: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) a_valid |-> credit_held
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) a_valid |-> credit_held
   );
 
   a_fill_spacing: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(fill_first && fill_second)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(fill_first && fill_second)
   );
 
 endmodule

@@ -32,6 +32,16 @@ module ppc_coalescer (
   output logic        idle
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int ENTRIES = 48;
   localparam int SLICES  = 6;
 
@@ -274,25 +284,25 @@ module ppc_coalescer (
 
   // Checks. They stay off while the reset is unknown, as it is in the
   // first cycles of a four-state simulation.
-  coalescer_never_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_never_full: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     alloc |-> free_found && !entry_valid[free_index]);
 
-  coalescer_match_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_match_one_hot: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (match_live & (match_live - 48'd1)) == '0);
 
-  coalescer_join_new_requester: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_join_new_requester: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     join_entry |-> (entry_mask[target] & slice_one_hot) == '0);
 
-  coalescer_broadcast_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_broadcast_valid: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     bcast_valid |-> entry_valid[bcast_index] && entry_closed[bcast_index]);
 
-  coalescer_close_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_close_valid: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     close_valid |-> entry_valid[close_index] && !entry_closed[close_index]);
 
-  coalescer_broadcast_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_broadcast_range: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     bcast_valid |-> bcast_index < 6'd48);
 
-  coalescer_alloc_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  coalescer_alloc_range: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     alloc |-> free_index < 6'd48);
 
 endmodule

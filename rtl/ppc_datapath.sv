@@ -33,6 +33,16 @@ module ppc_datapath (
   output logic         busy
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   // Fill register, with a clock gate for each 64-bit word. The load comes from
   // the fill_valid pin late in the cycle, and one gate for all 512 flops sat so
   // early in the tree that routed timing missed its enable by 8 ps.
@@ -48,9 +58,13 @@ module ppc_datapath (
       .gated_clk   (fill_clk)
     );
 
+    logic [63:0] word_q;
+
     always_ff @(posedge fill_clk) begin
-      fill_line[64*w +: 64] <= fill_data[64*w +: 64];
+      word_q <= fill_data[64*w +: 64];
     end
+
+    assign fill_line[64*w +: 64] = word_q;
   end
 
   // Fill write data, bank b in half h takes line bits [64*(4h+b) +: 64]
@@ -345,7 +359,7 @@ module ppc_datapath (
   end
 
   // Checks
-  fill_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_load |=> !fill_load);
-  read_not_in_fill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) a_valid |-> bank_we == 4'b0000);
+  fill_spacing: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) fill_load |=> !fill_load);
+  read_not_in_fill: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) a_valid |-> bank_we == 4'b0000);
 
 endmodule

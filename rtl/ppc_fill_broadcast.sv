@@ -28,6 +28,16 @@ module ppc_fill_broadcast (
   output logic         idle
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   logic         low_clk;
   logic         high_clk;
   logic [255:0] fill_low;
@@ -71,11 +81,11 @@ module ppc_fill_broadcast (
 
   // Checks. They stay off while the reset is unknown, as it is in the
   // first cycles of a four-state simulation.
-  broadcast_has_requester: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  broadcast_has_requester: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     bcast_valid |-> bcast_mask != 6'b0);
 
   for (genvar s = 0; s < 6; s++) begin : g_check
-    fill_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    fill_spacing: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       fill_valid[s] |=> !fill_valid[s]);
   end
 

@@ -41,6 +41,16 @@ module ppc_lane (
   output logic        idle
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int REQUEST_BITS = 53;
   localparam int SAMPLE_BITS = 25;
   localparam int SKID_DEPTH = 2;
@@ -314,10 +324,10 @@ module ppc_lane (
   assign idle = !pin_valid & skid_empty & !return_valid & !trk_rsp_valid & body_empty;
 
   // Checks
-  request_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) slc_req_valid |-> request_out == (skid_empty ? pin_request : skid_entry[skid_read_ptr]));
-  skid_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
-  return_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(body_push && !body_pop && body_count == 4'(BODY_DEPTH)));
-  credit_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= 3'(INPUT_CREDITS));
-  credit_no_excess: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slc_req_credit && !slc_req_valid && credit_count == 3'(INPUT_CREDITS)));
+  request_source: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) slc_req_valid |-> request_out == (skid_empty ? pin_request : skid_entry[skid_read_ptr]));
+  skid_no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(skid_push && !skid_pop && skid_count == 2'(SKID_DEPTH)));
+  return_no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(body_push && !body_pop && body_count == 4'(BODY_DEPTH)));
+  credit_in_range: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) credit_count <= 3'(INPUT_CREDITS));
+  credit_no_excess: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(slc_req_credit && !slc_req_valid && credit_count == 3'(INPUT_CREDITS)));
 
 endmodule

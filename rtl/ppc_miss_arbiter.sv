@@ -24,6 +24,16 @@ module ppc_miss_arbiter (
   output logic         idle
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int SLICES = 6;
   localparam int DEPTH  = 4;
 
@@ -100,10 +110,10 @@ module ppc_miss_arbiter (
 
     // The checks stay off while the reset is unknown, as it is in the first
     // cycles of a four-state simulation
-    miss_fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    miss_fifo_no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       in_valid[s] |-> (count < 3'd4 || grant[s]));
 
-    miss_fifo_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    miss_fifo_no_underflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       grant[s] |-> count != 3'd0);
   end
 
@@ -188,7 +198,7 @@ module ppc_miss_arbiter (
 
   assign idle = ~|in_valid & ~|fifo_nonempty & ~out_valid;
 
-  grant_one_hot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  grant_one_hot: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     (grant & (grant - 6'd1)) == 6'd0);
 
 endmodule

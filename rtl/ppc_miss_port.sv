@@ -21,6 +21,16 @@ module ppc_miss_port (
   output logic         empty
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int DEPTH        = 8;
   localparam int MISS_CREDITS = 4;
 
@@ -91,11 +101,11 @@ module ppc_miss_port (
 
   // Checks
   a_miss_queue_overflow: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(push_valid && !send && count == 4'(DEPTH))
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(push_valid && !send && count == 4'(DEPTH))
   );
 
   a_miss_credit_range: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) credits <= 3'(MISS_CREDITS)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) credits <= 3'(MISS_CREDITS)
   );
 
 endmodule

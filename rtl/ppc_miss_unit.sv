@@ -54,6 +54,16 @@ module ppc_miss_unit #(
   output logic        empty
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   function automatic logic [22:0] corner_line(logic [40:0] tiles, logic [1:0] corner);
     return {tiles[40:36],
             corner[0] ? tiles[27:20] : tiles[35:28],
@@ -415,12 +425,12 @@ module ppc_miss_unit #(
   // Checks
   for (genvar c = 0; c < 4; c++) begin : g_check
     a_hit_way_valid: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       d_valid && d_needed[c] && d_hit[c] |-> tag_valid[{set[c], d_way[2*c +: 2]}]
     );
 
     a_victim_not_hit: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       allocate && d_needed[c] && d_hit[c] |-> !(set[c] == victim_set && d_way[2*c +: 2] == victim_way)
     );
   end
@@ -432,13 +442,13 @@ module ppc_miss_unit #(
 
   for (genvar c = 0; c < 4; c++) begin : g_check_match
     a_match_exact: assert property (
-      @(posedge clk) disable iff (rst_n !== 1'b1)
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       d_valid && d_needed[c] |-> d_match[8*c +: 8] == live_match(line[23*c +: 23], mshr_valid, mshr_line)
     );
   end
 
   a_one_action: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) !(allocate && d_leave)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(allocate && d_leave)
   );
 
 endmodule

@@ -26,6 +26,16 @@ module ppc_mshr_file (
   output logic [183:0] mshr_line
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int MSHRS = 8;
 
   logic [22:0] line  [MSHRS];
@@ -96,18 +106,18 @@ module ppc_mshr_file (
   for (genvar m = 0; m < MSHRS - 1; m++) begin : g_check
     for (genvar n = m + 1; n < MSHRS; n++) begin : g_other
       a_mshr_line_unique: assert property (
-        @(posedge clk) disable iff (rst_n !== 1'b1)
+        @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
         !(mshr_valid[m] && mshr_valid[n] && line[m] == line[n])
       );
     end
   end
 
   a_mshr_allocate_free: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) allocate_valid |-> free_any
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) allocate_valid |-> free_any
   );
 
   a_mshr_release_valid: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) release_valid |-> mshr_valid[release_mshr]
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) release_valid |-> mshr_valid[release_mshr]
   );
 
 endmodule

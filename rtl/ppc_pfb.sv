@@ -41,6 +41,16 @@ module ppc_pfb #(
   output logic        empty
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int INDEX_BITS = $clog2(DEPTH);
 
   // Entry state
@@ -218,15 +228,15 @@ module ppc_pfb #(
 
   // Checks
   a_pfb_enqueue_free: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) enqueue_valid |-> free_any
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) enqueue_valid |-> free_any
   );
 
   a_pfb_one_tail: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) (search_hit & (search_hit - 1'b1)) == '0
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (search_hit & (search_hit - 1'b1)) == '0
   );
 
   a_pfb_tail_live: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1) (tail_hit & ~(valid & tail)) == '0
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) (tail_hit & ~(valid & tail)) == '0
   );
 
 endmodule

@@ -73,11 +73,19 @@ module ppc_row_repeater (
       .gated_clk   (table_clk)
     );
 
+    logic [4:0]  index_q;
+    logic [12:0] width_q;
+    logic [12:0] height_q;
+
     always_ff @(posedge table_clk) begin
-      ctl_wr_index[5*i +: 5]    <= in_ctl_wr_index;
-      ctl_wr_width[13*i +: 13]  <= in_ctl_wr_width;
-      ctl_wr_height[13*i +: 13] <= in_ctl_wr_height;
+      index_q  <= in_ctl_wr_index;
+      width_q  <= in_ctl_wr_width;
+      height_q <= in_ctl_wr_height;
     end
+
+    assign ctl_wr_index[5*i +: 5]    = index_q;
+    assign ctl_wr_width[13*i +: 13]  = width_q;
+    assign ctl_wr_height[13*i +: 13] = height_q;
   end
 
   assign idle = ~|fill_valid;

@@ -24,6 +24,16 @@ module ppc_slice_input (
   output logic        busy
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int DEPTH = 4;
   localparam int WIDTH = 53;
 
@@ -103,7 +113,7 @@ module ppc_slice_input (
   assign {out_track, out_image, out_level, out_x, out_y} = head;
   assign busy = out_valid;
 
-  input_fifo_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  input_fifo_no_overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(push && !pop && count == 3'(DEPTH)));
 
 endmodule

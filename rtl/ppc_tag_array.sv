@@ -40,6 +40,16 @@ module ppc_tag_array (
   output logic [63:0] tag_valid
 );
 
+  // The assertions hold from the first reset on, so that a random power-up
+  // state is not judged. Synthesis drops this register, which drives nothing.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) checks_armed <= 1'b1;
+  end
+
   localparam int SETS = 16;
   localparam int WAYS = 4;
 
@@ -154,7 +164,7 @@ module ppc_tag_array (
     for (genvar w = 0; w < WAYS - 1; w++) begin : g_way
       for (genvar v = w + 1; v < WAYS; v++) begin : g_other
         a_tag_unique: assert property (
-          @(posedge clk) disable iff (rst_n !== 1'b1)
+          @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
           !(tag_valid[4*s + w] && tag_valid[4*s + v] && tag[s][w] == tag[s][v])
         );
       end
@@ -162,7 +172,7 @@ module ppc_tag_array (
   end
 
   a_tag_write_victim_apart: assert property (
-    @(posedge clk) disable iff (rst_n !== 1'b1)
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !(write_valid && victim_valid && write_set == victim_set && write_way == victim_way)
   );
 
