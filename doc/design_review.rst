@@ -87,23 +87,25 @@ their plusargs and cases by the name that the bench prints for them.
      - medium
      - Port registers of both edges form one balanced group; only the
        slice-facing strip registers are balanced to the slice leaves.
-     - Routed timing of the top at both corners, with port-register skew;
-       not run yet (needs the clock trees).
+     - ``make clock_targets`` and the sign-off's ``clocks`` check on the
+       routed top; see ``runs/top_routing.rst`` for the figures.
    * - 9
      - The texel channel was sized from one pair's pins; four macros put 552
        pins and 512 fill wires through it.
      - medium
      - Channel of at least 18 um and a 12 to 20 um band north of the macros.
-     - The slice floorplan check in CI (channel of 20 um, at least 18);
-       the global-route congestion map, not run yet.
+     - The slice floorplan check in CI (channel of 20 um, at least 18), and
+       the global route of ``slice-route-5``: no gcell edge short of tracks,
+       and no router violation.
    * - 10
      - Drop along the slice's M5 straps between sparse M6 taps exceeds the
        slice's share.
      - medium
      - M6 straps at 10 um or less over the macro block; the slice's own
        analysis is fed only at the M6 crossings.
-     - Slice IR run fed at the M6 crossings and the flat IR script; not
-       run yet.
+     - ``make flat_ir``, which feeds each slice only at the top's M6
+       crossings and sums both levels at every SRAM; see
+       ``runs/top_routing.rst`` for the figures.
    * - 11
      - A request held in stage D acts on its old lookup: a fill of its line
        lands while it is held, and it allocates the line a second time; or a

@@ -51,7 +51,7 @@ def errors_found(path):
 
 
 def prepare(args):
-    sources = tomllib.loads(need(args.sources).read_text())["sources"]
+    sources = tomllib.loads(need(args.sources).read_text())["power"]["sources"]
     for rail in RAILS:
         points = sources.get(rail)
         if not points:
@@ -173,7 +173,7 @@ def main():
     parser.add_argument("action", choices=("prepare", "power", "judge"))
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "ir")
     parser.add_argument("--sources", type=pathlib.Path,
-                        default=ROOT / "build/ppc_top/pnr/reports/asap7/ppc_top/base/power_sources.toml",
+                        default=ROOT / "signoff/ppc_top.sources.toml",
                         help="bump points of the top, from its grid script")
     parser.add_argument("--volts", type=float, default=0.7, help="supply at the typical corner")
     parser.add_argument("--sram-mw", type=float, default=3.0, help="power of each SRAM at one access a cycle")

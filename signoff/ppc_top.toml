@@ -1,5 +1,5 @@
 # Top level: implementation settings beside the specification's limits
-include = "signoff/ppc_top.limits.toml"
+include = ["signoff/ppc_top.limits.toml", "signoff/ppc_top.sources.toml"]
 design = "design.json"
 
 # The layout judged: the final one by default; CI passes the placed one.

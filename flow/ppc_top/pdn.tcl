@@ -1,5 +1,5 @@
-# Supply grid: rails and M5 straps in the strips, M6 and M7 straps over everything that
-# drop onto the slices' M5 straps, and an M8 and M9 mesh under the bumps
+# Supply grid: rails and M5 straps in the strips, M6 and M7 straps that drop onto the
+# slices' M5 straps, and an M8 and M9 mesh under the bump pads
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -12,8 +12,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M6 across the slices at under 10 um, so each SRAM block gets a strap pair every 8.64 um
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.0 -snap_to_grid
+# M6 pairs every 4.32 um, which divides the slice row pitch (103.68 um), so every
+# slice is fed at the same points of its M5 straps. The offset puts a VDD strap over
+# the slice's worst spot, in the texel channel beside the SRAM pin edges. Other
+# offsets left the slice's own drop at 1.08 to 1.14%.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 2.0 -snap_to_grid
 
 # M7 pairs every 8.64 um over the east half of each slice, where its SRAMs are, and
 # every 25.92 um elsewhere, which leaves room for the buses that cross the slices
@@ -48,9 +51,10 @@ foreach x [lsort -real $straps] {
         -offset [expr {$x - $core_x0}] -number_of_straps 1 -snap_to_grid
 }
 
-# mesh under the bumps
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 6.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 11.36 -pitch 25.92 -offset 6.0 -extend_to_boundary
+# Mesh under the bumps: VDD and VSS straps alternate every 4.32 um, so that each
+# 16 um pad covers two straps of its own net.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.0 -extend_to_boundary
 
 # Vias between M6 and M7 and between M8 and M9 are spread apart, because the default
 # arrays break the V6 spacing rule and the M9 cut rules.
