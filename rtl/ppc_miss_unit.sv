@@ -54,14 +54,26 @@ module ppc_miss_unit #(
   output logic        empty
 );
 
-  // The assertions hold from the first reset on, so that a random power-up
-  // state is not judged. Synthesis drops this register, which drives nothing.
-  logic checks_armed;
+  // The assertions hold from the first full reset on, so that a random
+  // power-up state is not judged. A reset pipeline that starts at random can
+  // show a few cycles of reset, so six in a row are needed; the synchronized
+  // reset of the shortest legal pulse lasts seven. Synthesis drops these
+  // registers, which drive nothing.
+  logic [2:0] reset_cycles;
+  logic       checks_armed;
 
-  initial checks_armed = 1'b0;
+  initial begin
+    reset_cycles = '0;
+    checks_armed = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) checks_armed <= 1'b1;
+    if (rst_n)
+      reset_cycles <= '0;
+    else if (reset_cycles != 3'd6)
+      reset_cycles <= reset_cycles + 3'd1;
+    if (reset_cycles == 3'd6)
+      checks_armed <= 1'b1;
   end
 
   function automatic logic [22:0] corner_line(logic [40:0] tiles, logic [1:0] corner);
