@@ -83,6 +83,15 @@ module ppc_axi_read (
   logic [5:0]  queue_count;
   logic [39:0] queue_head;
   logic        issue;
+  logic        issue_slot;
+  logic        can_issue;
+  logic [5:0]  count_in;
+  logic [5:0]  count_if_slot;
+
+  // axi_arready comes late from its pin, so both next counts are formed
+  // without it, and the issue slot that it opens only selects between them.
+  assign count_in      = queue_count + {5'b0, in_valid};
+  assign count_if_slot = count_in - {5'b0, can_issue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -94,7 +103,7 @@ module ppc_axi_read (
         queue_write_ptr <= queue_write_ptr == 6'(QUEUE_DEPTH - 1) ? 6'd0 : queue_write_ptr + 6'd1;
       if (issue)
         queue_read_one_hot <= {queue_read_one_hot[QUEUE_DEPTH-2:0], queue_read_one_hot[QUEUE_DEPTH-1]};
-      queue_count <= queue_count + {5'b0, in_valid} - {5'b0, issue};
+      queue_count <= issue_slot ? count_if_slot : count_in;
     end
   end
 
@@ -129,7 +138,9 @@ module ppc_axi_read (
   logic [5:0] issue_index;
   logic       issued;
 
-  assign issue = (!axi_arvalid || axi_arready) && queue_count != 6'd0 && outstanding != 6'(TABLE_DEPTH);
+  assign issue_slot = !axi_arvalid || axi_arready;
+  assign can_issue  = queue_count != 6'd0 && outstanding != 6'(TABLE_DEPTH);
+  assign issue      = issue_slot && can_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,7 +221,29 @@ module ppc_axi_read (
     end
   end
 
-  ppc_clock_gate u_beat_gate (
+  // Read data pin registers, with a clock gate for each 32-bit group. The
+  // enable comes from the axi_rvalid pin, and one gate for all 259 flops sat
+  // 300 ps ahead of the mean clock arrival, which missed its enable by 63 ps
+  // in the routed top.
+  for (genvar g = 0; g < 8; g++) begin : g_beat
+    logic        group_clk;
+    logic [31:0] group_q;
+
+    ppc_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      (axi_rvalid && axi_rready),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      group_q <= axi_rdata[32*g +: 32];
+    end
+
+    assign beat_data[32*g +: 32] = group_q;
+  end
+
+  ppc_clock_gate u_status_gate (
     .clk         (clk),
     .enable      (axi_rvalid && axi_rready),
     .test_enable (scan_en),
@@ -218,7 +251,6 @@ module ppc_axi_read (
   );
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= axi_rdata;
     beat_resp <= axi_rresp;
     beat_last <= axi_rlast;
   end
