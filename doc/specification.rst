@@ -371,7 +371,10 @@ Top
      - For each lane a pin register, a two-entry skid buffer that passes
        straight through when empty, a credit counter for the slice input
        FIFO (4), a return repeater register, and the 12-entry return FIFO
-       whose head is the return pin register.
+       whose head is the return pin register. The return credit for a
+       sample leaves two edges after the tracker takes it, from a register
+       of the port group, so that ``trk_rsp_ready`` reaches only port
+       registers.
    * - miss arbiter and coalescer
      - east strip
      - A 4-entry miss FIFO for each slice, round-robin over the six, one

@@ -315,16 +315,24 @@ module ppc_lane (
     {trk_rsp_track, trk_rsp_sample, trk_rsp_outside} <= body_empty ? slice_sample : body_head;
   end
 
+  // The credit for a taken sample leaves one cycle later, from a register in
+  // the port group. Taken straight from trk_rsp_ready, its register is
+  // clocked with the slice-facing group, later than the port registers, and
+  // the hold buffers that it needed on the pin slowed every return FIFO path.
+  logic sample_taken;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trk_rsp_valid <= 1'b0;
+      sample_taken <= 1'b0;
       slc_rsp_credit <= 1'b0;
       body_count <= '0;
       body_write_ptr <= '0;
       body_read_ptr <= '0;
     end else begin
       trk_rsp_valid <= !head_free | !body_empty | return_valid;
-      slc_rsp_credit <= trk_rsp_valid & trk_rsp_ready;
+      sample_taken <= trk_rsp_valid & trk_rsp_ready;
+      slc_rsp_credit <= sample_taken;
       body_count <= head_free ? count_if_free : count_if_held;
       body_write_ptr <= head_free ? write_ptr_if_free : write_ptr_if_held;
       if (body_pop) begin
