@@ -258,6 +258,26 @@ flat_ir:
 targets:
 	python3 flow/report_targets.py --level $(LEVEL) --out build/targets
 
+# Every level from the RTL to GDS, then the sign-off and the project's own
+# checks; outside CI. Each step runs even if an earlier check failed, and the
+# target fails if any did.
+SIGNOFF_CHECKS = scan_check xcheck
+.PHONY: signoff
+signoff:
+	$(MAKE) synth place finish final routed_report LEVEL=ppc_slice
+	$(MAKE) abstract LEVEL=ppc_slice
+	$(MAKE) synth place finish final routed_report LEVEL=ppc_top
+	status=0; \
+	signoff run signoff/ppc_slice.toml || status=1; \
+	signoff run signoff/ppc_top.toml || status=1; \
+	for level in ppc_slice ppc_top; do \
+	    for check in $(SIGNOFF_CHECKS) targets; do $(MAKE) $$check LEVEL=$$level || status=1; done; \
+	done; \
+	$(MAKE) flat_timing || status=1; \
+	$(MAKE) clock_targets || status=1; \
+	$(MAKE) flat_ir || status=1; \
+	exit $$status
+
 # checks of every landing; prints 'ci: N passed, N failed'
 .PHONY: ci
 ci:

@@ -57,6 +57,12 @@ step top_route make finish final LEVEL=ppc_top
 step top_routed_report make routed_report LEVEL=ppc_top
 step top_routed_slack python3 flow/check_slack.py ppc_top --stage routed
 
+# scan shift through every chain and known control outputs after reset
+step slice_scan make scan_check LEVEL=ppc_slice
+step top_scan make scan_check LEVEL=ppc_top
+step slice_xcheck make xcheck LEVEL=ppc_slice
+step top_xcheck make xcheck LEVEL=ppc_top
+
 # equivalence of the last netlists with the RTL
 step slice_equivalence make equiv LEVEL=ppc_slice
 step top_equivalence make equiv LEVEL=ppc_top

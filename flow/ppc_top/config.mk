@@ -61,11 +61,12 @@ export POST_GLOBAL_PLACE_TCL = $(PPC_TOP_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
 
 # clock tree: one tree from the south pin to the strips and the six slice clock
-# pins, balanced against the slices' own insertion delay, with skew bounded for
-# the port registers. Port budgets follow the tree, so timing is repaired after
-# the SDC is read again.
+# pins, balanced against the slices' own insertion delay. No skew is spent on
+# purpose (a bound of 0), because a bound of 30 ps still left the port registers
+# 63 ps apart. Port budgets follow the tree, so timing is repaired after the SDC
+# is read again.
 export PRE_CTS_TCL = $(PPC_ROOT)/flow/common/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PPC_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.01
