@@ -119,7 +119,7 @@ picture: $(PLACED_DEF)
 
 # picture of the routed level
 final_picture: $(FINAL).def
-	QT_QPA_PLATFORM=offscreen PPC_DEF=$(FINAL).def PPC_PNG=$(BUILD)/$(LEVEL)_final.png \
+	QT_QPA_PLATFORM=offscreen PPC_DEF=$(FINAL).def PPC_PNG=$(BUILD)/$(LEVEL)_final.png PPC_HIDE_SUPPLY=1 \
 	    PPC_EXTRA_LEFS="$(PICTURE_LEFS)" PPC_RESOLUTION=$(PICTURE_RESOLUTION) \
 	    openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/final_picture.log 2>&1
 

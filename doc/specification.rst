@@ -564,16 +564,43 @@ The outline follows from the routed area, because the clock tree and the
 hold repair add about a tenth to the placed cells. Each SRAM is 361 um2, and
 the routed slice holds about 5,300 um2 of standard cells (fill and decaps
 not counted), so 60% utilization needs a core of about 11,200 um2. With a
-core margin of 1.08 um the slice is 122.04 x 95.58 um. The texel channel is
+core margin of 1.08 um that gives a slice of 122.04 x 95.58 um. The texel channel is
 20 um wide, 2 um over the minimum for the macros' pin-access halos. The band
 north of the macros is 15.66 um, and the two rows of SRAMs stand 2.16 um
 apart (one period of the M4 tracks that their pins use), because pins at the
 corners of abutted macros left the router no room.
 
-The top synthesizes to 33,361 cells against the 32,000 estimated; the row
+The top synthesizes to 33,588 cells against the 32,000 estimated; the row
 repeaters added about 1,650 flops. With channels of 9.72 um between the
 columns and 8.10 um between the rows, a west strip of 20.27 um and an east
-strip of 35.39 um, the die is 321.62 x 300.24 um, an aspect ratio of 1.071.
+strip of 35.39 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
+
+RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
+an RTL change needs a reason from a report, a review or a failing test. The
+frozen design measures as follows on its first full layout pass
+(``slice-route-6`` and ``top-route-4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells after synthesis
+     - Standard cells after routing
+     - Macros
+     - Outline
+   * - ``ppc_slice``
+     - 26,734
+     - 35,036 in 5,417 um2
+     - 4 SRAMs, 1,445 um2
+     - 122.04 x 95.58 um, 61.4% utilization
+   * - ``ppc_top``
+     - 33,588
+     - 70,994 in 11,135 um2
+     - 6 slices, 69,988 um2
+     - 321.62 x 313.20 um, aspect ratio 0.974
+
+Routing adds cells mainly as hold buffers (about 10,000 at the top, most on
+scan paths) and clock buffers; fill and decap cells are not counted.
 
 Slice port budgets. Every slice port meets a register just inside the
 boundary, and that path (a buffer, up to 30 um of wire and the setup time)

@@ -298,3 +298,58 @@ placed design (macros and slices excluded).
      - 0
      - 5,275
      - ``slice_routing.rst``
+   * - ``slice-route-6``
+     - 22b5702
+     - slice, frozen RTL
+     - GDS
+     - +0.021
+     - 0.000
+     - +0.006
+     - 0
+     - 0
+     - 5,417
+     - ``slice_routing.rst``
+   * - ``top-route-1``
+     - see its record
+     - top, skew bound 30 ps
+     - GDS
+     - -0.028
+     - -0.243
+     - +0.000
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-2``
+     - see its record
+     - top, skew bound 0
+     - GDS
+     - -0.095
+     - -9.563
+     - +0.000
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-3``
+     - 22b5702
+     - top, new grid
+     - GDS
+     - -0.063
+     - -0.459
+     - +0.004
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-4``
+     - 51495fb
+     - top, frozen RTL
+     - GDS
+     - -0.048
+     - -0.451
+     - +0.001
+     - 0
+     - 0
+     - 11,135
+     - ``top_routing.rst``

@@ -50,6 +50,18 @@ with 60.6% utilization (6,767 um2 of cells and macros on an 11,167 um2
 core), 8 scan chains of 919 and 920 flops that the scan shift simulation
 passes, and the texel channel at 20 um.
 
+``slice-route-6`` (commit 22b5702) is the frozen design: the fill words
+are written from registers of their own, which renamed 512 flops and moved
+the layout a little::
+
+    slow   setup WNS   0.021 ns  TNS     0.000 ns  hold WNS   0.015 ns
+    fast   setup WNS   0.095 ns  TNS     0.000 ns  hold WNS   0.006 ns
+    unrouted nets 0
+    router violations 0
+
+at 61.4% utilization (fill and decaps left out). Its sign-off is in
+``signoff/excerpts.rst``.
+
 .. list-table::
    :header-rows: 1
 
@@ -88,4 +100,10 @@ passes, and the texel channel at 20 um.
      - 60.6%
      - +0.019
      - +0.005
+     - 0
+   * - ``slice-route-6``
+     - 122.04 x 95.58
+     - 61.4%
+     - +0.021
+     - +0.006
      - 0

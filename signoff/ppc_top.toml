@@ -75,3 +75,13 @@ scheme = "reset"
 from = ["rst_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each sampled by a two-flop synchronizer in its own domain"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "every line read is one INCR burst of two 32-byte beats, normal non-cacheable bufferable, unprivileged secure data, so these burst fields never change"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded; every burst has exactly two beats, so the beat count marks the last one and axi_rlast is only checked by an assertion"

@@ -11,4 +11,9 @@ read_def $::env(PPC_DEF)
 # micrometres a pixel
 set resolution 0.1
 if {[info exists ::env(PPC_RESOLUTION)]} { set resolution $::env(PPC_RESOLUTION) }
-save_image -resolution $resolution $::env(PPC_PNG)
+# The top's supply mesh covers everything else, so supply nets can be left out.
+set options {}
+if {[info exists ::env(PPC_HIDE_SUPPLY)] && $::env(PPC_HIDE_SUPPLY)} {
+    set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
+}
+save_image -resolution $resolution {*}$options $::env(PPC_PNG)
