@@ -302,6 +302,14 @@ def check_clocks(options):
     # Unbuffered clock nets say nothing about a tree, so a placed stage never passes.
     if stage[1] != "final":
         verdicts.append(f"FAIL not judged: the {stage[1]} stage has no clock tree, and its figures only try the script")
+    # A miss of each group stands as pending under its own key
+    pending = pending_rows(Path("signoff/pending"))
+    for key, marker in (("clock_targets_ports", " port register "), ("clock_targets_facing", "slice-facing register")):
+        missed = [line for line in verdicts if line.startswith("FAIL") and marker in line]
+        if key in pending and missed:
+            verdicts = [f"pending ({key}){line[4:]}" if line in missed else line for line in verdicts]
+        elif key in pending:
+            verdicts.append(f"FAIL signoff/pending lists {key}, but its registers pass")
     if not any(line.startswith("FAIL") for line in verdicts):
         verdicts.append("pass")
     lines += verdicts

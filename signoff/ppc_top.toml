@@ -85,3 +85,23 @@ reason = "every line read is one INCR burst of two 32-byte beats, normal non-cac
 what = "unread_input"
 names = ["axi_rlast", "cfg_addr[0]", "cfg_addr[1]"]
 reason = "registers are 32-bit words, so the two low address bits are not decoded; every burst has exactly two beats, so the beat count marks the last one and axi_rlast is only checked by an assertion"
+
+# Register bridge between clk_cfg and clk, as the specification's register
+# bridge gives it: a four-phase request and acknowledge, each through a
+# two-flop synchronizer, and the data held while they travel.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.bridge_ack", "u_cfg_bridge.bridge_req"]
+reason = "request (clk_cfg to clk) and acknowledge (clk to clk_cfg) of the four-phase handshake, each through ppc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.host_addr", "u_cfg_bridge.host_wdata", "u_cfg_bridge.host_write"]
+to = ["u_cfg_bridge.access_addr", "u_cfg_bridge.access_wdata", "u_cfg_bridge.access_write"]
+reason = "the clk_cfg side holds the access from before it raises the request until the acknowledge returns, and the clk side copies it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data"]
+to = ["u_cfg_bridge.cfg_rdata"]
+reason = "the read data is held from before the clk side raises the acknowledge until the next access, and the clk_cfg side copies it only after the synchronized acknowledge"
