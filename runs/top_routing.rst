@@ -60,6 +60,19 @@ since each gate still leads a subtree of its own. The miss is
 listed in ``signoff/pending``; the next step is the tree itself, not the
 RTL.
 
+The first whole sign-off of ``top-route-4`` found, beside these paths,
+1,350 pins over the library's slew limit of 0.32 ns, worst at slice 5's
+``fill_data[103]`` (0.89 ns), and six hold misses of up to 4 ps at slice 5's
+fill pins at the fast corner. The slew misses are on nets from the strips
+that cross whole slices, where no buffer can stand. ``top-route-5`` ran a
+design repair on the routed design before the hold repair: it inserted
+1,374 buffers, which could stand only in the strips, away from the wires
+they served, and setup fell to -0.229 ns. ``top-route-6`` added a setup
+repair after it, which the tool took back as worse (-0.200 ns, the fill bus
+to slice 4 at -200 ps). Both were dropped. ``top-route-7`` is
+``top-route-4`` again with a hold margin of 20 ps in the routed repair, since
+the sign-off's extraction read hold 5 ps worse than the flow's.
+
 A trial that held the register bridge and the register file to the south
 end of the east strip by a placement region made the table read path 241 ps
 too long at placement, because the region packed the table's 2,750 flops

@@ -8,12 +8,6 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 
 global_route -start_incremental
 
-# At the top, nets from the strips cross whole slices, where no buffer can
-# stand, and the extracted wires showed slews up to 0.89 ns against the
-# library's 0.32 ns; the drivers are sized and buffered again here.
-if {[info exists ::env(PPC_ROUTE_REPAIR_DESIGN)] && $::env(PPC_ROUTE_REPAIR_DESIGN)} {
-    repair_design
-}
 repair_timing -hold -hold_margin $::env(PPC_ROUTE_HOLD_MARGIN) -setup_margin 0
 detailed_placement
 global_route -end_incremental

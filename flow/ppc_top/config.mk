@@ -76,7 +76,6 @@ export PRE_FINAL_REPORT_TCL = $(PPC_TOP_DIR)/final_report.tcl
 
 # routing, with a hold repair on the routed design
 export POST_DETAIL_ROUTE_TCL = $(PPC_ROOT)/flow/common/route_eco.tcl
-export PPC_ROUTE_REPAIR_DESIGN = 1
 # The sign-off's extraction read hold 5 ps worse than the flow's at the slices' pins.
 export PPC_ROUTE_HOLD_MARGIN = 0.02
 export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
