@@ -5,6 +5,8 @@ LAYPNR = /usr/local/bin/laypnr
 POPPY = poppy
 EQCHECK = eqcheck
 THREADS = 4
+# The layout runs at a fixed count, so that a run repeats exactly.
+LAYOUT_THREADS = 8
 
 # $(call synthesize,TOP,OUT_DIR,SDC,PARAMETERS,BLACKBOXES,EXTRA)
 synthesize = $(GATESYN) tools/synth.tcl top $(1) out $(2) sdc $(3) \
@@ -14,7 +16,7 @@ synthesize = $(GATESYN) tools/synth.tcl top $(1) out $(2) sdc $(3) \
 
 # OpenROAD-flow-scripts with the team's placer and router in place of openroad
 PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)"
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE)"
 
 # laypnr run on a script of its own: $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(LAYPNR) -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
