@@ -578,7 +578,7 @@ strip of 35.39 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test. The
 frozen design measures as follows on its first full layout pass
-(``slice-route-6`` and ``top-route-4``):
+(``slice-route-6`` and ``top-route-7``):
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +595,9 @@ frozen design measures as follows on its first full layout pass
      - 122.04 x 95.58 um, 61.4% utilization
    * - ``ppc_top``
      - 33,588
-     - 70,994 in 11,135 um2
+     - 71,000 in 11,135 um2
      - 6 slices, 69,988 um2
-     - 321.62 x 313.20 um, aspect ratio 0.974
+     - 321.62 x 313.20 um, aspect ratio 0.974 (height over width)
 
 Routing adds cells mainly as hold buffers (about 10,000 at the top, most on
 scan paths) and clock buffers; fill and decap cells are not counted.

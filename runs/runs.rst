@@ -353,3 +353,36 @@ placed design (macros and slices excluded).
      - 0
      - 11,135
      - ``top_routing.rst``
+   * - ``top-route-5``
+     - see its record
+     - top, design repair after routing
+     - GDS
+     - -0.229
+     - -3.679
+     - +0.000
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-6``
+     - see its record
+     - top, and setup repair after it
+     - GDS
+     - -0.200
+     - -3.336
+     - +0.000
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-7``
+     - de54031
+     - top, frozen RTL, hold margin 20 ps
+     - GDS
+     - -0.048
+     - -0.450
+     - +0.001
+     - 0
+     - 0
+     - 11,135
+     - ``top_routing.rst``
