@@ -504,8 +504,12 @@ Every flip-flop is a scan flip-flop. Clock gates (``ppc_clock_gate``, an ICG
 cell with ``scan_en`` on its test enable) sit on the PFB entries, tag sets,
 MSHRs, tables, the fill register and the pipeline stages. The chains are per
 clock domain: 8 in each slice, 16 ``clk`` chains at the top (chain ``j``
-passes its top segment and then chain ``j mod 8`` of slices 0 to 2 for ``j <
-8`` or 3 to 5 for ``j >= 8``), and one ``clk_cfg`` chain.
+passes chain ``j mod 8`` of slices 0 to 2 for ``j < 8`` or 3 to 5 for ``j >=
+8`` and then its top segment), and one ``clk_cfg`` chain. The top segment
+comes last, so that the slices' scan inputs stay wired as in the RTL and the
+equivalence check compares them unchanged; stitched in front of the slices,
+it changed 16 slice inputs, which the sign-off's check of inserted scan
+cannot take.
 
 Revision B
 ----------

@@ -123,8 +123,8 @@ module ppc_top (
   logic [5:0]   row_ctl_invalidate;
   logic [2:0]   row_idle;
 
-  // Scan chain j passes its top segment, which the layout stitches, and then
-  // chain j mod 8 of slices 0 to 2 (j < 8) or of slices 3 to 5 (j >= 8)
+  // Scan chain j passes chain j mod 8 of slices 0 to 2 (j < 8) or of slices
+  // 3 to 5 (j >= 8), and then its top segment, which the layout stitches
   logic [47:0]  slice_scan_in;
   logic [47:0]  slice_scan_out;
 

@@ -66,7 +66,9 @@ proc ppc_serpentine {entries} {
 }
 
 # clk chains: segment j lies in the j-th sixteenth of the flops from west to
-# east and feeds the first slice of its chain, slice 0 (j < 8) or slice 3.
+# east and follows the last slice of its chain, slice 2 (j < 8) or slice 5, in
+# front of scan_out[j]. The slices' scan inputs keep the pins' nets of the RTL,
+# so that the sign-off compares every slice input unchanged.
 set count 16
 set clk_flops [lsort -integer -index 0 $clk_flops]
 set total [llength $clk_flops]
@@ -74,13 +76,10 @@ set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "chain  top flops  slice chains  first  last"
 for {set j 0} {$j < $count} {incr j} {
     set segment [ppc_serpentine [lrange $clk_flops [expr {$j * $total / $count}] [expr {($j + 1) * $total / $count - 1}]]]
-    set slice [expr {$j < 8 ? "u_slice0" : "u_slice3"}]
-    set slice_pin [[$block findInst $slice] findITerm "scan_in\[[expr {$j % 8}]\]"]
-    set port_net [ppc_port_net $block "scan_in\[$j\]"]
-    if {[$slice_pin getNet] eq $port_net} { $slice_pin disconnect }
-    set last [ppc_thread $block $segment $port_net]
-    if {[$slice_pin getNet] ne "NULL"} { $slice_pin disconnect }
-    $slice_pin connect $last
+    set slice_net [[$block findBTerm "scan_out\[$j\]"] getNet]
+    if {$slice_net eq "NULL"} { error "scan_out\[$j\] has no net from its slice" }
+    set last [ppc_thread $block $segment $slice_net]
+    ppc_connect_output $block "scan_out\[$j\]" $last
     puts $report [format "%5d  %9d  %12d  %s  %s" $j [llength $segment] 3 [[lindex $segment 0] getName] [[lindex $segment end] getName]]
 }
 
@@ -90,4 +89,11 @@ set last [ppc_thread $block $chain [ppc_port_net $block scan_cfg_in]]
 ppc_connect_output $block scan_cfg_out $last
 puts $report [format "%5s  %9d  %12d  %s  %s" cfg [llength $chain] 0 [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 close $report
+
+# scan outputs buffered at the pins
+for {set j 0} {$j < $count} {incr j} {
+    ppc_buffer_output $block "scan_out\[$j\]" BUFx2_ASAP7_75t_L
+}
+ppc_buffer_output $block scan_cfg_out BUFx2_ASAP7_75t_L
+global_connect
 puts "Scan: $total clk flops in $count segments, [llength $cfg_flops] clk_cfg flops in one chain"
