@@ -204,7 +204,6 @@ module ppc_axi_read (
   end
 
   // Read data pin registers
-  logic       beat_clk;
   logic [1:0] beat_resp;
   logic       beat_last;
 
@@ -221,36 +220,12 @@ module ppc_axi_read (
     end
   end
 
-  // Read data pin registers, with a clock gate for each 32-bit group. The
-  // enable comes from the axi_rvalid pin, and one gate for all 259 flops sat
-  // 300 ps ahead of the mean clock arrival, which missed its enable by 63 ps
-  // in the routed top.
-  for (genvar g = 0; g < 8; g++) begin : g_beat
-    logic        group_clk;
-    logic [31:0] group_q;
-
-    ppc_clock_gate u_beat_gate (
-      .clk         (clk),
-      .enable      (axi_rvalid && axi_rready),
-      .test_enable (scan_en),
-      .gated_clk   (group_clk)
-    );
-
-    always_ff @(posedge group_clk) begin
-      group_q <= axi_rdata[32*g +: 32];
-    end
-
-    assign beat_data[32*g +: 32] = group_q;
-  end
-
-  ppc_clock_gate u_status_gate (
-    .clk         (clk),
-    .enable      (axi_rvalid && axi_rready),
-    .test_enable (scan_en),
-    .gated_clk   (beat_clk)
-  );
-
-  always_ff @(posedge beat_clk) begin
+  // Read data pin registers, loaded at every edge. Only a beat with
+  // beat_valid is ever read from them, and a clock gate enabled from the
+  // axi_rvalid pin sat ahead of the mean clock arrival by up to 300 ps, which
+  // missed its enable by 92 ps in the routed top.
+  always_ff @(posedge clk) begin
+    beat_data <= axi_rdata;
     beat_resp <= axi_rresp;
     beat_last <= axi_rlast;
   end
