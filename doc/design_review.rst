@@ -87,10 +87,10 @@ their plusargs and cases by the name that the bench prints for them.
      - medium
      - Port registers of both edges form one balanced group; only the
        slice-facing strip registers are balanced to the slice leaves.
-     - ``make clock_targets`` on ``top-route-7``: the port registers lie
-       within 37.0 ps (slow) and 26.4 ps (fast) of their mean, against
-       41.7 ps. The slice-facing registers of slices 2 to 5 miss by up to
-       67.3 ps and stand in ``signoff/pending``.
+     - ``make clock_targets`` on ``top-route-10``: the port registers lie
+       within 39.3 ps (slow) and 26.6 ps (fast) of their mean, against
+       41.7 ps. The slice-facing registers miss by up to 88.5 ps and
+       stand in ``signoff/pending``.
    * - 9
      - The texel channel was sized from one pair's pins; four macros put 552
        pins and 512 fill wires through it.
@@ -106,9 +106,9 @@ their plusargs and cases by the name that the bench prints for them.
      - M6 strap pairs every 4.32 um over the slices (10 um or less was the
        first plan, which left the slice at 1.4%); the slice's own analysis
        is fed only at the M6 crossings.
-     - ``make flat_ir`` on ``slice-route-6`` and ``top-route-7``, which
+     - ``make flat_ir`` on ``slice-route-6`` and ``top-route-10``, which
        feeds each slice only at the top's M6 crossings and sums both
-       levels at every SRAM: 0.67% inside the slice and 1.70% above it at
+       levels at every SRAM: 0.67% inside the slice and 1.69% above it at
        the worst SRAM (VSS), an estimate from a default activity.
    * - 11
      - A request held in stage D acts on its old lookup: a fill of its line

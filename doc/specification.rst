@@ -580,9 +580,11 @@ columns and 8.10 um between the rows, a west strip of 20.27 um and an east
 strip of 35.39 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
 
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
-an RTL change needs a reason from a report, a review or a failing test. The
+an RTL change needs a reason from a report, a review or a failing test; the
+AXI read data pin registers lost their clock gates after it, because the
+routed top missed the gates' enable by 92 ps (``top-route-8``). The
 frozen design measures as follows on its first full layout pass
-(``slice-route-6`` and ``top-route-7``):
+(``slice-route-6`` and ``top-route-10``):
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +601,7 @@ frozen design measures as follows on its first full layout pass
      - 122.04 x 95.58 um, 61.4% utilization
    * - ``ppc_top``
      - 33,588
-     - 71,000 in 11,135 um2
+     - 68,550 in 10,948 um2
      - 6 slices, 69,988 um2
      - 321.62 x 313.20 um, aspect ratio 0.974 (height over width)
 

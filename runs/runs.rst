@@ -386,3 +386,36 @@ placed design (macros and slices excluded).
      - 0
      - 11,135
      - ``top_routing.rst``
+   * - ``top-route-8``
+     - see its record
+     - top, segments after the slice chains
+     - GDS
+     - -0.092
+     - -0.432
+     - +0.000
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-9``
+     - see its record
+     - top, AXI read data without gates
+     - GDS
+     - -0.048
+     - -0.653
+     - +0.006
+     - 0
+     - 0
+     - not kept
+     - ``top_routing.rst``
+   * - ``top-route-10``
+     - see its record
+     - top, renamed scan nets
+     - GDS
+     - -0.048
+     - -0.649
+     - +0.006
+     - 0
+     - 0
+     - 10,948
+     - ``top_routing.rst``

@@ -73,6 +73,33 @@ to slice 4 at -200 ps). Both were dropped. ``top-route-7`` is
 ``top-route-4`` again with a hold margin of 20 ps in the routed repair, since
 the sign-off's extraction read hold 5 ps worse than the flow's.
 
+The top's own equivalence check in CI then refused ``top-route-7``: the
+stitching had put each top scan segment in front of slice 0 or 3, which
+rewired 16 slice scan inputs (``u_slice0.scan_in[7]`` differs), and the
+sign-off's check of inserted scan cannot take rewired inputs of a block.
+``top-route-8`` stitches each segment after the last slice of its chain,
+and is proved equal to the RTL. Its placement came out differently, and
+the read data gates missed their enable by 92 ps::
+
+    slow   setup WNS  -0.092 ns  TNS    -0.432 ns
+    -91.6 axi_rvalid -> u_axi_read.g_beat[2].u_beat_gate.u_icg
+
+Only a beat marked by ``beat_valid`` is ever read from those registers, so
+``top-route-9`` loads them at every edge, without a gate. It met the placed
+target again (+0.017 ns) and reads::
+
+    slow   setup WNS  -0.048 ns  TNS    -0.653 ns  hold WNS   0.016 ns
+    fast   setup WNS   0.054 ns  TNS     0.000 ns  hold WNS   0.006 ns
+    unrouted nets 0
+    router violations 0
+    -47.9 trk_rsp_ready[0] -> u_lane0.body_count[3]
+
+Its flat timing found 11 drivers without parasitics: the slices' scan
+nets kept the names of the ports that had moved off them, so their
+parasitics went to the ports' new nets. ``top-route-10`` renames them, and
+reads the same (-0.048 ns, TNS -0.649 ns, hold +0.006 ns, no router
+violation), with every driver annotated in the flat run (-0.050 ns).
+
 A trial that held the register bridge and the register file to the south
 end of the east strip by a placement region made the table read path 241 ps
 too long at placement, because the region packed the table's 2,750 flops

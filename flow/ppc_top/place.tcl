@@ -80,6 +80,10 @@ for {set j 0} {$j < $count} {incr j} {
     if {$slice_net eq "NULL"} { error "scan_out\[$j\] has no net from its slice" }
     set last [ppc_thread $block $segment $slice_net]
     ppc_connect_output $block "scan_out\[$j\]" $last
+
+    # The slice's net keeps the port's name once the port has moved, and the
+    # parasitics of that name would then go to the port's new net.
+    $slice_net rename "scan_out_${j}_to_segment"
     puts $report [format "%5d  %9d  %12d  %s  %s" $j [llength $segment] 3 [[lindex $segment 0] getName] [[lindex $segment end] getName]]
 }
 
