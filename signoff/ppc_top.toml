@@ -61,8 +61,8 @@ lef = "build/ppc_slice/views/ppc_slice.lef"
 gds = "build/ppc_slice/ppc_slice_final.gds"
 lib = { slow = "build/ppc_slice/views/ppc_slice_slow.lib", fast = "build/ppc_slice/views/ppc_slice_fast.lib", typical = "build/ppc_slice/views/ppc_slice_typical.lib" }
 
-[power]
-macro_mw.fakeram7_128x64 = 3.0
+# Each SRAM's 3 mW counts in the slice's own run, whose power the top takes
+# for every slice; the SRAMs are no macros of the top's layout.
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -105,3 +105,12 @@ scheme = "qualified"
 from = ["u_regfile.read_data"]
 to = ["u_cfg_bridge.cfg_rdata"]
 reason = "the read data is held from before the clk side raises the acknowledge until the next access, and the clk_cfg side copies it only after the synchronized acknowledge"
+
+# The scan inputs of the first slices of each chain come straight from the
+# pins, which carry no clock in functional mode.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice0.scan_in", "u_slice3.scan_in"]
+modes = ["func"]
+reason = "scan_in is read only in shift mode; in functional mode scan_en is 0 and every scan flop of the slices takes its D input"
