@@ -649,8 +649,10 @@ At the typical corner the block draws about 254 mW, which is 363 mA at
 square. A net that takes 1.6 um of every 8.64 um therefore sees about
 1.9 ohm a square along its straps, against 4.5 (M8) and 5.8 (M9) at pitches
 of 21.6 and 25.92 um. A pad pitch of 34.56 um leaves a margin of 0.7% on the
-top's 2.0% share; at 43.2 um the top's drop reached 1.7%, and at 51.84 um
-2.2%.
+top's 2.0% share in the project's own flat check; at 43.2 um the top's drop
+reached 1.7%, and at 51.84 um 2.2%. The sign-off, which takes M8 and M9 at the
+kit's higher resistance, reads 3.06% (VDD) and 3.17% (VSS) at slice 3, so the
+mesh still needs wider M8 and M9 straps or more pads.
 
 The static drop is limited to 3% of the supply on each rail. The slice takes
 1.0% and the top 2.0%, because the two drops add. The slice's own analysis is
