@@ -14,3 +14,18 @@ ppc_slice,setup_slack_ns,0.026939
 ppc_slice,synth_cells,26734
 ppc_slice,timed_endpoints,30342
 ppc_slice,wire_length_um,207721
+ppc_top,bench_hit_latency_cycles,13
+ppc_top,bench_quads_per_cycle,6
+ppc_top,bench_slice_quads_per_cycle,1
+ppc_top,cell_area_um2,10800.1
+ppc_top,core_area_um2,97296
+ppc_top,die_area_um2,100733
+ppc_top,excepted_endpoints,350
+ppc_top,exceptions,15
+ppc_top,hold_slack_ns,-0.008877
+ppc_top,max_delays_ns,0.833
+ppc_top,period_ns,0.833
+ppc_top,setup_slack_ns,-0.051078
+ppc_top,synth_cells,33819
+ppc_top,timed_endpoints,69816
+ppc_top,wire_length_um,1.41384e+06
