@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_slice_quads_per_cycle"
 min = 1.0
+
+# Outline set at RTL freeze: 60% utilization of the frozen netlist, 122.04 x 95.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 11670

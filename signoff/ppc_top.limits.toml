@@ -59,3 +59,9 @@ min = 6.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 16
+
+# Outline set at RTL freeze: six slices at 60% utilization in two columns and three
+# rows with channels of 10 um or less, aspect 0.974, 321.62 x 313.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 100740
