@@ -161,14 +161,18 @@ abstract: $(RESULTS)/$(ABSTRACT_STAGE).odb
 
 # Flat timing of the whole block and its clock targets, from the final layouts of
 # both levels. FLAT_STAGE=place takes the placed ones, with estimated wires and
-# ideal clocks.
-FLAT = build/flat
+# ideal clocks. FLAT_TOP, FLAT_SLICE and FLAT_VIEWS point at other copies of the
+# layouts and the slice's timing views.
+FLAT ?= build/flat
 FLAT_STAGE ?= final
 FLAT_MODES ?= func shift
+FLAT_TOP ?= build/ppc_top/pnr/results/asap7/ppc_top/base
+FLAT_SLICE ?= build/ppc_slice/pnr/results/asap7/ppc_slice/base
+FLAT_VIEWS ?= build/ppc_slice/views
 FLAT_CHECK_ARGS ?=
 CLOCK_CHECK_ARGS ?=
-SLICE_VIEW_SLOW = $(ROOT)/build/ppc_slice/views/ppc_slice_slow.lib
-SLICE_VIEW_FAST = $(ROOT)/build/ppc_slice/views/ppc_slice_fast.lib
+SLICE_VIEW_SLOW = $(abspath $(FLAT_VIEWS)/ppc_slice_slow.lib)
+SLICE_VIEW_FAST = $(abspath $(FLAT_VIEWS)/ppc_slice_fast.lib)
 FLAT_LOAD = PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
     PPC_VIEW_SLOW_LIB=$(SLICE_VIEW_SLOW) PPC_VIEW_FAST_LIB=$(SLICE_VIEW_FAST) \
     SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)"
@@ -176,11 +180,11 @@ FLAT_LOAD = PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
 .PHONY: flat_parts flat_timing clock_targets
 flat_parts:
 	mkdir -p $(FLAT)/parts
-	PPC_LEVEL=ppc_slice PPC_RESULTS=build/ppc_slice/pnr/results/asap7/ppc_slice/base \
+	PPC_LEVEL=ppc_slice PPC_RESULTS=$(FLAT_SLICE) \
 	    PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
 	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
 	    $(call pnr_script,flow/common/flat_parts.tcl,$(FLAT)/parts/ppc_slice.log)
-	PPC_LEVEL=ppc_top PPC_RESULTS=build/ppc_top/pnr/results/asap7/ppc_top/base \
+	PPC_LEVEL=ppc_top PPC_RESULTS=$(FLAT_TOP) \
 	    PPC_FLAT_PARTS=$(FLAT)/parts PPC_FLAT_STAGE=$(FLAT_STAGE) \
 	    SLOW_LIB_FILES="$(SLOW_LIBS) $(SLICE_VIEW_SLOW)" FAST_LIB_FILES="$(FAST_LIBS) $(SLICE_VIEW_FAST)" \
 	    $(call pnr_script,flow/common/flat_parts.tcl,$(FLAT)/parts/ppc_top.log)
@@ -196,10 +200,12 @@ flat_timing: flat_parts
 	python3 flow/check_flat.py timing --dir $(FLAT) --modes $(FLAT_MODES) $(FLAT_CHECK_ARGS)
 
 clock_targets: flat_parts
-	mkdir -p $(FLAT)/clocks
-	PPC_REPORTS=$(FLAT)/clocks $(FLAT_LOAD) \
-	    $(call pnr_script,flow/common/clock_targets.tcl,$(FLAT)/clocks/clock_targets.log)
-	python3 flow/check_flat.py clocks --dir $(FLAT) $(CLOCK_CHECK_ARGS)
+	for mode in $(FLAT_MODES); do \
+	    mkdir -p $(FLAT)/clocks && \
+	    PPC_MODE=$$mode PPC_REPORTS=$(FLAT)/clocks/$$mode $(FLAT_LOAD) \
+	        $(call pnr_script,flow/common/clock_targets.tcl,$(FLAT)/clocks/$$mode.log) || exit 1; \
+	done
+	python3 flow/check_flat.py clocks --dir $(FLAT) --modes $(FLAT_MODES) $(CLOCK_CHECK_ARGS)
 
 # Gate-level checks: scan shift through every chain, and control outputs
 # known after reset from an unknown start. NETLIST_FOR_SIM (and at the top

@@ -1,37 +1,37 @@
-# Clock arrivals at the port registers, the slices' leaves and the strips' slice-facing registers
-set ::env(PPC_MODE) func
+# Clock arrivals at the top's registers, its port registers, the slices' leaves and the strips' slice-facing registers
 set ::env(PPC_SLICE_MODEL) netlist
 source flow/common/flat_load.tcl
 set reports $::env(PPC_REPORTS)
 file mkdir $reports
+file delete -force {*}[glob -nocomplain $reports/*.tsv $reports/*.txt]
 
 # The placed stage has no tree. Its clock nets are propagated unbuffered, which only
 # tries the script out.
 set_propagated_clock [all_clocks]
-file delete -force $reports/stage.txt
 
-# Arrival of the rising clock edge at a pin, midway between early and late, ps
-proc rise_arrival {pin corner clock} {
+# Arrival of each clock's rising edge at a pin, midway between early and late, ps
+proc rise_arrivals {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0} { return "" }
-    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return "" }
-    return [expr {($early + $late) / 2.0}]
+    set found {}
+    foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text] {
+        dict set found $clock [expr {($early + $late) / 2.0}]
+    }
+    return $found
 }
 
 set table [open $reports/arrivals.tsv w]
 proc write_arrivals {group pins} {
     foreach pin $pins {
         foreach corner {slow fast} {
-            foreach clock [all_clocks] {
-                set time [rise_arrival $pin $corner [get_name $clock]]
-                if {$time ne ""} {
-                    puts $::table [join [list arrival $group [get_name $clock] $corner [get_full_name $pin] $time] \t]
-                }
+            dict for {clock time} [rise_arrivals $pin $corner] {
+                puts $::table [join [list arrival $group $clock $corner [get_full_name $pin] $time] \t]
             }
         }
     }
+}
+
+foreach clock [all_clocks] {
+    puts $table [join [list period [get_name $clock] [get_property $clock period]] \t]
 }
 
 # clock pin of every edge-triggered register, by instance
@@ -57,19 +57,103 @@ proc without {pins patterns} {
     }
 }
 
-foreach clock [all_clocks] {
-    puts $table [join [list period [get_name $clock] [get_property $clock period]] \t]
+# Top registers: every flop of ppc_top outside the slices. Clock gates are left out
+# because they are no leaves of the tree and sit ahead of their own registers, and
+# the mean that the port budgets count from leaves them out as well.
+set top_registers {}
+foreach instance [lsort [array names register_clock]] {
+    if {[string match u_slice* $instance]} continue
+    if {[get_property [get_cells $instance] is_clock_gate]} continue
+    lappend top_registers $register_clock($instance)
+}
+write_arrivals top $top_registers
+
+# Port registers: flops whose D pin or output meets an interface pin through
+# buffers, inverters and at most one other gate, the select
+proc cell_pins {cell direction} {
+    get_pins -quiet -of_objects $cell -filter "direction == $direction"
+}
+proc net_pins {pin direction} {
+    if {[get_property $pin is_port]} {
+        set net [get_nets -quiet [get_full_name $pin]]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    if {[llength $net] != 1} { return {} }
+    lmap other [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+        if {[get_property $other is_hierarchical]} continue
+        set other
+    }
+}
+proc selects_through {cell selects} {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} { return $selects }
+    if {$selects == 0} { return 1 }
+    return ""
+}
+proc registers_after {pin selects} {
+    if {[info exists ::seen(after,[get_full_name $pin])]} { return {} }
+    set ::seen(after,[get_full_name $pin]) 1
+    set found {}
+    foreach load [net_pins $pin input] {
+        set cell [get_cells -of_objects $load]
+        if {[get_property $cell is_clock_gate]} continue
+        if {[get_property $cell is_sequential]} {
+            set instance [get_full_name $cell]
+            if {[get_name $load] eq "D" && [info exists ::register_clock($instance)]} { lappend found $::register_clock($instance) }
+            continue
+        }
+        set next [selects_through $cell $selects]
+        if {$next eq ""} continue
+        foreach output [cell_pins $cell output] { lappend found {*}[registers_after $output $next] }
+    }
+    return $found
+}
+proc registers_before {pin selects} {
+    if {[info exists ::seen(before,[get_full_name $pin])]} { return {} }
+    set ::seen(before,[get_full_name $pin]) 1
+    set found {}
+    foreach driver [net_pins $pin output] {
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell is_clock_gate]} continue
+        if {[get_property $cell is_sequential]} {
+            set instance [get_full_name $cell]
+            if {[info exists ::register_clock($instance)]} { lappend found $::register_clock($instance) }
+            continue
+        }
+        set next [selects_through $cell $selects]
+        if {$next eq ""} continue
+        foreach input [cell_pins $cell input] { lappend found {*}[registers_before $input $next] }
+    }
+    return $found
 }
 
-# Port registers: those on paths from and to the ports with budgets. Clocks, resets
-# and scan are left out; scan ports are timed in shift mode at 10 ns.
-set test_ports {clk clk_cfg rst_n rst_cfg_n scan_en scan_in* scan_out* scan_cfg_in scan_cfg_out}
-set port_inputs [without [all_inputs] $test_ports]
-set port_outputs [without [all_outputs] $test_ports]
-set port_registers [concat \
-    [register_clocks [get_fanout -from $port_inputs -endpoints_only]] \
-    [register_clocks [get_fanin -to $port_outputs -startpoints_only]]]
-write_arrivals port [lsort -unique $port_registers]
+# Each interface pin and its registers, and beside them every top register on any
+# path from or to the pins
+foreach {interface patterns} {trk {trk_*} axi {axi_*} cfg {cfg_*}} {
+    set inputs [get_ports -quiet $patterns -filter "direction == input"]
+    set outputs [get_ports -quiet $patterns -filter "direction == output"]
+    foreach port [concat $inputs $outputs] {
+        puts $table [join [list pin $interface [get_property $port direction] [get_full_name $port]] \t]
+    }
+    foreach port $inputs {
+        array unset ::seen
+        foreach register [lsort -unique [registers_after $port 0]] {
+            puts $table [join [list port $interface in [get_full_name $port] [get_full_name $register]] \t]
+        }
+    }
+    foreach port $outputs {
+        array unset ::seen
+        foreach register [lsort -unique [registers_before $port 0]] {
+            puts $table [join [list port $interface out [get_full_name $port] [get_full_name $register]] \t]
+        }
+    }
+    set reached [lsort -unique [concat \
+        [register_clocks [get_fanout -from $inputs -endpoints_only] top] \
+        [register_clocks [get_fanin -to $outputs -startpoints_only] top]]]
+    foreach register $reached {
+        puts $table [join [list reach $interface [get_full_name $register]] \t]
+    }
+}
 
 # Slices: the leaves, the arrival just inside the clock pin, and the strips' registers
 # that launch into the slice or capture from it
@@ -77,8 +161,19 @@ foreach slice $slices {
     set leaves [lsearch -all -inline -glob [array names register_clock] $slice/*]
     write_arrivals leaves_$slice [lmap instance $leaves { set register_clock($instance) }]
 
-    set entry [lsearch -all -inline -not [get_fanout -from [get_pins $slice/clk] -pin_levels 1] [get_pins $slice/clk]]
+    set entry {}
+    foreach pin [get_fanout -from [get_pins $slice/clk] -pin_levels 1] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} { lappend entry $pin }
+    }
     write_arrivals clock_pin_$slice $entry
+    foreach pin $entry {
+        foreach corner {slow fast} {
+            with_output_to_variable text { report_slews -scenes $corner -digits 3 $pin }
+            if {[regexp {\^ ([0-9.]+):([0-9.]+)} $text -> least most]} {
+                puts $table [join [list slew $slice $corner [get_full_name $pin] [expr {($least + $most) / 2.0}]] \t]
+            }
+        }
+    }
 
     set inputs [without [get_pins $slice/* -filter "direction == input"] {clk scan_en scan_in*}]
     set outputs [without [get_pins $slice/* -filter "direction == output"] {scan_out*}]
@@ -88,24 +183,13 @@ foreach slice $slices {
     write_arrivals facing_$slice [lsort -unique $facing]
 }
 
-# Insertion delay that the slice's timing views carry, midway between min and max
+# timing views, whose insertion delay the judge reads at the measured slew
 foreach corner {slow fast} {
-    set file $::env(PPC_VIEW_[string toupper $corner]_LIB)
-    set handle [open $file]
-    set text [read $handle]
-    close $handle
-    set values {}
-    foreach side {min max} {
-        set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
-        if {[regexp $pattern $text -> value]} { lappend values $value }
-    }
-    if {[llength $values] == 2} {
-        puts $table [join [list view $corner insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]] \t]
-    }
+    puts $table [join [list view $corner [file normalize $::env(PPC_VIEW_[string toupper $corner]_LIB)]] \t]
 }
 close $table
 
 # written last, so that a run that stops early leaves nothing to judge
 set stage_file [open $reports/stage.txt w]
-puts $stage_file "stage $stage"
+puts $stage_file "stage $stage mode $mode"
 close $stage_file

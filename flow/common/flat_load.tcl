@@ -39,10 +39,25 @@ proc read_wires {} {
 # After the tree the port budgets count from the propagated mean arrival, as in the
 # layout flow. That mean is taken while the SDC is read, so the wires go in first,
 # and again after it, because a later set_load is not timed until they are read again.
+#
+# The layout flow and the sign-off see the slices as macros, which the mean leaves
+# out. Read flat, their leaves would pull the mean about 8 ps later, so the clock is
+# stopped at the first cells inside each slice while the SDC is read.
 if {$stage eq "final"} {
     set ::clock_tree_built 1
     read_wires
+    set slice_entries {}
+    if {$model eq "netlist"} {
+        foreach slice $slices {
+            foreach pin [get_fanout -from [get_pins $slice/clk] -pin_levels 1] {
+                if {![get_property $pin is_hierarchical]} { lappend slice_entries $pin }
+            }
+        }
+        if {![llength $slice_entries]} { error "no cell takes the clock inside the slices" }
+        set_disable_timing $slice_entries
+    }
     read_sdc constraints/ppc_top_$mode.sdc
+    if {[llength $slice_entries]} { unset_disable_timing $slice_entries }
     read_wires
     set_propagated_clock [all_clocks]
 } else {
