@@ -33,6 +33,9 @@ module ppc_tb;
   localparam int HIT_LATENCY      = 13;
   localparam int RST_N_CYCLES     = 8;
   localparam int RST_CFG_N_CYCLES = 3;
+  // Time-out of the steps of the last directed cases. Each drains in under
+  // 1000 cycles, so a lost miss fails the run in seconds, not at the watchdog.
+  localparam int QUICK_DRAIN      = 4000;
   localparam real CFG_PERIOD_NS   = 10.0;
 
   // Run options
@@ -1138,6 +1141,14 @@ module ppc_tb;
     if (probe_latency_best != HIT_LATENCY || probe_latency_worst != HIT_LATENCY)
       fail($sformatf("uncontended latency %0d to %0d cycles, expected %0d", probe_latency_best,
                      probe_latency_worst, HIT_LATENCY));
+
+    case_victim_corners(entry);
+    case_tag_sets(entry);
+    case_tag_stale_mshr(entry);
+    case_link_order(entry);
+    case_wait_masks(entry);
+    case_coalescer_entries(entry);
+    case_miss_fifo_full(entry);
   endtask
 
   task automatic run_backpressure();
@@ -2100,6 +2111,286 @@ module ppc_tb;
       register_write(ADDR_STATUS, STATUS_BUSY_ERR);
     end
     expect_register("status after the busy lanes", ADDR_STATUS, STATUS_IDLE);
+  endtask
+
+  // Victim choice made by each corner of a quad in turn. The quad covers a
+  // 2 x 2 block of tiles whose other three lines are resident, so the corner
+  // under test is the one that allocates, in a set holding the lines at rows
+  // 4, 8, 12 and 16 below it.
+  task automatic case_victim_corners(int entry);
+    for (int corner = 0; corner < 4; corner++) begin
+      int block_x, block_y, set_x, set_y;
+      if (errors != 0) break;
+      block_x = 2;
+      block_y = 60;
+      set_x = block_x + corner % 2;
+      set_y = block_y + corner / 2;
+      set_rsp_ready(100);
+
+      // Every way valid and open: way 0 is replaced
+      subtest($sformatf("victim_corner_%0d_full_set", corner));
+      load_victim_set(entry, corner, block_x, block_y, 4);
+      clear_read_counts();
+      send_all_lanes(block_quad(8, entry, block_x, block_y));
+      wait_quiet("victim from a full set", QUICK_DRAIN);
+      for (int way = 1; way < 4; way++)
+        send_all_lanes(stimulus::tile(9, entry, set_x, set_y + 4 * (way + 1)));
+      send_all_lanes(stimulus::tile(10, entry, set_x, set_y + 4));
+      wait_quiet("lines of the full set", QUICK_DRAIN);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int way = 0; way < 4; way++)
+          expect_tile_reads($sformatf("corner %0d full set, lane %0d, line of way %0d", corner, lane, way),
+                            entry, lane_column(lane) + set_x, set_y + 4 * (way + 1), way == 0 ? 1 : 0);
+
+      // Only way 0 valid: way 1 is taken and way 0 stays
+      subtest($sformatf("victim_corner_%0d_one_valid", corner));
+      load_victim_set(entry, corner, block_x, block_y, 1);
+      send_all_lanes(block_quad(8, entry, block_x, block_y));
+      wait_quiet("victim beside one valid way", QUICK_DRAIN);
+      clear_read_counts();
+      send_all_lanes(stimulus::tile(9, entry, set_x, set_y + 4));
+      wait_quiet("line of way 0", QUICK_DRAIN);
+      for (int lane = 0; lane < LANES; lane++)
+        expect_tile_reads($sformatf("corner %0d one valid way, lane %0d", corner, lane), entry,
+                          lane_column(lane) + set_x, set_y + 4, 0);
+
+      // Every way pinned: three by new lines whose requests wait for return
+      // credits, and way 3 by a hit waiting behind an older miss of its
+      // track. The quad must wait; a victim taken now would overwrite the
+      // line that the waiting hit reads once the credits are back.
+      subtest($sformatf("victim_corner_%0d_all_pinned", corner));
+      load_victim_set(entry, corner, block_x, block_y, 4);
+      set_memory(150, 150, 100, 100);
+      for (int lane = 0; lane < LANES; lane++) rsp_hold_until[lane] = cycle + 320;
+      for (int k = 0; k < 12; k++) begin
+        int c = (corner + 1 + k % 3) % 4;
+        send_all_lanes(stimulus::tile(20 + k, entry, block_x + c % 2, block_y + c / 2));
+      end
+      send_all_lanes(stimulus::tile(1, entry, set_x + 1, set_y + 40));
+      send_all_lanes(stimulus::tile(1, entry, set_x, set_y + 16));
+      for (int k = 0; k < 3; k++) send_all_lanes(stimulus::tile(2 + k, entry, set_x, set_y + 20 + 4 * k));
+      send_all_lanes(block_quad(5, entry, block_x, block_y));
+      wait_quiet("victim with every way pinned", QUICK_DRAIN);
+    end
+  endtask
+
+  // Invalidates, then loads `ways` lines into the set of the corner's tile
+  // and the lines of the other three corners
+  task automatic load_victim_set(int entry, int corner, int block_x, int block_y, int ways);
+    set_memory(10, 20, 100, 100);
+    invalidate_all();
+    for (int way = 0; way < ways; way++)
+      send_all_lanes(stimulus::tile(way, entry, block_x + corner % 2, block_y + corner / 2 + 4 * (way + 1)));
+    for (int c = 0; c < 4; c++)
+      if (c != corner) send_all_lanes(stimulus::tile(4 + c, entry, block_x + c % 2, block_y + c / 2));
+    wait_quiet("victim set load", QUICK_DRAIN);
+  endtask
+
+  // Way w of set s holds the tile at x block w and y block s, so no two
+  // lines share a tag. Every line must still hit after the last fill has
+  // gone to set 15, and again after one has gone to set 0.
+  task automatic case_tag_sets(int entry);
+    int reads_before;
+    subtest("tag_sets");
+    set_memory(10, 20, 100, 100);
+    set_rsp_ready(100);
+    invalidate_all();
+    for (int way = 0; way < 4; way++)
+      for (int set = 0; set < 16; set++)
+        send_all_lanes(stimulus::tile(set % 8, entry, 4 * way + set % 4, 4 * set + set / 4));
+    wait_quiet("tag sets load", QUICK_DRAIN);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      reads_before = axi_reads_total;
+      for (int way = 0; way < 4; way++)
+        for (int set = 0; set < 16; set++)
+          if (pass == 0 || way != 0 || set != 0)
+            send_all_lanes(stimulus::tile(8 + set % 8, entry, 4 * way + set % 4, 4 * set + set / 4));
+      wait_quiet("tag sets hits", QUICK_DRAIN);
+      if (axi_reads_total != reads_before)
+        fail($sformatf("tag sets pass %0d: %0d AXI reads for resident lines", pass,
+                       axi_reads_total - reads_before));
+      if (pass == 0) begin
+        send_all_lanes(stimulus::tile(1, entry, 0, 64));
+        wait_quiet("tag sets, a new line in set 0", QUICK_DRAIN);
+      end
+    end
+  endtask
+
+  // A slice registers the MSHR number of every fill of its row of slices,
+  // its own or not, and that number selects the line offered to the tag
+  // array. Lines Y1 to Y7 are fetched through MSHRs 1 to 7 and coalescer
+  // entries 1 to 7 by every lane, then after INVALIDATE their sets take
+  // lines Z1 to Z7 in way 0, one at a time through MSHR 0. Misses of the
+  // other slice of each row then pass entries 1 to 7 by with the stale MSHR
+  // numbers of those entries, and every Z line must still hit. The fill
+  // register of a row loads only when a slice of that row takes a fill.
+  task automatic case_tag_stale_mshr(int entry);
+    int sets[3][7] = '{'{0, 1, 2, 3, 4, 5, 6}, '{7, 8, 9, 10, 11, 12, 13}, '{14, 15, 0, 1, 2, 3, 4}};
+    int spare_set[3] = '{15, 0, 8};
+    set_rsp_ready(100);
+    for (int round = 0; round < 6; round++) begin
+      int group = round % 3;
+      int partner = round / 3;
+      if (errors != 0) break;
+      subtest($sformatf("tag_stale_mshr_%0d", round));
+      set_memory(200, 200, 100, 100);
+      invalidate_all();
+      for (int lane = 0; lane < LANES; lane++) begin
+        send(lane, stimulus::tile(0, entry, 100 + spare_set[group] % 4, 112 + spare_set[group] / 4));
+        for (int k = 0; k < 7; k++)
+          send(lane, stimulus::tile(1 + k, entry, 100 + sets[group][k] % 4, 104 + sets[group][k] / 4));
+      end
+      wait_quiet("stale MSHR, lines Y", QUICK_DRAIN);
+
+      set_memory(10, 20, 100, 100);
+      invalidate_all();
+      for (int k = 0; k < 7; k++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          send(lane, stimulus::tile(1 + k, entry, 100 + sets[group][k] % 4, 108 + sets[group][k] / 4));
+        wait_quiet("stale MSHR, lines Z", QUICK_DRAIN);
+      end
+
+      // One lane at a time, so that its misses take entries 0 to 7
+      for (int lane = partner; lane < LANES; lane += 2) begin
+        for (int k = 0; k < 8; k++) send(lane, stimulus::tile(k, entry, lane_column(lane) + k, 120));
+        wait_quiet("stale MSHR, the other slice of the row", QUICK_DRAIN);
+      end
+
+      clear_read_counts();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int k = 0; k < 7; k++)
+          send(lane, stimulus::tile(9 + k, entry, 100 + sets[group][k] % 4, 108 + sets[group][k] / 4));
+      wait_quiet("stale MSHR, hits", QUICK_DRAIN);
+      for (int k = 0; k < 7; k++)
+        expect_tile_reads($sformatf("round %0d line Z%0d", round, k + 1), entry, 100 + sets[group][k] % 4,
+                          108 + sets[group][k] / 4, 0);
+    end
+  endtask
+
+  // A track's hits wait behind its older miss in every PFB entry but two,
+  // above and below that miss. Another track's entry replays while they
+  // wait, and none of them may return before the miss. The first `holders`
+  // entries wait on a line that lands before the hits arrive, so the hits
+  // take those entries again.
+  task automatic case_link_order(int entry);
+    set_rsp_ready(100);
+    for (int round = 0; round < 2; round++) begin
+      int holders = 2 + 2 * round;
+      if (errors != 0) break;
+      subtest($sformatf("link_order_%0d", round));
+      set_memory(10, 20, 100, 100);
+      invalidate_all();
+      send_all_lanes(stimulus::tile(0, entry, 5, 70));
+      wait_quiet("link order load", QUICK_DRAIN);
+
+      set_memory(150, 150, 100, 100);
+      for (int k = 0; k < holders; k++) send_all_lanes(stimulus::tile(10 + k, entry, 6, 70));
+      send_all_lanes(stimulus::tile(20, entry, 7, 70, 100));
+      send_all_lanes(stimulus::tile(1, entry, 8, 70, 60));
+      for (int k = 0; k < 38; k++) send_all_lanes(stimulus::tile(1, entry, 5, 70, k == 0 ? 30 : 0));
+      wait_quiet("link order", QUICK_DRAIN);
+    end
+  endtask
+
+  // Each PFB entry waits on each MSHR alone, and must not replay before
+  // that MSHR's line has landed. Two four-line quads take MSHRs 0 to 7 and
+  // entries 0 and 1, and tiles of those lines fill entries 2 to 39 with
+  // the MSHR rotated by the round. Entries 0 and 1 are then taken again
+  // after a line that two holders wait on has landed.
+  task automatic case_wait_masks(int entry);
+    set_rsp_ready(100);
+    for (int round = 0; round < 8; round++) begin
+      int row = 104 + 2 * round;
+      if (errors != 0) break;
+      subtest($sformatf("wait_masks_%0d", round));
+      set_memory(60, 60, 100, 100);
+      invalidate_all();
+      send_all_lanes(block_quad(0, entry, 0, row));
+      send_all_lanes(block_quad(1, entry, 2, row));
+      for (int index = 2; index < 40; index++) begin
+        int mshr = (index + round) % 8;
+        send_all_lanes(stimulus::tile(index, entry, 2 * (mshr / 4) + mshr % 2, row + (mshr % 4) / 2));
+      end
+      wait_quiet("wait masks", QUICK_DRAIN);
+    end
+
+    for (int mshr = 0; mshr < 8; mshr++) begin
+      int row = 104 + 2 * (mshr % 4);
+      if (errors != 0) break;
+      subtest($sformatf("wait_masks_low_entries_%0d", mshr));
+      set_memory(100, 100, 100, 100);
+      invalidate_all();
+      send_all_lanes(stimulus::tile(50, entry, 8, row));
+      send_all_lanes(stimulus::tile(51, entry, 8, row));
+      send_all_lanes(block_quad(0, entry, 0, row, 40));
+      for (int k = 0; k < 3; k++) send_all_lanes(stimulus::tile(1 + k, entry, 2 + k, row));
+      // MSHRs 1 to 4 hold the quad's corners and 5 to 7 the three tiles, and
+      // a new line takes MSHR 0 again
+      for (int k = 0; k < 2; k++) begin
+        int tile_x, tile_y;
+        tile_x = mshr == 0 ? 6 : mshr < 5 ? (mshr - 1) % 2 : mshr - 3;
+        tile_y = mshr == 0 ? row : mshr < 5 ? row + (mshr - 1) / 2 : row;
+        send_all_lanes(stimulus::tile(10 + k, entry, tile_x, tile_y, k == 0 ? 90 : 0));
+      end
+      wait_quiet("wait masks, low entries", QUICK_DRAIN);
+    end
+  endtask
+
+  // Forward joins into the coalescer entries. Lanes 0 to 3 keep `background`
+  // lines outstanding, then lanes 4 and 5 miss on lines of their own and on
+  // shared lines in the same cycles, so that each shared line is joined in
+  // the cycle after it takes an entry. Entry 47 can take no join: all 48
+  // MSHRs would be needed below it.
+  task automatic case_coalescer_entries(int entry);
+    int background[8] = '{0, 8, 16, 24, 32, 32, 32, 32};
+    int own[8] = '{0, 0, 0, 0, 0, 4, 6, 7};
+    set_rsp_ready(100);
+    for (int round = 0; round < 8; round++) begin
+      int row = 80 + round;
+      if (errors != 0) break;
+      subtest($sformatf("coalescer_entries_%0d", round));
+      set_memory(200, 200, 100, 100);
+      invalidate_all();
+      clear_read_counts();
+      for (int lane = 0; lane < 4; lane++)
+        for (int k = 0; k < background[round] / 4; k++)
+          send(lane, stimulus::tile(k, entry, lane_column(lane) + k, row));
+      for (int lane = 4; lane < LANES; lane++) begin
+        for (int k = 0; k < own[round]; k++)
+          send(lane, stimulus::tile(k, entry, lane_column(lane) + k, row, k == 0 ? 60 : 0));
+        for (int k = 0; k < 8 - own[round]; k++)
+          send(lane, stimulus::tile(8 + k, entry, lane_column(4) + 8 + k, row,
+                                    k == 0 && own[round] == 0 ? 60 : 0));
+      end
+      wait_quiet("coalescer entries", QUICK_DRAIN);
+      for (int k = 0; k < 8 - own[round]; k++)
+        expect_tile_reads($sformatf("round %0d shared line %0d", round, k), entry, lane_column(4) + 8 + k, row, 1);
+    end
+  endtask
+
+  // A miss FIFO of the east strip is full only while its slice waits for
+  // the round robin. After a lone miss of lane `last`, all six lanes miss on
+  // four new lines at once, and the slices granted fifth and sixth, last + 5
+  // and last, wait with four misses queued. Each lane misses on five lines a
+  // round, so its FIFO pointers step on by one, and each pair of slices is
+  // caught at all four pointer values over the twelve rounds.
+  task automatic case_miss_fifo_full(int entry);
+    set_rsp_ready(100);
+    set_memory(20, 20, 100, 100);
+    for (int round = 0; round < 12; round++) begin
+      int last = (2 * round + 1) % 6;
+      if (errors != 0) break;
+      subtest($sformatf("miss_fifo_full_%0d", round));
+      invalidate_all();
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != last) send(lane, stimulus::tile(0, entry, lane_column(lane), 100));
+      wait_quiet("miss FIFO pointers", QUICK_DRAIN);
+      send(last, stimulus::tile(0, entry, lane_column(last), 100));
+      wait_quiet("miss FIFO round robin", QUICK_DRAIN);
+      send_all_lanes(block_quad(1, entry, 8, 100));
+      wait_quiet("miss FIFOs full", QUICK_DRAIN);
+    end
   endtask
 
   task automatic run_lanes();
