@@ -237,17 +237,27 @@ xcheck:
 
 # Static drop of slice and top together at every SRAM, from the final layouts
 # where they exist, else the placed ones. IR_ARGS goes to check_ir.py prepare
-# (a workload dump, another activity) and IR_JUDGE_ARGS to its judge.
+# (a workload dump, another activity, the slice's sign-off power, a trial
+# grid's sources) and IR_JUDGE_ARGS to its judge. IR_TOP_LAYOUT and
+# IR_SLICE_LAYOUT point at other layouts.
 IR = build/ir
 IR_ARGS ?=
 IR_JUDGE_ARGS ?=
 ir_layout = $(firstword $(wildcard build/$(1)/$(1)_final.def) build/$(1)/$(1)_placed.def)
+IR_TOP_LAYOUT ?= $(call ir_layout,ppc_top)
+IR_SLICE_LAYOUT ?= $(call ir_layout,ppc_slice)
 IR_LOAD = PPC_ROOT=$(ROOT) PPC_IR_OUT=$(ROOT)/$(IR) PPC_IR_PLATFORM=$(PLATFORM_DIR)
-IR_SLICE = $(IR_LOAD) PPC_IR_DESIGN=$(call ir_layout,ppc_slice) PPC_IR_SDC=constraints/ppc_slice_func.sdc \
+IR_SLICE = $(IR_LOAD) PPC_IR_DESIGN=$(IR_SLICE_LAYOUT) PPC_IR_SDC=constraints/ppc_slice_func.sdc \
     PPC_IR_LEFS= PPC_IR_LIBS="$(TYPICAL_LIBS)"
-IR_TOP = $(IR_LOAD) PPC_IR_DESIGN=$(call ir_layout,ppc_top) PPC_IR_SDC=constraints/ppc_top_func.sdc \
+IR_TOP = $(IR_LOAD) PPC_IR_DESIGN=$(IR_TOP_LAYOUT) PPC_IR_SDC=constraints/ppc_top_func.sdc \
     PPC_IR_LEFS=build/ppc_slice/views/ppc_slice.lef \
     PPC_IR_LIBS="$(TYPICAL_LIBS) build/ppc_slice/views/ppc_slice_typical.lib"
+
+# The top runs in OpenROAD, whose solver draws a block's current at the middle
+# of its pins, as the sign-off's does. The layout tool's own solver spreads it
+# over every crossing of the block's pins and read the top's drop at half the
+# sign-off's figure.
+IR_TOP_SOLVER = openroad -no_splash -no_init -threads $(THREADS) -exit
 
 .PHONY: flat_ir targets
 flat_ir:
@@ -255,7 +265,7 @@ flat_ir:
 	python3 flow/check_ir.py prepare --out $(IR) $(IR_ARGS)
 	PPC_IR_STEP=slice_power $(IR_SLICE) $(call pnr_script,flow/common/flat_ir.tcl,$(IR)/slice_power.log)
 	python3 flow/check_ir.py power --out $(IR)
-	PPC_IR_STEP=top $(IR_TOP) $(call pnr_script,flow/common/flat_ir.tcl,$(IR)/top.log)
+	PPC_IR_STEP=top $(IR_TOP) $(IR_TOP_SOLVER) flow/common/flat_ir.tcl > $(IR)/top.log 2>&1
 	PPC_IR_STEP=slice $(IR_SLICE) $(call pnr_script,flow/common/flat_ir.tcl,$(IR)/slice.log)
 	python3 flow/check_ir.py judge --out $(IR) $(IR_JUDGE_ARGS)
 

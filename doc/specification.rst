@@ -629,30 +629,21 @@ Power
 
 The slice has M1 and M2 rails, M5 straps that are its power pins and cover the
 SRAMs' M4 supply pins, and keep-outs around the macros. The top adds M6 and M7
-straps that drop onto the slices' M5 pins, at a pitch of 10 um or less over
-the macro block and wider elsewhere, and an M8 and M9 mesh fed from a bump
-array on M9.
+straps that drop onto the slices' M5 pins, and an M8 and M9 mesh fed from a
+bump array on M9.
 
 The top's M6 pairs (0.288 um) run over the whole core at a pitch of 4.32 um
-and drop onto the slices' M5 pins at every crossing. Its M7 pairs (0.544 um)
-stand every 8.64 um over the east half of each slice, where the SRAMs are,
-and every 25.92 um elsewhere, which leaves room for the buses that cross the
-slices. M8 and M9 form a mesh of 1.6 um straps in which VDD and VSS alternate
-every 4.32 um. Above it lie 81 bump pads of 16 um on a 34.56 um pitch (four
-M9 pair pitches), VDD and VSS in a checkerboard, so each pad covers two M9
-straps of its own net. The sign-off takes each pad as a source every 2 um
-along both straps. The M6 straps take 19% of the M6 tracks, and the M7
-straps 10% of the M7 tracks over a slice.
-
-At the typical corner the block draws about 254 mW, which is 363 mA at
-0.7 V, so each pad carries about 9 mA. M8 and M9 have about 0.35 ohm a
-square. A net that takes 1.6 um of every 8.64 um therefore sees about
-1.9 ohm a square along its straps, against 4.5 (M8) and 5.8 (M9) at pitches
-of 21.6 and 25.92 um. A pad pitch of 34.56 um leaves a margin of 0.7% on the
-top's 2.0% share in the project's own flat check; at 43.2 um the top's drop
-reached 1.7%, and at 51.84 um 2.2%. The sign-off, which takes M8 and M9 at the
-kit's higher resistance, reads 3.06% (VDD) and 3.17% (VSS) at slice 3, so the
-mesh still needs wider M8 and M9 straps or more pads.
+and drop onto the slices' M5 pins at every crossing, and one more pair
+straddles each slice's middle row. Its M7 pairs (0.544 um) stand every
+8.64 um over the east half of each slice, where the SRAMs are, every 17.28 um
+over the west half and every 25.92 um elsewhere, which leaves room for the
+buses that cross the slices. M8 (2.0 um, its widest) and M9 (3.0 um) straps
+form a mesh in which VDD and VSS alternate every 4.32 um. Above it lie 81
+bump pads of 16 um on a 34.56 um pitch (four M9 pair pitches), VDD and VSS in
+a checkerboard, so each pad covers two M9 straps of its own net. The sign-off
+takes each pad as a source every 2 um along both straps. Over a slice the
+straps take 20.0% of the M6 tracks and 12.7% of the M7 tracks (8.1% over the
+west half).
 
 The static drop is limited to 3% of the supply on each rail. The slice takes
 1.0% and the top 2.0%, because the two drops add. The slice's own analysis is

@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 """Static drop of slice and top together at every SRAM, per rail.
 
-The top is analysed with each slice drawing its power through its M5 pins, and
-each slice alone, fed where the top's M6 straps cross its M5 straps. The drop
-at an SRAM is the top's worst drop on that slice's pins plus the slice's own
-drop at the SRAM. 'prepare' writes the settings and the bumps, 'power' the
-slice's power after its step, and 'judge' the table, which fails on a sum above
-the limit or on any result that is missing.
+The top is analysed with each slice drawing its power at the middle of its M5
+pins, fed at the bump points of the sources file, and each slice alone, fed
+where the top's M6 straps cross its M5 straps. The drop at an SRAM is the top's
+drop at that slice plus the slice's own drop at the SRAM. 'prepare' writes the
+settings and the bumps, 'power' the slice's power after its step, and 'judge'
+the table, which fails on a sum above the limit, on a level over its share or
+on any result that is missing.
 """
 import argparse
 import csv
@@ -60,7 +61,7 @@ def prepare(args):
         lines = [f"{x}, {y}, {args.bump_size}, {volts}" for _, x, y in points]
         (args.out / f"bumps_{rail}.csv").write_text("\n".join(lines) + "\n")
 
-    settings = {"volts": args.volts, "sram_mw": args.sram_mw, "activity": args.activity,
+    settings = {"volts": args.volts, "sram_mw": args.sram_mw, "slice_mw": args.slice_mw, "activity": args.activity,
                 "workload": args.workload or "", "feed_size": args.feed_size,
                 "scope_ppc_top": args.top_scope, "scope_ppc_slice": args.slice_scope}
     (args.out / "settings.json").write_text(json.dumps(settings, indent=1) + "\n")
@@ -70,13 +71,17 @@ def prepare(args):
 
 
 def power(args):
-    """Slice power with every SRAM at its fixed figure in place of its Liberty one."""
+    """Slice power with every SRAM at its fixed figure in place of its Liberty one,
+    unless a figure for the whole slice was given."""
     settings = json.loads(need(args.out / "settings.json").read_text())
     total = json.loads(need(args.out / "slice_power.json").read_text())["Total"]["total"]
     srams = json.loads(need(args.out / "slice_sram_power.json").read_text())
     slice_mw = (total - sum(entry["total"] for entry in srams)) * 1e3 + len(srams) * settings["sram_mw"]
+    print(f"slice power {slice_mw:.2f} mW from the activity")
+    if settings["slice_mw"]:
+        slice_mw = settings["slice_mw"]
+        print(f"slice power {slice_mw:.2f} mW as given")
     (args.out / "slice_power.tcl").write_text(f"set ir_slice_mw {slice_mw:.4f}\n")
-    print(f"slice power {slice_mw:.2f} mW")
     return 0
 
 
@@ -123,6 +128,7 @@ def judge(args):
         return f"{value / volts * 100:.2f}"
 
     failures = 0
+    over = 0
     limit = args.limit / 100 * volts
     rows = []
     for name in slices:
@@ -143,7 +149,7 @@ def judge(args):
         + ["limit", "result"]
     macro_table = list_table("Drop at each SRAM", header, rows)
 
-    # Each level against its share. The shares are reported; the sum above is judged.
+    # each level against its share
     share_rows = []
     for level, budget, worst in (
             ("ppc_slice", args.slice_share, {rail: max(max(own[name, rail].values()) for name in slices)
@@ -151,21 +157,26 @@ def judge(args):
             ("ppc_top", args.top_share, {rail: max(top[rail].values()) for rail in RAILS})):
         for rail in RAILS:
             within = worst[rail] <= budget / 100 * volts
+            over += not within
             share_rows.append([level, rail, mv(worst[rail]), pct(worst[rail]), f"{budget:.1f}",
-                               "within" if within else "over"])
+                               "within" if within else "OVER"])
     share_table = list_table("Worst drop of each level against its share",
                              ["Level", "Rail", "Worst mV", "Worst %", "Share %", "Share"], share_rows)
 
     activity = f"the workload {settings['workload']}" if settings["workload"] else \
         f"an input activity of {settings['activity']} a cycle, propagated through the logic"
-    notes = (f"Supply {volts} V. Power at the typical corner from {activity}, with each SRAM at "
-             f"{settings['sram_mw']} mW, so that each slice draws {slice_mw:.2f} mW.")
+    slice_power = f"each slice at {slice_mw:.2f} mW as given" if settings["slice_mw"] else \
+        f"each SRAM at {settings['sram_mw']} mW, so that each slice draws {slice_mw:.2f} mW"
+    notes = (f"Supply {volts} V. Power at the typical corner from {activity}, {slice_power}. "
+             "The top draws each slice's current at the middle of its M5 pins and reads its drop there.")
     text = "\n\n".join([macro_table, share_table, notes]) + "\n"
     (args.out / "flat_ir.rst").write_text(text)
     print(text)
     print(f"FAIL  {failures} of {len(rows)} SRAMs over {args.limit}% on a rail" if failures else
           f"pass  every SRAM within {args.limit}% on both rails")
-    return 1 if failures else 0
+    if over:
+        print(f"FAIL  {over} level and rail pairs over their share")
+    return 1 if failures or over else 0
 
 
 def main():
@@ -177,6 +188,8 @@ def main():
                         help="bump points of the top, from its grid script")
     parser.add_argument("--volts", type=float, default=0.7, help="supply at the typical corner")
     parser.add_argument("--sram-mw", type=float, default=3.0, help="power of each SRAM at one access a cycle")
+    parser.add_argument("--slice-mw", type=float, help="power of a whole slice, such as its sign-off figure, "
+                        "in place of the one from the activity")
     parser.add_argument("--activity", type=float, default=0.2, help="input activity without a workload")
     parser.add_argument("--workload", help="VCD or SAIF of the sustained workload")
     parser.add_argument("--top-scope", default="tb/dut", help="the top's scope in the workload")

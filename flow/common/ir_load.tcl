@@ -22,9 +22,19 @@ set block [ord::get_db_block]
 set scale [expr {double([$block getDefUnits])}]
 proc microns {value} { expr {$value / $::scale} }
 
-# wire resistance, with the top's M8 and M9 values
+# Wire and via resistance are the platform's up to M7. The platform gives M8 and
+# M9 none, so they take M7's sheet resistance (0.40 ohm a square) as in the
+# sign-off; the flow's final report takes them 12 to 19% lower.
 source $platform/setRC.tcl
-source $::env(PPC_ROOT)/flow/ppc_top/final_report.tcl
+set tech [ord::get_db_tech]
+foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance [[$tech findLayer M7] getResistance]
+}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] in {ROUTING CUT} && [$layer getResistance] > 0} {
+        puts [format "resistance %s %.4f ohm" [$layer getName] [$layer getResistance]]
+    }
+}
 
 # Activity comes from the workload's dump where there is one, else from one input
 # activity propagated through the logic.
