@@ -582,13 +582,7 @@ strip of 35.39 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the
 AXI read data pin registers lost their clock gates after it, because the
-routed top missed the gates' enable by 92 ps (``top-route-8``). The lane's
-return FIFO changed after it as well, because the top's sign-off on
-``top-route-10`` missed setup by 51 ps from ``trk_rsp_ready`` into the body
-count, through seven gates. ``trk_rsp_ready`` and ``trk_req_valid`` now only
-select, at the D pins, between next states formed ahead, and the head
-register lost its clock gate, so that ready does not reach a gate enable.
-The behaviour at the pins is unchanged. The
+routed top missed the gates' enable by 92 ps (``top-route-8``). The
 frozen design measures as follows on its first full layout pass
 (``slice-route-6`` and ``top-route-10``):
 
