@@ -149,14 +149,11 @@ module ppc_lane (
   // Ready looks one edge ahead. It stays high only if the skid buffer and the pin
   // register together hold at most one request after this edge, so the request that
   // may arrive under it can always be stored even if no credit comes back.
-  // trk_req_valid only selects between the two next values of ready.
   logic [1:0] skid_count_next;
-  logic       ready_if_request;
-  logic       ready_if_none;
+  logic       ready_next;
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
-  assign ready_if_none = skid_count_next == 2'd0 || skid_count_next == 2'd1;
-  assign ready_if_request = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q);
+  assign ready_next = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !pin_load);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,8 +164,8 @@ module ppc_lane (
       skid_read_ptr <= 1'b0;
       credit_count <= 3'(INPUT_CREDITS);
     end else begin
-      pin_valid <= trk_req_valid ? ready_q : 1'b0;
-      ready_q <= trk_req_valid ? ready_if_request : ready_if_none;
+      pin_valid <= pin_load;
+      ready_q <= ready_next;
       skid_count <= skid_count_next;
       if (skid_push) begin
         skid_write_ptr <= !skid_write_ptr;
@@ -236,6 +233,8 @@ module ppc_lane (
 
   // Return FIFO: head register at the pins and a body of the other entries
   logic                   head_free;
+  logic                   head_load;
+  logic                   head_clk;
   logic [3:0]             body_count;
   logic                   body_empty;
   logic [3:0]             body_write_ptr;
@@ -247,23 +246,23 @@ module ppc_lane (
 
   assign body_empty = body_count == 4'd0;
 
-  // trk_rsp_ready arrives late in the cycle, so every register that it reaches
-  // has its next state formed ahead for a taken head (ready high) and for a
-  // waiting one (ready low), and ready only selects between the two.
+  // trk_rsp_ready arrives late in the cycle, so every next state below is formed
+  // for both values of head_free and head_free only selects at the end.
   assign head_free = !trk_rsp_valid | trk_rsp_ready;
+  assign head_load = head_free & (!body_empty | return_valid);
   assign body_pop = head_free & !body_empty;
   assign body_push = return_valid & (!head_free | !body_empty);
 
-  // Both sums are formed without return_valid, which only selects between them.
-  logic [3:0] count_up;
-  logic [3:0] count_down;
   logic [3:0] count_if_held;
   logic [3:0] count_if_free;
   logic [3:0] write_ptr_step;
   logic [3:0] write_ptr_if_held;
   logic [3:0] write_ptr_if_free;
   logic [3:0] read_ptr_step;
-  logic [3:0] read_ptr_if_free;
+
+  // Both sums are formed without return_valid, which only selects between them.
+  logic [3:0] count_up;
+  logic [3:0] count_down;
 
   assign count_up      = body_count + 4'd1;
   assign count_down    = body_empty ? 4'd0 : body_count - 4'd1;
@@ -273,7 +272,6 @@ module ppc_lane (
   assign write_ptr_if_held = return_valid ? write_ptr_step : body_write_ptr;
   assign write_ptr_if_free = return_valid && !body_empty ? write_ptr_step : body_write_ptr;
   assign read_ptr_step = body_read_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_read_ptr + 4'd1;
-  assign read_ptr_if_free = body_empty ? body_read_ptr : read_ptr_step;
 
   // Body entries. Every sample from the slice is written at the write pointer, which
   // only advances if the sample stays in the body. This keeps trk_rsp_ready off the
@@ -305,31 +303,17 @@ module ppc_lane (
     end
   end
 
-  // Head register, loaded straight from the slice when the body is empty. It has
-  // no clock gate, so that ready selects at its D pins and not at a gate enable.
-  logic [SAMPLE_BITS-1:0] head_if_free;
-  logic [SAMPLE_BITS-1:0] head_if_waiting;
-  logic [SAMPLE_BITS-1:0] head_q;
+  // Head register, loaded straight from the slice when the body is empty
+  ppc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
 
-  assign head_if_free = body_empty ? slice_sample : body_head;
-  assign head_if_waiting = trk_rsp_valid ? head_q : head_if_free;
-
-  always_ff @(posedge clk) begin
-    head_q <= trk_rsp_ready ? head_if_free : head_if_waiting;
+  always_ff @(posedge head_clk) begin
+    {trk_rsp_track, trk_rsp_sample, trk_rsp_outside} <= body_empty ? slice_sample : body_head;
   end
-
-  assign {trk_rsp_track, trk_rsp_sample, trk_rsp_outside} = head_q;
-
-  // next states while the head waits
-  logic       valid_if_waiting;
-  logic [3:0] count_if_waiting;
-  logic [3:0] write_ptr_if_waiting;
-  logic [3:0] read_ptr_if_waiting;
-
-  assign valid_if_waiting = trk_rsp_valid | !body_empty | return_valid;
-  assign count_if_waiting = trk_rsp_valid ? count_if_held : count_if_free;
-  assign write_ptr_if_waiting = trk_rsp_valid ? write_ptr_if_held : write_ptr_if_free;
-  assign read_ptr_if_waiting = trk_rsp_valid ? body_read_ptr : read_ptr_if_free;
 
   // The credit for a taken sample leaves one cycle later, from a register in
   // the port group. Taken straight from trk_rsp_ready, its register is
@@ -346,12 +330,14 @@ module ppc_lane (
       body_write_ptr <= '0;
       body_read_ptr <= '0;
     end else begin
-      trk_rsp_valid <= trk_rsp_ready ? (!body_empty | return_valid) : valid_if_waiting;
-      sample_taken <= trk_rsp_ready ? trk_rsp_valid : 1'b0;
+      trk_rsp_valid <= !head_free | !body_empty | return_valid;
+      sample_taken <= trk_rsp_valid & trk_rsp_ready;
       slc_rsp_credit <= sample_taken;
-      body_count <= trk_rsp_ready ? count_if_free : count_if_waiting;
-      body_write_ptr <= trk_rsp_ready ? write_ptr_if_free : write_ptr_if_waiting;
-      body_read_ptr <= trk_rsp_ready ? read_ptr_if_free : read_ptr_if_waiting;
+      body_count <= head_free ? count_if_free : count_if_held;
+      body_write_ptr <= head_free ? write_ptr_if_free : write_ptr_if_held;
+      if (body_pop) begin
+        body_read_ptr <= read_ptr_step;
+      end
     end
   end
 
