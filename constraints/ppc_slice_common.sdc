@@ -24,13 +24,15 @@ if {![info exists ::env(PPC_SCAN_FREE)]} {
 
 # drivers and loads
 # Each input comes from a register or repeater of the top, which BUFx4 stands for.
-# Each output drives such a repeater (0.6 fF) over about 20 um of wire (0.17 fF/um).
+# Each output runs to a strip of the top, in the far column across the
+# neighbouring slice, so it is sized for the longest such net of the routed top
+# (55 fF) with a tenth added.
 # Timing views for the top are written without the drivers (PPC_VIEWS), because
 # a view folds an input's driver into every arc of that input.
 if {![info exists ::env(PPC_VIEWS)]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-set_load 4 [all_outputs]
+set_load 60 [all_outputs]
 
 # port groups
 set lane_inputs [get_ports {rst_n req_valid req_track* req_image* req_level* req_x* req_y* rsp_credit miss_credit scan_in*}]
@@ -54,18 +56,21 @@ set lane_share 0.60
 set broadcast_share 0.75
 set test_share 0.25
 set hold_share 0.04
+# The top's registers and tree are the same in shift mode, so the hold budget
+# stays that of the functional period there.
+set hold_budget [expr {$hold_share * 833}]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max [expr {$lane_share * $ppc_period}] $lane_inputs
-set_input_delay {*}$outside -min [expr {$hold_share * $ppc_period}] $lane_inputs
+set_input_delay {*}$outside -min $hold_budget $lane_inputs
 set_input_delay {*}$outside -max [expr {$broadcast_share * $ppc_period}] $broadcast_inputs
-set_input_delay {*}$outside -min [expr {$hold_share * $ppc_period}] $broadcast_inputs
+set_input_delay {*}$outside -min $hold_budget $broadcast_inputs
 
 # fill_valid enables the fill register's clock gates, whose clock arrives about
 # 110 ps ahead of the registers' mean, so it gets 70% outside.
 set gate_share 0.70
 set_input_delay {*}$outside -max [expr {$gate_share * $ppc_period}] $gate_inputs
-set_input_delay {*}$outside -min [expr {$hold_share * $ppc_period}] $gate_inputs
+set_input_delay {*}$outside -min $hold_budget $gate_inputs
 set_input_delay {*}$outside -max [expr {$test_share * $ppc_period}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max [expr {$lane_share * $ppc_period}] $lane_outputs

@@ -22,7 +22,8 @@ sdc = ["constraints/ppc_slice_shift.sdc"]
 # Port budgets of the partition, derived in the specification: every port is
 # registered inside, so the top takes 60% of the period, the broadcasts from the
 # east strip 75%, and scan_en 25% for its tree into every flop. Inputs from the
-# top's registers change no earlier than 4% of the period.
+# top's registers change no earlier than 4% of the period. Every output is
+# loaded as the longest net of the routed top from a slice pin to a strip.
 [[timing.port]]
 name = "scan_en"
 input_pct = [0, 25]
@@ -33,7 +34,7 @@ name = "*"
 input_pct = [4, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
+load_ff = 60
 
 [[timing.port]]
 name = "fill_valid"
