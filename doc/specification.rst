@@ -535,6 +535,17 @@ coalescer, line address generator, AXI read port, fill broadcast and register
 bridge. The top routes on M1 to M7; its request, miss and fill buses cross the
 slices on M6 and M7. M8 and M9 carry power.
 
+No cell can stand over a slice or in a channel, so a repair buffer on a net
+from a strip to the far half of the die lands in the far strip, and the wire
+runs there and back. In ``top-route-11`` such a fill data net to a west
+slice loaded its driver with 106 fF and reached 899 ps of slew. So every
+strip cell whose net reaches pins in the far half gets a buffer of its own
+(``BUFx6f``, which repair may size up) at the edge of its strip nearest
+those pins, and that buffer's net is kept from repair. A crossing of about
+200 um on M6 (2.3 kOhm, 35 fF) then reaches about 0.15 ns of slew. The
+drivers are placed after the first global placement, ahead of the design
+repair, about 2,200 of them.
+
 In the slice, requests and returns enter on the west edge. Miss and fill pins
 are spread along the north edge of the east half, where the fill bus arrives.
 The four SRAMs stand in the east half in two pairs, the west pair mirrored so
@@ -619,10 +630,15 @@ arrival in the tree, so it gets 70% (583 ps). Every lane and broadcast input
 leaves a register of the top whose clock is balanced to the slice's leaves,
 so it changes no earlier than 4% of the period (33 ps, a fast-corner
 clock-to-output and a buffer) after the mean arrival. Without that hold
-budget, every input took up to four hold buffers inside the slice. ``scan_en`` changes only between shifts and
+budget, every input took up to four hold buffers inside the slice. The
+top's registers and tree are the same in shift mode, so the hold budget
+stays 33 ps there, not 4% of the 10 ns shift period. ``scan_en`` changes only between shifts and
 its tree reaches every flop, so it gets 25% outside. Every input is driven by
-a ``BUFx4`` and every output loads 4 fF, which stands for a repeater of the
-top and about 20 um of wire.
+a ``BUFx4``. Every output runs to a strip, and the far column's outputs
+cross the neighbouring slice on M6 to reach it. The longest such net of the
+routed top (``top-route-10``) loads its slice pin with 55 fF, so every
+output is sized for 60 fF. At the first pass's 4 fF, those drivers reached
+400 ps of slew against the library's 320 ps.
 
 Power
 -----
@@ -651,16 +667,126 @@ fed only where the top's M6 straps cross its M5 straps, so its share includes
 the drop along M5 between them. Each SRAM counts 3 mW at one access a cycle.
 A flat analysis of top and slice together gives the sum at every macro.
 
+The top's drop is read at the middle of each slice's M5 pins, because the
+analysis draws a block's whole current there. Each slice draws 32.9 mW (its
+own sign-off run), 47 mA on each rail at 0.7 V, through 22 M5 straps of
+0.12 um at 0.46 ohm a square. On the old grid the nearest M6 crossing lay
+2.1 um from the middle, so the M5 between them had 8 ohm and about 2 mA,
+which made 16 of the 21.4 mV that the sign-off read at slice 3 on
+``top-route-10``. The middle pair shortens that stretch to 0.19 um. M8 and M9
+take M7's 0.40 ohm a square, as the platform gives them no value of their own.
+
+The top's share is budgeted by layer as below, on VSS at slice 3 of
+``top-grid-2``, with the slices at 32.9 mW (``make flat_ir`` on
+``top-grid-2`` and trials of it). Each row gives the top's drop that the own check read
+with those layers made ideal, and the part that they therefore carry. The
+parts overlap: an ideal M5 joins all M6 straps over a slice, so it also
+removes most of the sideways flow in M6 and M7. The mesh and the
+straps over the slices carry about equal parts, and no layer alone
+holds more than half of the 14 mV allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers made ideal
+     - Drop (mV)
+     - Carried (mV)
+   * - none
+     - 9.68 (1.38%)
+     - 9.68 in all
+   * - slices' M5 pins
+     - 1.43
+     - 8.25
+   * - V5 and M6
+     - 5.30
+     - 4.38
+   * - V6 and M7
+     - 5.36
+     - 4.33
+   * - V7 and M8
+     - 7.12
+     - 2.57
+   * - V8 and M9
+     - 7.88
+     - 1.81
+
+The sign-off's ir check reads the top as follows (run record Top supply grid).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - VDD
+     - VSS
+   * - ``top-route-10`` grid
+     - 3.06%
+     - 3.17%
+   * - ``top-grid-1`` (middle M6 pair)
+     - 1.81%
+     - 2.05%
+   * - ``top-grid-2`` (and M7 over the west halves, M8 2.0 um, M9 3.0 um)
+     - 1.25%
+     - 1.39%
+
 Clock plan
 ----------
 
-``clk`` enters at the middle of the south edge. The top builds its own trunk
-to the six slice clock pins, which lie at the same place in every slice, and
-to the strips. Port budgets count from the mean clock arrival at the port
-registers, and sign-off holds every port register within 5% of the period (or
-30 ps) of that mean. So the tracker and AXI port registers of both edges form
-one balanced group on early branches. The strips' slice-facing registers are
-balanced to the slice's own leaves instead, using the insertion delay of its
-timing view. The offset between the two groups is intended, and its cost is
-timed on the paths between them at both corners. ``clk_cfg`` drives only the
-``clk_cfg`` side of the register bridge.
+``clk`` enters at the middle of the south edge. From there a wire in the
+south margin reaches one root buffer at the south end of each strip, and each
+root drives three chains of equal depth up its strip, one to a tap at every
+slice row. A tap sits at the strip's edge beside the row's channel and drives
+that row's slice clock pin over about 66 um of wire alone, kept on M6 and M7
+at double width and spacing, and the root of the row's leaf cluster. These
+cells are placed by script, so the trunk is the same from one placement to
+the next. The tree builder fills in only the leaf clusters.
+
+The tree builder balances neither the trees behind clock gates against each
+other nor against the plain registers, and a gate with 518 registers (a row
+repeater's fill data) got a tree 250 ps deeper than the rest. So every gate is
+copied until each copy drives at most 32 registers of one strip within 24 um,
+and the plain registers are grouped likewise behind a buffer. After the tree,
+each group is padded to the mean arrival at its row's slice leaves at the
+slow corner, taken as the slice pin's arrival plus the insertion delay of the
+slice's timing view: first by buffers shared by the whole row, then by
+buffers ahead of each group's cell. The top's registers then lie within
+about 30 ps of the slices' leaves.
+
+Port budgets count from the mean clock arrival at all the top's registers,
+and sign-off holds every port register within 5% of the period (41.7 ps at
+833 ps) of that mean. With the whole top balanced to the slices, the tracker
+and AXI port registers stay near that mean as well. ``clk_cfg`` drives only
+the ``clk_cfg`` side of the register bridge, on a tree of its own.
+
+The groups are measured on the routed layouts read flat, at both corners and
+in both modes. The tree is the same in both modes, so the shift mode is held
+to the limits of the functional period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Reference
+     - Limit
+   * - Top registers
+     - Every flip-flop of ``ppc_top`` outside the slices. Clock gates are not
+       counted, because they are no leaves of the tree.
+     - -
+     - -
+   * - Port registers
+     - Top registers whose D pin or output meets a tracker (``trk_*``), AXI
+       (``axi_*``) or register (``cfg_*``) pin through buffers, inverters
+       and at most one other gate
+     - Mean of the top registers on the same clock
+     - 5% of the period, less 5 ps of margin (36.7 ps on ``clk``)
+   * - Slice-facing registers
+     - Top registers that launch into a slice input or capture from a slice
+       output
+     - Mean of that slice's registers
+     - 41.7 ps
+
+A port register that has to stay apart is listed under ``[[timing.offset]]``
+in the top's sign-off configuration with its reason. Each slice's
+constraints assume that no input changes sooner than 4% of the period after
+the mean arrival at its registers, so the flat timing also reports the
+earliest change at every slice input against that budget.

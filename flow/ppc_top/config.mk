@@ -56,25 +56,27 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export OR_SEED = 1
 
-# scan segments of the strips, stitched by location after global placement
+# scan segments of the strips, stitched by location after global placement, and
+# the drivers of the nets that cross a slice
 export POST_GLOBAL_PLACE_TCL = $(PPC_TOP_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
 
-# clock tree: one tree from the south pin to the strips and the six slice clock
-# pins, balanced against the slices' own insertion delay. No skew is spent on
-# purpose (a bound of 0), because a bound of 30 ps still left the port registers
-# 63 ps apart. Port budgets follow the tree, so timing is repaired after the SDC
-# is read again.
-export PRE_CTS_TCL = $(PPC_ROOT)/flow/common/pre_cts.tcl
+# clock tree: our own trunk from the south pin up both strips to a tap at every
+# slice row (clock_trunk.tcl); the tree builder fills in the strips' leaf
+# clusters only, and every group is then padded to its row's slice leaves
+# (clock_balance.tcl). Port budgets follow the tree, so timing is repaired after
+# the SDC is read again.
+export PRE_CTS_TCL = $(PPC_TOP_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PPC_ROOT)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(PPC_TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.01
 
 # final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PPC_TOP_DIR)/final_report.tcl
 
-# routing, with a hold repair on the routed design
+# routing: the trunk's wires kept on M6 and M7, and a hold repair on the routed design
+export PRE_GLOBAL_ROUTE_TCL = $(PPC_TOP_DIR)/net_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(PPC_ROOT)/flow/common/route_eco.tcl
 # The sign-off's extraction read hold 5 ps worse than the flow's at the slices' pins.
 export PPC_ROUTE_HOLD_MARGIN = 0.02

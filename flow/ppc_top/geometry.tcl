@@ -36,9 +36,9 @@ set die_height [expr {$core_y1 + $margin_y}]
 set die_area [list 0 0 $die_width $die_height]
 set core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
-# Figures for the floorplan check. With the slice at 150.12 x 110.16 um the die is
-# 377.784 x 356.400 um (aspect ratio 0.943), the channels are 9.72 um between the
-# columns and 8.64 um between the rows, and the strips hold 20.27 um of rows in the
+# Figures for the floorplan check. With the slice at 122.04 x 95.58 um the die is
+# 321.624 x 313.200 um (aspect ratio 0.974), the channels are 9.72 um between the
+# columns and 8.10 um between the rows, and the strips hold 20.27 um of rows in the
 # west and 35.39 um in the east. slices.tcl writes them for the abstract in use.
 set channel_x [expr {[lindex $column_x 1] - [lindex $column_x 0] - $slice_width}]
 set channel_y [expr {[lindex $row_y 1] - [lindex $row_y 0] - $slice_height}]

@@ -101,3 +101,4 @@ for {set j 0} {$j < $count} {incr j} {
 ppc_buffer_output $block scan_cfg_out BUFx2_ASAP7_75t_L
 global_connect
 puts "Scan: $total clk flops in $count segments, [llength $cfg_flops] clk_cfg flops in one chain"
+source $::env(PPC_TOP_DIR)/crossing_drivers.tcl
