@@ -17,6 +17,7 @@
     "rtl/ppc_datapath.sv",
     "rtl/ppc_slice.sv",
     "rtl/ppc_sync.sv",
+    "rtl/ppc_select.sv",
     "rtl/ppc_lane.sv",
     "rtl/ppc_miss_arbiter.sv",
     "rtl/ppc_coalescer.sv",

@@ -593,7 +593,16 @@ strip of 35.39 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the
 AXI read data pin registers lost their clock gates after it, because the
-routed top missed the gates' enable by 92 ps (``top-route-8``). The
+routed top missed the gates' enable by 92 ps (``top-route-8``). The lane's
+return FIFO and ready registers changed after it as well, because the routed
+top missed setup by 83 ps from ``trk_rsp_ready`` into the return FIFO's body
+count through five gates (``top-route-21``, and 51 ps in the sign-off of
+``top-route-10``). Every register that ``trk_rsp_ready`` or
+``trk_req_valid`` reaches now takes its next state from one two-way select
+(``ppc_select``, kept whole by synthesis) between two values formed ahead,
+with the reset folded into both, and the head register lost its clock gate,
+so that ready reaches no gate enable. The behaviour at the pins is
+unchanged. The
 frozen design measures as follows on its first full layout pass
 (``slice-route-6`` and ``top-route-10``):
 

@@ -149,23 +149,41 @@ module ppc_lane (
   // Ready looks one edge ahead. It stays high only if the skid buffer and the pin
   // register together hold at most one request after this edge, so the request that
   // may arrive under it can always be stored even if no credit comes back.
+  // trk_req_valid only selects between the two next values of ready.
   logic [1:0] skid_count_next;
-  logic       ready_next;
+  logic       ready_if_request;
+  logic       ready_if_none;
 
   assign skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
-  assign ready_next = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !pin_load);
+  assign ready_if_none = skid_count_next == 2'd0 || skid_count_next == 2'd1;
+  assign ready_if_request = skid_count_next == 2'd0 || (skid_count_next == 2'd1 && !ready_q);
+
+  // Reset is folded into both next values, so that the select stands last.
+  logic [1:0] request_if_valid;
+  logic [1:0] request_if_none;
+  logic [1:0] request_next;
+
+  assign request_if_valid = rst_n ? {ready_q, ready_if_request} : 2'b00;
+  assign request_if_none = rst_n ? {1'b0, ready_if_none} : 2'b00;
+
+  ppc_select #(.WIDTH(2)) u_request_select (
+    .select    (trk_req_valid),
+    .when_high (request_if_valid),
+    .when_low  (request_if_none),
+    .out       (request_next)
+  );
+
+  always_ff @(posedge clk) begin
+    {pin_valid, ready_q} <= request_next;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pin_valid <= 1'b0;
-      ready_q <= 1'b0;
       skid_count <= '0;
       skid_write_ptr <= 1'b0;
       skid_read_ptr <= 1'b0;
       credit_count <= 3'(INPUT_CREDITS);
     end else begin
-      pin_valid <= pin_load;
-      ready_q <= ready_next;
       skid_count <= skid_count_next;
       if (skid_push) begin
         skid_write_ptr <= !skid_write_ptr;
@@ -233,8 +251,6 @@ module ppc_lane (
 
   // Return FIFO: head register at the pins and a body of the other entries
   logic                   head_free;
-  logic                   head_load;
-  logic                   head_clk;
   logic [3:0]             body_count;
   logic                   body_empty;
   logic [3:0]             body_write_ptr;
@@ -246,23 +262,23 @@ module ppc_lane (
 
   assign body_empty = body_count == 4'd0;
 
-  // trk_rsp_ready arrives late in the cycle, so every next state below is formed
-  // for both values of head_free and head_free only selects at the end.
+  // trk_rsp_ready arrives late in the cycle, so every register that it reaches
+  // has its next state formed ahead for a taken head (ready high) and for a
+  // waiting one (ready low), and ready only selects between the two.
   assign head_free = !trk_rsp_valid | trk_rsp_ready;
-  assign head_load = head_free & (!body_empty | return_valid);
   assign body_pop = head_free & !body_empty;
   assign body_push = return_valid & (!head_free | !body_empty);
 
+  // Both sums are formed without return_valid, which only selects between them.
+  logic [3:0] count_up;
+  logic [3:0] count_down;
   logic [3:0] count_if_held;
   logic [3:0] count_if_free;
   logic [3:0] write_ptr_step;
   logic [3:0] write_ptr_if_held;
   logic [3:0] write_ptr_if_free;
   logic [3:0] read_ptr_step;
-
-  // Both sums are formed without return_valid, which only selects between them.
-  logic [3:0] count_up;
-  logic [3:0] count_down;
+  logic [3:0] read_ptr_if_free;
 
   assign count_up      = body_count + 4'd1;
   assign count_down    = body_empty ? 4'd0 : body_count - 4'd1;
@@ -272,6 +288,7 @@ module ppc_lane (
   assign write_ptr_if_held = return_valid ? write_ptr_step : body_write_ptr;
   assign write_ptr_if_free = return_valid && !body_empty ? write_ptr_step : body_write_ptr;
   assign read_ptr_step = body_read_ptr == 4'(BODY_DEPTH - 1) ? 4'd0 : body_read_ptr + 4'd1;
+  assign read_ptr_if_free = body_empty ? body_read_ptr : read_ptr_step;
 
   // Body entries. Every sample from the slice is written at the write pointer, which
   // only advances if the sample stays in the body. This keeps trk_rsp_ready off the
@@ -303,17 +320,27 @@ module ppc_lane (
     end
   end
 
-  // Head register, loaded straight from the slice when the body is empty
-  ppc_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+  // Head register, loaded straight from the slice when the body is empty. It has
+  // no clock gate, so that ready selects at its D pins and not at a gate enable.
+  logic [SAMPLE_BITS-1:0] head_if_free;
+  logic [SAMPLE_BITS-1:0] head_if_waiting;
+  logic [SAMPLE_BITS-1:0] head_q;
 
-  always_ff @(posedge head_clk) begin
-    {trk_rsp_track, trk_rsp_sample, trk_rsp_outside} <= body_empty ? slice_sample : body_head;
-  end
+  assign head_if_free = body_empty ? slice_sample : body_head;
+  assign head_if_waiting = trk_rsp_valid ? head_q : head_if_free;
+
+  assign {trk_rsp_track, trk_rsp_sample, trk_rsp_outside} = head_q;
+
+  // next states while the head waits
+  logic       valid_if_waiting;
+  logic [3:0] count_if_waiting;
+  logic [3:0] write_ptr_if_waiting;
+  logic [3:0] read_ptr_if_waiting;
+
+  assign valid_if_waiting = trk_rsp_valid | !body_empty | return_valid;
+  assign count_if_waiting = trk_rsp_valid ? count_if_held : count_if_free;
+  assign write_ptr_if_waiting = trk_rsp_valid ? write_ptr_if_held : write_ptr_if_free;
+  assign read_ptr_if_waiting = trk_rsp_valid ? body_read_ptr : read_ptr_if_free;
 
   // The credit for a taken sample leaves one cycle later, from a register in
   // the port group. Taken straight from trk_rsp_ready, its register is
@@ -321,24 +348,37 @@ module ppc_lane (
   // the hold buffers that it needed on the pin slowed every return FIFO path.
   logic sample_taken;
 
+  // Every register that trk_rsp_ready reaches takes its next state from one
+  // select between the two formed above, with reset folded into both.
+  localparam int RETURN_STATE_BITS = SAMPLE_BITS + 14;
+
+  logic [RETURN_STATE_BITS-1:0] return_if_ready;
+  logic [RETURN_STATE_BITS-1:0] return_if_waiting;
+  logic [RETURN_STATE_BITS-1:0] return_next;
+
+  assign return_if_ready = rst_n
+      ? {head_if_free, !body_empty | return_valid, trk_rsp_valid, count_if_free, write_ptr_if_free, read_ptr_if_free}
+      : {head_q, 14'd0};
+  assign return_if_waiting = rst_n
+      ? {head_if_waiting, valid_if_waiting, 1'b0, count_if_waiting, write_ptr_if_waiting, read_ptr_if_waiting}
+      : {head_q, 14'd0};
+
+  ppc_select #(.WIDTH(RETURN_STATE_BITS)) u_return_select (
+    .select    (trk_rsp_ready),
+    .when_high (return_if_ready),
+    .when_low  (return_if_waiting),
+    .out       (return_next)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      trk_rsp_valid <= 1'b0;
-      sample_taken <= 1'b0;
+    {head_q, trk_rsp_valid, sample_taken, body_count, body_write_ptr, body_read_ptr} <= return_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       slc_rsp_credit <= 1'b0;
-      body_count <= '0;
-      body_write_ptr <= '0;
-      body_read_ptr <= '0;
-    end else begin
-      trk_rsp_valid <= !head_free | !body_empty | return_valid;
-      sample_taken <= trk_rsp_valid & trk_rsp_ready;
+    else
       slc_rsp_credit <= sample_taken;
-      body_count <= head_free ? count_if_free : count_if_held;
-      body_write_ptr <= head_free ? write_ptr_if_free : write_ptr_if_held;
-      if (body_pop) begin
-        body_read_ptr <= read_ptr_step;
-      end
-    end
   end
 
   assign idle = !pin_valid & skid_empty & !return_valid & !trk_rsp_valid & body_empty;
