@@ -587,8 +587,19 @@ corners of abutted macros left the router no room.
 
 The top synthesizes to 33,588 cells against the 32,000 estimated; the row
 repeaters added about 1,650 flops. With channels of 9.72 um between the
-columns and 8.10 um between the rows, a west strip of 20.27 um and an east
-strip of 35.39 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
+columns and 8.10 um between the rows, a west strip of 13.36 um and an east
+strip of 42.30 um, the die is 321.62 x 313.20 um, an aspect ratio of 0.974.
+
+The strips share the 55 um beside the slices by their logic. After global
+placement the lanes hold about 1,900 um2 and the east strip's units about
+7,100 um2 (``top-route-23``), which at the placer's density of 60% need
+about 10 um and 39 um of rows over the core's 305 um height. The first
+pass's strips of 20.27 um and 35.39 um left the east strip short, so the
+placer put 590 um2 of the east units' registers, among them 1,120 of the
+row repeaters' 1,767 fill registers, and about 700 um2 of their other
+logic in the west strip. Their nets to the east column then crossed a whole
+slice and missed the slew limit. With 13.36 um and 42.30 um, 91 um2 of
+the east units' registers stayed west (``top-route-26``).
 
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the

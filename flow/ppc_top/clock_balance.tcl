@@ -140,7 +140,7 @@ proc ppc_pad {load_iterm master count name} {
     set pin [get_pins [$inst getName]/[[$load_iterm getMTerm] getName]]
     for {set k 0} {$k < $count} {incr k} {
         set buffer [insert_buffer -buffer_cell $master -load_pins $pin -location [list $x $y] \
-            -buffer_name ${name}_$k -net_name ${name}_$k]
+            -buffer_name ${name}_$k -net_name ${name}_${k}_net]
         set_dont_touch [get_full_name $buffer]
     }
 }

@@ -24,8 +24,10 @@ proc ppc_trunk_cell {name master x y} {
     return $inst
 }
 
+# A net takes its driver's name with _net added, because the sign-off's netlist
+# reader refuses a cell and a net of one name.
 proc ppc_trunk_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     return $net
 }
@@ -186,7 +188,7 @@ proc ppc_nearest_leaf {x y} {
     foreach row {1 2} {
         if {abs($y - [lindex $::row_middle $row]) < abs($y - [lindex $::row_middle $best])} { set best $row }
     }
-    [ord::get_db_block] findNet clk_leaf_${strip}_row$best
+    [ord::get_db_block] findNet clk_leaf_${strip}_row${best}_net
 }
 
 set ::ppc_group_nets {}
@@ -231,8 +233,14 @@ foreach strip {west east} {
                 set clone [ppc_trunk_cell [$inst getName]_copy$copy [$inst getMaster] $x $y]
                 set grouped([$clone getName]) 1
                 [$clone findITerm CLK] connect [ppc_nearest_leaf $x $y]
+                # An enable from the other strip comes on a crossing driver's net,
+                # which is kept from repair but takes the copy's pin.
                 foreach pin {ENA SE} {
-                    [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+                    set net [[$inst findITerm $pin] getNet]
+                    set kept [$net isDoNotTouch]
+                    $net setDoNotTouch 0
+                    [$clone findITerm $pin] connect $net
+                    $net setDoNotTouch $kept
                 }
                 set clone_net [ppc_trunk_net [$gated getName]_copy$copy]
                 [$clone findITerm GCLK] connect $clone_net
@@ -257,7 +265,7 @@ foreach strip {west east} {
                 $sink disconnect
                 $sink connect $net
             }
-            lappend ::ppc_group_nets $name
+            lappend ::ppc_group_nets [$net getName]
             incr index
             incr plain_groups
         }
@@ -268,10 +276,10 @@ puts "clock trunk: [llength $::ppc_group_nets] groups, $gate_copies gate copies,
 # Trunk nets keep double width and spacing on M6 and M7, and its cells stay as
 # they are through the repairs.
 create_ndr -name ppc_clock_trunk -width *2 -spacing *2
-set trunk_nets [concat [list [$clock_net getName]] [list clk_trunk_west clk_trunk_east] $tap_nets]
+set trunk_nets [concat [list [$clock_net getName]] [list clk_trunk_west_net clk_trunk_east_net] $tap_nets]
 foreach strip {west east} {
     foreach row {0 1 2} {
-        for {set stage 1} {$stage < $chain_depth} {incr stage} { lappend trunk_nets clk_trunk_${strip}_row${row}_$stage }
+        for {set stage 1} {$stage < $chain_depth} {incr stage} { lappend trunk_nets clk_trunk_${strip}_row${row}_${stage}_net }
     }
 }
 foreach name $trunk_nets {

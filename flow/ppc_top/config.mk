@@ -56,8 +56,8 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export OR_SEED = 1
 
-# scan segments of the strips, stitched by location after global placement, and
-# the drivers of the nets that cross a slice
+# after global placement: the scan segments of the strips, stitched by location,
+# and the drivers of the nets that cross a slice
 export POST_GLOBAL_PLACE_TCL = $(PPC_TOP_DIR)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
 
@@ -75,10 +75,13 @@ export HOLD_SLACK_MARGIN = 0.01
 # final report: M8 and M9 resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(PPC_TOP_DIR)/final_report.tcl
 
-# routing: the trunk's wires kept on M6 and M7, and a hold repair on the routed design
+# routing: the trunk's wires kept on M6 and M7, and a hold and setup repair on the
+# routed design
 export PRE_GLOBAL_ROUTE_TCL = $(PPC_TOP_DIR)/net_layers.tcl
-export POST_DETAIL_ROUTE_TCL = $(PPC_ROOT)/flow/common/route_eco.tcl
-# The sign-off's extraction read hold 5 ps worse than the flow's at the slices' pins.
-export PPC_ROUTE_HOLD_MARGIN = 0.02
+export POST_DETAIL_ROUTE_TCL = $(PPC_TOP_DIR)/route_eco.tcl
+# The sign-off's extraction read hold 5 ps worse than the flow's at the slices'
+# pins, and setup up to 12 ps worse at the tracker pins (top-route-23).
+export PPC_ROUTE_HOLD_MARGIN = 0.01
+export PPC_ROUTE_SETUP_MARGIN = 0.015
 export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
 export PPC_MAX_LAYER = $(MAX_ROUTING_LAYER)

@@ -60,7 +60,7 @@ foreach entry $crossing_nets {
     set y [expr {min(max($sum_y / [llength $far], $core_y0), $core_y1 - 0.27)}]
     set pins [lmap load $far { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
     set buffer [insert_buffer -buffer_cell $crossing_master -load_pins $pins -location [list $x $y] \
-        -buffer_name crossing_$inserted -net_name crossing_$inserted]
+        -buffer_name crossing_$inserted -net_name crossing_${inserted}_net]
     set_dont_touch [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
     incr inserted
 }

@@ -10,8 +10,8 @@ proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 # widths
 set margin_x 1.08
 set margin_y 4.32
-set west_strip 20.0
-set east_strip 35.0
+set west_strip 13.0
+set east_strip 42.0
 set channel 10.0
 
 # Rows stop half a channel short of every slice, so the channels between slices
@@ -38,8 +38,8 @@ set core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 
 # Figures for the floorplan check. With the slice at 122.04 x 95.58 um the die is
 # 321.624 x 313.200 um (aspect ratio 0.974), the channels are 9.72 um between the
-# columns and 8.10 um between the rows, and the strips hold 20.27 um of rows in the
-# west and 35.39 um in the east. slices.tcl writes them for the abstract in use.
+# columns and 8.10 um between the rows, and the strips hold 13.36 um of rows in the
+# west and 42.30 um in the east. slices.tcl writes them for the abstract in use.
 set channel_x [expr {[lindex $column_x 1] - [lindex $column_x 0] - $slice_width}]
 set channel_y [expr {[lindex $row_y 1] - [lindex $row_y 0] - $slice_height}]
 set west_rows [expr {[lindex $column_x 0] - $slice_halo - $core_x0}]

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set trunk_nets {}
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[string match clk_trunk_*_tap $name] || $name eq "clk"} { lappend trunk_nets $name }
+    if {[string match clk_trunk_*_tap_net $name] || $name eq "clk"} { lappend trunk_nets $name }
 }
 set_net_routing -layers M6-M7 $trunk_nets
 puts "clock trunk on M6 and M7: [llength $trunk_nets] nets"
