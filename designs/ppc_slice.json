@@ -34,6 +34,7 @@
     "top": "ppc_tb",
     "files": [
       "rtl/ppc_sync.sv",
+      "rtl/ppc_select.sv",
       "rtl/ppc_lane.sv",
       "rtl/ppc_miss_arbiter.sv",
       "rtl/ppc_coalescer.sv",

@@ -419,3 +419,168 @@ placed design (macros and slices excluded).
      - 0
      - 10,948
      - ``top_routing.rst``
+   * - ``top-route-11``
+     - see its record
+     - top, clock trunk, gate copies and padding
+     - GDS
+     - -0.112
+     - not kept
+     - +0.009
+     - not kept
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-12``
+     - see its record
+     - top, edge drivers on M6 and M7
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - GRT-0116
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-13``
+     - see its record
+     - top, edge drivers on M4 to M7
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - GRT-0116
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-14``
+     - see its record
+     - top, edge drivers, layers free
+     - GDS
+     - -0.217
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-15``
+     - see its record
+     - top, a region for each unit
+     - global placement (failed)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-16``
+     - see its record
+     - top, grid ``top-grid-2`` and an AXI unit region
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - GRT-0116
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-17``
+     - see its record
+     - top, an AXI unit region
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - 85,828
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-18``
+     - see its record
+     - top, a region for the AXI pin registers
+     - placement
+     - -0.794
+     - not kept
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``slice-route-7``
+     - 490a874
+     - slice, outputs at 60 fF, east M5 pair
+     - GDS
+     - +0.017
+     - 0.000
+     - +0.005
+     - 0
+     - 0
+     - 5,320
+     - ``slice_routing.rst``
+   * - ``top-route-21``
+     - 939e997
+     - top, trunk, edge drivers, ``top-grid-2``
+     - GDS
+     - -0.083
+     - -7.871
+     - +0.004
+     - 18,270
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-22``
+     - see its record
+     - top, strip regions for every cell
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - 215,529
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-23``
+     - 13518c3
+     - top, lane selects kept whole
+     - GDS
+     - -0.004
+     - -0.018
+     - +0.004
+     - 3,643
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-24``
+     - see its record
+     - top, regions for registers alone
+     - global placement (failed)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-25``
+     - see its record
+     - top, registers moved to their strips
+     - placement (stopped)
+     - -0.286
+     - -29.598
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-26``
+     - 0d75ea1
+     - top, strips of 13.36 and 42.30 um
+     - GDS
+     - -0.001
+     - -0.001
+     - +0.003
+     - 7,268
+     - 0
+     - 11,781
+     - ``top_closure.rst``

@@ -62,6 +62,24 @@ the layout a little::
 at 61.4% utilization (fill and decaps left out). Its sign-off is in
 ``signoff/excerpts.rst``.
 
+``slice-route-7`` (commit 490a874) took three changes that the routed top
+asked for. Every output is loaded with 60 fF, because the far column's outputs
+cross the neighbouring slice and ``top-route-10`` loaded them with up to
+55 fF, where those drivers reached 400 ps of slew. The input hold budget of
+shift mode is 4% of the functional period, as the top's registers give it.
+One more M5 pair stands at the core's east edge, where the pitch had left
+5 um of rows without one beside the output drivers; it took the slice's own
+share of the drop at the top from 1.76% to 1.33%. Its own routed report::
+
+    pass ppc_slice_routed_setup 0.017 ns
+    pass ppc_slice_routed_hold 0.005 ns
+    pass ppc_slice_route_drc 0
+    pass ppc_slice_unrouted 0
+
+and its whole sign-off passed (``SIGNOFF PASS ppc_slice: 29 passed``, setup
++0.023 ns, hold +0.004 ns, 32.87 mW, 5,274.5 um2 of cells, which with the
+SRAMs is 60.0% of the core).
+
 .. list-table::
    :header-rows: 1
 
@@ -106,4 +124,10 @@ at 61.4% utilization (fill and decaps left out). Its sign-off is in
      - 61.4%
      - +0.021
      - +0.006
+     - 0
+   * - ``slice-route-7``
+     - 122.04 x 95.58
+     - 60.0%
+     - +0.017
+     - +0.005
      - 0

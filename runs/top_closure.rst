@@ -56,6 +56,59 @@ region for the whole AXI unit doubled the overflow (``top-route-17``), and a
 region for its pin registers alone left the register file split between the
 strips, at -0.794 ns after placement (``top-route-18``).
 
+Trunk, drivers and the lane's select in the flow
+--------------------------------------------------
+
+``top-route-21`` put the fourth trunk form, the edge drivers and the grid
+``top-grid-2`` into the flow together. The drivers now go in right after
+the first global placement, ahead of the design repair, and their nets are
+kept from repair: a repair buffer on such a net can only stand in the far
+strip, so in ``top-route-11`` the fill data net of slice 2 ran to the west
+strip and back (106 fF, 899 ps of slew at the buffer there, 299 ps of wire)::
+
+    rebuffer14101/Y (BUFx16f)   106.39 fF   slew  20.4   667.1
+    rebuffer4949/A  (BUFx3)                 slew 898.6   966.7
+    u_slice2/fill_data[254]                 slew 358.2  1235.1   slack -94.2
+
+Global routing ended at an overflow of 18,270 (M6 at 58%), against about
+44,000 for ``top-route-10``, and the fill paths left the worst list. What
+remained was ``trk_rsp_ready`` into the return FIFO's count, through two
+hold buffers and five gates::
+
+    trk_rsp_ready[5] (in)                    1074.3
+    hold42376/Y, hold42377/Y (BUFx2, BUFx4)  1120.8
+    _38129_ OR2, _51250_ NOR2, AO33, AO331, AO32
+    u_lane5.body_count[3]$_DFFE_PP_/D        1327.9   slack -83.1
+
+``top-route-23`` took the lane change that this asked for (one kept select,
+``ppc_select``, at every register that ``trk_rsp_ready`` or
+``trk_req_valid`` reaches). The flow's own report then read setup at
+-0.004 ns, from the tracker pins into lane 5's pin register through six hold
+buffers, with hold at +0.004 ns and an overflow of 3,643. The sign-off's
+``--only`` run on it read setup at -0.016 ns (110 ends, the same pins) and
+hold met, but slew over the limit on 1,241 pins at SS::
+
+    u_slice5/fill_data[330]   limit 0.3199   slew 0.8579
+    u_slice3/fill_data[492]   limit 0.3199   slew 0.8116
+    rebuffer11764/A           limit 0.3200   slew 0.7804
+
+The fill data net of slice 5 starts at a driver in the west strip and runs
+144 um on M6, 155 um on M7 and 153 um on M4 and M5. The placer had put 1,120
+of the row repeaters' 1,767 fill registers, 263 of the broadcast register's
+538 bits and a few registers of the other east units in the west strip, so
+their nets to the east column crossed a whole slice and more. Its ``power``,
+``ir`` and ``crossings`` checks stopped, because the trunk's cells and nets
+shared names, which the sign-off's netlist reader refuses; the nets now end
+in ``_net``.
+
+``top-route-24`` held every register and clock gate to its unit's strip by a
+region in global placement. Global placement stopped at once (GPL-0301, 109%
+outside the regions), because the placer keeps every other cell out of a
+region, and the registers' regions covered both strips. ``top-route-22``, with
+every other cell assigned the strip of most of its neighbours, had placed but
+overflowed global routing (215,529, M6 at 91%), with 3,302 edge drivers
+against 2,265.
+
 Open
 ----
 
