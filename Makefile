@@ -274,24 +274,34 @@ flat_ir:
 targets:
 	python3 flow/report_targets.py --level $(LEVEL) --out build/targets
 
-# Every level from the RTL to GDS, then the sign-off and the project's own
-# checks; outside CI. Each step runs even if an earlier check failed, and the
-# target fails if any did.
-SIGNOFF_CHECKS = scan_check xcheck
+# Both revisions of both levels from the RTL to GDS, revision B by its ECO on
+# revision A's routed slice, then the sign-off of all four, the project's own
+# checks and the hand-off views; outside CI. Each step runs even if an earlier
+# check failed, and the target fails if any did. The slices' sign-off runs
+# beside the top's layout; the tops' runs go one at a time, for their memory.
+SIGNOFF_CHECKS = scan_check xcheck targets
+SIGNOFF_JOBS ?= 8
+REVB_SIGNOFF = build/revb
 .PHONY: signoff
 signoff:
 	$(MAKE) synth place finish final routed_report LEVEL=ppc_slice
 	$(MAKE) abstract LEVEL=ppc_slice
-	$(MAKE) synth place finish final routed_report LEVEL=ppc_top
 	status=0; \
-	signoff run signoff/ppc_slice.toml || status=1; \
-	signoff run signoff/ppc_top.toml || status=1; \
+	signoff run signoff/ppc_slice.toml -j 4 --record > build/signoff_ppc_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) revb_eco revb_views revb_report || status=1; \
+	$(MAKE) synth place finish final routed_report LEVEL=ppc_top || status=1; \
+	$(MAKE) revb_top_gds || status=1; \
+	wait $$slice || status=1; cat build/signoff_ppc_slice.log; \
+	signoff run signoff/ppc_slice_revb.toml -j 4 --out $(REVB_SIGNOFF)/signoff_slice > build/signoff_ppc_slice_revb.log 2>&1 & slice_revb=$$!; \
+	signoff run signoff/ppc_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	wait $$slice_revb || status=1; cat build/signoff_ppc_slice_revb.log; \
+	signoff run signoff/ppc_top_revb.toml -j $(SIGNOFF_JOBS) --out $(REVB_SIGNOFF)/signoff_top || status=1; \
 	for level in ppc_slice ppc_top; do \
-	    for check in $(SIGNOFF_CHECKS) targets; do $(MAKE) $$check LEVEL=$$level || status=1; done; \
+	    for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check LEVEL=$$level || status=1; done; \
 	done; \
-	$(MAKE) flat_timing || status=1; \
-	$(MAKE) clock_targets || status=1; \
-	$(MAKE) flat_ir || status=1; \
+	for check in flat_timing clock_targets flat_ir revb_bench revb_equiv revb_grid_check revb_scan_check handoff; do \
+	    $(MAKE) $$check || status=1; \
+	done; \
 	exit $$status
 
 # checks of every landing; prints 'ci: N passed, N failed'
@@ -304,3 +314,7 @@ ci:
 model:
 	$(MAKE) -C model/murphi BUILD=$(ROOT)/build/murphi
 include tools/equiv.mk
+include eco/eco.mk
+
+# last, for its second expansion of prerequisites
+include flow/handoff.mk

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it; only faults shown by a failing
-case were kept. A second review of the plan added cases 11 to 13. The fixes
+case were kept. A second review of the plan added cases 11 to 13, and a
+review of the revision at closure added cases C1 to C5. The fixes
 are in the specification. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
 their plusargs and cases by the name that the bench prints for them.
@@ -87,10 +88,11 @@ their plusargs and cases by the name that the bench prints for them.
      - medium
      - Port registers of both edges form one balanced group; only the
        slice-facing strip registers are balanced to the slice leaves.
-     - ``make clock_targets`` on ``top-route-10``: the port registers lie
-       within 39.3 ps (slow) and 26.6 ps (fast) of their mean, against
-       41.7 ps. The slice-facing registers miss by up to 88.5 ps and
-       stand in ``signoff/pending``.
+     - ``make clock_targets`` on ``top-route-26``, against the mean of all
+       top registers: the tracker port registers of lane 0 lie up to
+       -40.2 ps from it at the slow corner, against 36.7 ps, and the
+       slice-facing registers up to -55.6 ps from their slice's leaves,
+       against 41.7 ps. Both stand in ``signoff/pending``.
    * - 9
      - The texel channel was sized from one pair's pins; four macros put 552
        pins and 512 fill wires through it.
@@ -106,10 +108,10 @@ their plusargs and cases by the name that the bench prints for them.
      - M6 strap pairs every 4.32 um over the slices (10 um or less was the
        first plan, which left the slice at 1.4%); the slice's own analysis
        is fed only at the M6 crossings.
-     - ``make flat_ir`` on ``slice-route-6`` and ``top-route-10``, which
-       feeds each slice only at the top's M6 crossings and sums both
-       levels at every SRAM: 0.67% inside the slice and 1.69% above it at
-       the worst SRAM (VSS), an estimate from a default activity.
+     - ``make flat_ir``, which feeds each slice only at the top's M6
+       crossings and sums both levels at every SRAM, and the sign-off's
+       drop check: 1.18% (VDD) and 1.34% (VSS) for the top on
+       ``top-route-26`` against its 2.0% share.
    * - 11
      - A request held in stage D acts on its old lookup: a fill of its line
        lands while it is held, and it allocates the line a second time; or a
@@ -138,3 +140,56 @@ their plusargs and cases by the name that the bench prints for them.
      - Pipeline model (no read without a credit); bench cases
        ``rsp_stall_wakeups``, ``credit_stalls_lockstep`` and
        ``credit_stalls_misses``.
+   * - C1
+     - ``trk_rsp_ready`` reached the return FIFO's count through five gates
+       (51 ps short in the sign-off of ``top-route-10``), and a registered
+       ready would halve the lanes' throughput.
+     - high
+     - Every register that ``trk_rsp_ready`` or ``trk_req_valid`` reaches
+       takes its next state from one select (``ppc_select``, kept whole by
+       synthesis) between two values formed ahead; no register was added to
+       the return credit loop.
+     - ``top-route-23``, where the ready paths left the worst list; the
+       top's sign-off on ``top-route-26``, where the tracker pins still miss
+       by about 20 ps through their hold buffers (open in
+       ``signoff/pending``); bench ``+test=workload`` (6.000 samples a cycle,
+       hit latency 13, ready held high) and the random runs with random
+       ready. No run toggles ready every cycle.
+   * - C2
+     - The port registers were balanced about their own mean, while the
+       budgets count from the mean of all top registers.
+     - medium
+     - The trunk by script, every group padded to its row's slice leaves,
+       and ``make clock_targets`` against the mean of all top registers.
+     - ``make clock_targets`` on ``top-route-26``: lane 0's port registers
+       lie -40.2 ps from the mean at the slow corner against 36.7 ps (open
+       in ``signoff/pending``), because row 0's leaves lie ahead of it.
+   * - C3
+     - The own drop check read half the sign-off's figure, and the grid had
+       been sized from it.
+     - medium
+     - The own check draws each slice's current at the middle of its pins,
+       as the sign-off does; the grid ``top-grid-2`` was sized from it (M8 at
+       2.0 um, M9 at 3.0 um, an M6 pair at each slice's middle row, M7 over
+       the west halves).
+     - ``make flat_ir`` against the sign-off on ``top-route-10`` (3.08% and
+       3.18% against 3.06% and 3.17%); the sign-off's drop on
+       ``top-route-26``: 1.18% and 1.34% against 2.0%.
+   * - C4
+     - Revision B built from whole fan-in cones would take 400 to 500 cells.
+     - high
+     - The ECO states the change at existing nets, maps it onto spare cells
+       first and routes only the changed nets.
+     - The revision B sign-off's ``frozen`` and ``goals`` groups (185 cells
+       added and moved against 300), ``equiv`` against the patched RTL and
+       the revision B bench cases; ``runs/slice_revb_eco.rst``.
+   * - C5
+     - Cell rows in the channels, and weak drivers on nets that cross a
+       slice (an INVx1 at 46 fF gave 578 ps).
+     - medium
+     - Channels stay plain; every strip net that reaches the far half gets a
+       buffer at its own strip's edge, kept from repair, and the slice's
+       outputs are sized for 60 fF.
+     - The top floorplan check (channels of 9.72 and 8.10 um, no rows);
+       the sign-off's ``electrical`` on ``top-route-26``: 1,081 pins still
+       over 0.32 ns (open in ``signoff/pending``).

@@ -195,7 +195,12 @@ def check_boundary(mode, folder, hold_ends, options):
     """Hold into each slice read flat, and the earliest change at its inputs against the slice's hold budget;
     the report lines and, for each corner, the worst hold slack (ps) and the worst margin to the budget (ps)."""
     period, leaves, inputs = read_boundary(folder / "netlist" / "boundary.tsv")
-    budget = options.hold_budget_share * period
+    # The top's registers and tree are the same in every mode, so the budget is a
+    # share of the functional period in shift mode too, as in the slice's constraints.
+    budget_period = period
+    if mode != "func":
+        budget_period, _, _ = read_boundary(folder.parent / "func" / "netlist" / "boundary.tsv")
+    budget = options.hold_budget_share * budget_period
     rows, lines, unclocked = [], [], []
     worst = {corner: [None, None] for corner in CORNERS}
     for index in range(6):
@@ -221,7 +226,7 @@ def check_boundary(mode, folder, hold_ends, options):
             figures = worst[corner]
             figures[0] = hold if figures[0] is None else min(figures[0], hold)
             figures[1] = earliest - budget if figures[1] is None else min(figures[1], earliest - budget)
-    lines += [f"Slice inputs in {mode} mode: hold budget {options.hold_budget_share:.0%} of {period:.0f} ps, "
+    lines += [f"Slice inputs in {mode} mode: hold budget {options.hold_budget_share:.0%} of {budget_period:.0f} ps, "
               "and the hold slack of paths that enter the slice, read flat", ""]
     lines += table(["slice", "corner", "inputs", "leaves (ps)", "earliest change (ps)", "budget (ps)", "budget",
                     "earliest input", "hold into slice (ns)"], rows)

@@ -109,9 +109,73 @@ every other cell assigned the strip of most of its neighbours, had placed but
 overflowed global routing (215,529, M6 at 91%), with 3,302 edge drivers
 against 2,265.
 
+Strips sized by their logic
+---------------------------
+
+After global placement of ``top-route-23`` the lanes held about 1,900 um2
+and the east strip's units about 7,100 um2 (fill, AXI, miss, register and
+line address logic), against 6,200 and 10,800 um2 of rows in strips of
+20.27 and 35.39 um. At the placer's density of 60% the east strip could not
+hold its units, and 591 um2 of their registers and 1,434 um2 of other logic
+went west. ``top-route-26`` keeps the die and gives the strips 13.36 and
+42.30 um. The east units' registers in the west fell to 91 um2, the other
+logic there to 763 um2, and the edge drivers to 2,012.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-23``
+     - ``top-route-26``
+   * - East units' registers in the west strip (um2)
+     - 591
+     - 91
+   * - Edge drivers
+     - 2,164
+     - 2,012
+   * - Global-route overflow
+     - 3,643
+     - 7,268
+   * - Setup WNS, flow's routed report (ns)
+     - -0.004
+     - -0.001
+   * - Hold WNS, fast corner (ns)
+     - +0.004
+     - +0.003
+   * - Sign-off setup, func SS (ns)
+     - -0.016 (110 ends)
+     - -0.031 (434 ends)
+   * - Sign-off slew misses, SS
+     - 1,241
+     - 1,081
+   * - Sign-off drop, VDD and VSS
+     - not run (netlist names)
+     - 1.18% and 1.34%
+
+The sign-off's worst setup path on ``top-route-26`` runs from slice 5's
+first scan output (north row) to the first flop of a top scan segment at
+the south end of the east strip, 300 um away, which the functional mode
+times at the full period::
+
+    u_slice5/scan_out[0] (ppc_slice)           0.6535
+    output770/Y (BUFx12f)      62.2 fF        0.7871
+    rebuffer14740/Y                            0.9604
+    u_cfg_bridge.settle_count[3]$_DFFE_PP_/SI  1.2012   slack -0.0312
+
+Nearly all of its 434 ends are tracker pins into the lanes' pin and return
+registers, at about -0.020 ns, through up to six hold buffers each; the
+flow's own extraction reads them about 20 ps better. The hold buffers come
+from the inputs' hold budget of 0 from the mean arrival, with the derates
+of two clock branches that share only the root.
+
 Open
 ----
 
-The trunk, the grouping and padding, the edge drivers and the strip regions
-are not in the flow. The next step is strip regions assigned by connectivity
-and released after global placement, which was written but not routed.
+The top is not signed off. Its sign-off on ``top-route-26`` fails setup by
+31 ps (434 ends) and slew on 1,081 pins; drop, hold, clocks and the other
+groups pass. The scan segments that follow slice 5 should start at the
+north end of their strip, and the tracker pins need either fewer hold
+buffers or a reference for their budgets on their own clock branch. The
+slew misses are nets of up to 450 um over the slices, which no strip-side
+driver brings under 0.32 ns; those need the units that they join placed in
+one strip, which three different ways of forcing it did not achieve.
