@@ -1,6 +1,6 @@
 # Revision B (edge replicate) as an ECO on revision A's routed slice. The frozen
-# RTL and layout stay as they are; everything here goes to build/revb/ and
-# build/ppc_slice_revb/.
+# RTL and layout stay as they are. Everything here goes to build/revb/ and
+# build/ppc_slice_revb/, but the committed picture of revb_picture.
 
 include tools/revb.mk
 

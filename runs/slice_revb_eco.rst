@@ -3,9 +3,9 @@ Slice revision B ECO
 
 Revision B (edge replicate) is applied to revision A's routed slice by
 ``make revb_eco``, with the RTL change ``eco/revb.patch``. Since
-``slice-revb-eco-3`` the start is revision A's slice as routed again with the
-added M5 strap pair at its east edge (a copy of its ``6_final.odb``, final
-DEF and chain report). The change is 196 gates at 58 existing register
+``slice-revb-eco-3`` the start is ``slice-route-7``, revision A's slice with
+the added M5 strap pair at its east edge (a copy of its ``6_final.odb``,
+final DEF and chain report in ``build/revb/start_reva``). The change is 196 gates at 58 existing register
 inputs:
 
 .. list-table::
@@ -75,8 +75,8 @@ out. Each signal pin within 5 um and five rows costs 0.05 um of distance
 (0.01 um for the step masks), so new cells keep out of crowded places. Every
 batch has four gates, stage X included, and the router runs one iteration a
 batch. Further iterations tore up far more than they mended: in a trial on
-the old start a batch went from 500 violations to 6,236 at the fourth
-iteration. A batch that leaves more violations than there were before it is
+the old start (``build/revb/trial1``) a batch went from 500 violations to
+6,236 at the fourth (from 552 at the first). A batch that leaves more violations than there were before it is
 taken back with the layout tool's trials and placed again with crowding
 weighed three and nine times as much, and the best of the three is kept.
 
@@ -118,8 +118,11 @@ violations left in ``slice-revb-eco-3`` to ``-7`` sat in two kinds of knots:
 new gates that read a crowded register group (``fx_a`` at 54, 21 um and
 ``fy_r`` at 80, 23 um), and a gate mapped onto a spare 21 um from its
 register, whose wire ran 21 um on M3 along the texel channel and shorted
-there. ``slice-revb-eco-8`` changed two things at once, so it is not known
-which of them opened the knots. Its batches all ended with 0 violations.
+there. Routing such knots again, with other seeds, more iterations or the
+layout tool's own clean-up, left their count unchanged, and taking up the
+nets in violation raised it from 20 to 81,066 in five rounds
+(``build/revb/cleanup_test``). ``slice-revb-eco-8`` changed two things at
+once, so it is not known which of them opened the knots. Its batches all ended with 0 violations.
 ``slice-revb-eco-5`` was stopped, because it kept the last placement of a
 batch even where an earlier one was better.
 
@@ -137,7 +140,7 @@ groups on the copy of its routed slice that the ECO started from
    :header-rows: 1
 
    * - Figure
-     - Revision A (new start)
+     - ``slice-route-7``
      - ``slice-revb-eco-8``
    * - Setup WNS, slow corner, ``make revb_report`` (ns)
      - +0.017
@@ -207,7 +210,14 @@ cells and 390 put back in the gaps after routing. 337 nets were routed again
    * - ``equiv``
      - pass, with ``scan_en`` at 0
    * - ``drc``
-     - pass on two draws of 36 of the die's 130 windows (``--seed`` 1 and 2)
+     - pass on three draws of 36 of the die's 130 windows (the default draw
+       and ``--seed`` 2 and 3, 22 windows in all)
+
+The ``frozen`` and ``goals`` groups read the netlist now. In
+``slice-revb-eco-2`` a new cell had the name of a net (``eco_revb_bank_ok0``),
+which the sign-off's netlist reader refuses; the cells are named
+``eco_revb_cell_*`` since. The ``frozen`` group compares no fill or decap
+cells, so ``[frozen]`` excepts nothing.
 
 The patch was also checked against the bench by hand. With the stage R
 select left as in revision A, the run ``test=edges`` fails with 7 errors, and
@@ -217,8 +227,9 @@ Open and unchecked
 ------------------
 
 * The DRC deck ran on sampled windows only. By the windows' extent, they hold
-  176 of the 196 ECO cells; the other 20 were checked by the router and by
-  the sign-off's ``routing`` group alone.
+  176 of the 196 ECO cells. The other 20, the stage R selects and the bank
+  enable masks between 85 and 100 um in x and 48 and 57 um in y, were checked
+  by the router and by the sign-off's ``routing`` group alone.
 * The sign-off groups ``rtl``, ``gatesim``, ``lvs``, ``crossings``,
   ``coverage``, ``mutants`` and ``power`` on its own, and a whole sign-off
   run, were not run on revision B. Nor were the top's sign-off of revision B
