@@ -162,4 +162,5 @@ revb_scan_check: $(REVB_DEF)
 revb_top_gds: $(REVB)/ppc_top_revb.gds
 
 $(REVB)/ppc_top_revb.gds: build/ppc_top/ppc_top_final.gds $(REVB_GDS)
+	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/eco/merge_slice_gds.py --top $< --slice $(REVB_GDS) --out $@
