@@ -90,7 +90,7 @@ their plusargs and cases by the name that the bench prints for them.
        slice-facing strip registers are balanced to the slice leaves.
      - ``make clock_targets`` on ``top-route-26``, against the mean of all
        top registers: the tracker port registers of lane 0 lie up to
-       -40.2 ps from it at the slow corner, against 36.7 ps, and the
+       -40.7 ps from it at the slow corner, against 36.7 ps, and the
        slice-facing registers up to -55.6 ps from their slice's leaves,
        against 41.7 ps. Both stand in ``signoff/pending``.
    * - 9
@@ -162,7 +162,7 @@ their plusargs and cases by the name that the bench prints for them.
      - The trunk by script, every group padded to its row's slice leaves,
        and ``make clock_targets`` against the mean of all top registers.
      - ``make clock_targets`` on ``top-route-26``: lane 0's port registers
-       lie -40.2 ps from the mean at the slow corner against 36.7 ps (open
+       lie -40.7 ps from the mean at the slow corner against 36.7 ps (open
        in ``signoff/pending``), because row 0's leaves lie ahead of it.
    * - C3
      - The own drop check read half the sign-off's figure, and the grid had

@@ -4,25 +4,33 @@ Integration of the pyramid patch cache
 The pyramid patch cache (``ppc_top``) goes into the chip as one hard block of
 321.624 x 313.200 um in ASAP7, with its origin at the lower left corner and no
 rotation. It holds six hardened slices (``ppc_slice``, 122.04 x 95.58 um each)
-in two columns and three rows, a west strip beside the tracker pins and an
-east strip beside the memory port. Everything below was measured on the
-routed top of ``top-route-10`` with the slices of ``slice-route-6`` (revision
-A), unless a row names another run. What the ports do is given in the
-interface document (*Interface of the pyramid patch cache*), and how the
-block is built in the specification.
+in two columns and three rows, with their lower left corners at x 19.44 and
+151.20 um and y 4.32, 108.00 and 211.68 um. The channels between them are
+9.72 um wide between the columns and 8.10 um between the rows. A west strip of
+13.36 um lies beside the tracker pins and an east strip of 42.30 um beside the
+memory port. What the ports do is given in the interface document
+(*Interface of the pyramid patch cache*), and how the block is built in the
+specification.
 
-The block is not signed off. Its sign-off fails on setup at the tracker
-return pins, on hold at the AXI read data pins, on slew over the slices and
-on static drop, as the last section gives. The views that chip integration takes are written by
-``make handoff`` into ``build/handoff/A/ppc_top/`` (the README, section
-*Hand-off views*).
+Every figure below was measured on the routed top of ``top-route-26`` with the
+slices of ``slice-route-7`` (revision A), unless its row names another run.
+Revision B is the slice of ``slice-revb-eco-8`` in the same top (see
+Revisions). Where a figure comes from a sign-off run, the run is named with
+the layout that it judged.
+
+The block is not signed off. The sign-off of ``top-route-26`` fails on setup
+by 31 ps, on slew over the slices and on the skew of the tracker port
+registers, as the section Open items gives. The views that chip integration
+takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
+README, section *Hand-off views*).
 
 Pins
 ----
 
 Every signal pin sits on the die edge, on M4 on the west and east edges and
-on M5 on the south edge. The north edge has no pin. Coordinates are in um
-from the block's origin, as placed in ``top-route-10``.
+on M5 on the south edge. The north edge has no signal pin. Coordinates are
+the pin centres in um from the block's origin, read from the routed DEF of
+``top-route-26``.
 
 .. list-table::
    :header-rows: 1
@@ -36,28 +44,29 @@ from the block's origin, as placed in ``top-route-10``.
      - ``trk_*``, the six tracker lanes
      - 492
      - M4
-     - y 35.92 to 304.14
+     - y 14.12 to 302.22
    * - east
      - ``axi_*``, the AXI4 read port
      - 323
      - M4
-     - y 108.01 to 203.53, beside the middle slice row
+     - y 108.01 to 201.42, beside the middle slice row
    * - south
      - ``clk``
      - 1
      - M5
-     - x 153.28, in the channel between the slice columns
+     - x 146.36, in the channel between the slice columns
    * - south
      - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - 34
      - M5
-     - x 8.36 to 148.33, under the west column
+     - x 12.59 (``rst_n``, under the west strip) and 26.03 to 141.42
+       (under the west column)
    * - south
      - ``cfg_*``, ``clk_cfg``, ``rst_cfg_n``, ``scan_cfg_in``,
        ``scan_cfg_out``
      - 83
      - M5
-     - x 219.18 to 320.36, under the register bridge
+     - x 212.27 to 308.56, under the east column and the east strip
 
 Each tracker lane has its 82 pins in a band beside its own slice row, the
 even lane in the south half of the row:
@@ -73,25 +82,28 @@ even lane in the south half of the row:
      - 4
      - 5
    * - y span (um)
-     - 35.92 to 52.04
-     - 52.14 to 92.36
-     - 109.07 to 155.72
-     - 155.82 to 191.72
-     - 239.15 to 259.40
-     - 259.50 to 304.14
+     - 14.12 to 52.04
+     - 52.14 to 93.90
+     - 112.04 to 155.72
+     - 155.82 to 195.47
+     - 213.42 to 259.40
+     - 259.50 to 302.22
 
 Port budgets
 ~~~~~~~~~~~~
 
-Every tracker, memory and register port meets a register just inside the block. The
-budgets are the specification's and give the time outside the block. They
-count from the mean clock arrival at the top's own registers (see Clocks
-below), so a chip register clocked together with the block's registers has
-the whole budget for its clock-to-output and wire. For example, a tracker
-input must be valid 541 ps after the clock edge at that mean, which leaves
-292 ps inside for the pin register and its wire in the west strip. Every
-input may change at the mean arrival itself (a minimum delay of 0), and the
-block's hold is timed on that.
+Every tracker, memory and register port meets a register just inside the
+block. The exceptions are the AXI burst fields (``axi_arlen``,
+``axi_arsize``, ``axi_arburst``, ``axi_arcache``, ``axi_arprot``), which are
+constant, and ``axi_rlast`` and ``cfg_addr[1:0]``, which the block does not
+read. The budgets are the specification's and give the time outside the
+block. They count from the mean clock arrival at the top's own registers
+(see Clocks below), so a chip register clocked together with the block's
+registers has the whole budget for its clock-to-output and wire. For example,
+a tracker input must be valid 541 ps after the clock edge at that mean, which
+leaves 292 ps inside for the pin register and its wire in the west strip.
+Every input may change at the mean arrival itself (a minimum delay of 0), and
+the block's hold is timed on that.
 
 .. list-table::
    :header-rows: 1
@@ -129,12 +141,12 @@ block's hold is timed on that.
      - held constant in each mode
      - not timed at the top
 
-The constraints take a ``BUFx4_ASAP7_75t_L`` as the driver of every input
-and 4 fF as the load of every output. In functional mode the scan ports'
-setup is not timed, because their chains run from the far slices to the
-south edge. The top's timing views are written without the input drivers,
-so the chip's own drivers come in with the chip's timing. The views also
-leave out the crossing bounds that the constraints set with
+The constraints take a ``BUFx4_ASAP7_75t_L`` as the driver of every input,
+the clock pins included, and 4 fF as the load of every output. In functional
+mode the scan ports' setup is not timed, because their chains run from the
+far slices to the south edge. The top's timing views are written without the
+input drivers, so the chip's own drivers come in with the chip's timing. The
+views also leave out the crossing bounds that the constraints set with
 ``set_max_delay -to`` (the synchronizers' first stages and the reset pins),
 which can make the model tighter than the block.
 
@@ -143,15 +155,23 @@ Clocks
 
 ``clk`` runs at 0.833 ns in functional mode and ``clk_cfg`` at 10 ns. In
 scan shift mode both run at 10 ns with ``scan_en`` high. The two are
-asynchronous to each other. Every register of ``clk`` at the top, and the
-six slice clock pins, hang on one tree from the ``clk`` pin, built with no
-skew on purpose.
+asynchronous to each other. The tree is the same in both modes.
+
+The ``clk`` pin drives two root buffers (``BUFx12f``) at the south ends of the
+strips over about 290 um of wire in the south margin, which loads the pin
+with about 41 fF. Each root drives three chains of equal depth to a tap at
+every slice row. Each tap drives the clock pin of the slice on its side of
+the row (the west taps slices 0, 2 and 4, the east taps slices 1, 3 and 5)
+over wire alone, and the leaf groups of its strip. The register groups were padded to
+the mean arrival at their row's slice leaves at the slow corner (3,105 pad
+buffers on 865 groups). ``clk_cfg`` drives only the ``clk_cfg`` side of the
+register bridge, on a tree of its own.
 
 The insertion delay below runs from the clock pin, taken with an ideal edge,
-to the register clock pins, with the constraints' derates. It was measured
-on the routed top of ``top-route-10`` by ``make handoff``
-(``reports/clock_insertion_CORNER.rpt``). The port budgets count from the
-mean.
+to the register clock pins, with propagated clocks on the extracted wires and
+the constraints' derates. It was measured on ``top-route-26`` in the way that
+``make handoff`` writes ``reports/clock_insertion_CORNER.rpt``. Each
+register counts with the middle of its early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -163,46 +183,59 @@ mean.
      - Slice clock pins
    * - ``clk``
      - slow
-     - 424 ps
-     - 352 to 554 ps
-     - 161 to 253 ps
+     - 391 ps
+     - 325 to 468 ps
+     - 104 to 179 ps
    * - ``clk``
      - typical
-     - 327 ps
-     - 271 to 432 ps
-     - 128 to 211 ps
+     - 293 ps
+     - 243 to 352 ps
+     - 82 to 145 ps
    * - ``clk``
      - fast
-     - 271 ps
-     - 221 to 363 ps
-     - 109 to 187 ps
+     - 237 ps
+     - 195 to 285 ps
+     - 69 to 125 ps
    * - ``clk_cfg``
      - slow
-     - 225 ps
-     - 166 to 248 ps
+     - 81 ps
+     - 17 to 99 ps
      - none
    * - ``clk_cfg``
      - typical
-     - 183 ps
-     - 135 to 208 ps
+     - 59 ps
+     - 13 to 72 ps
      - none
    * - ``clk_cfg``
      - fast
-     - 158 ps
-     - 116 to 184 ps
+     - 46 ps
+     - 10 to 56 ps
      - none
 
-Inside a slice the clock takes about another 216 ps (slow), 161 ps (typical)
-or 130 ps (fast) from its pin to the mean of its registers (the slice's
-sign-off on ``slice-route-6``). At the slow corner the latest register of
-``clk`` is a fill bus repeater beside the north slice row, and the earliest
-a register of the miss arbiter in the east strip. The strips' registers that face a slice are balanced to that
-slice's registers only coarsely: ``make clock_targets`` on ``top-route-10``
-found them up to 88.5 ps from the slice's leaves at the slow corner, against
-a target of 41.7 ps. The timing views carry the block's insertion as
-``min_clock_tree_path`` and ``max_clock_tree_path`` of each clock pin, and no
-source latency. The constraints add 25 ps of setup and 8 ps of hold
-uncertainty to both clocks.
+The port budgets count from the mean as the constraints see it, with the
+``BUFx4`` in front of the pin. That driver puts the mean of ``clk`` at
+456 ps (slow), 331 ps (typical) and 261 ps (fast), and the sign-off read
+454.3 ps at the slow corner. With the chip's own clock driver in its place,
+the mean and the budgets move by the difference between that driver and a
+``BUFx4`` into 41 fF.
+
+At every corner the earliest register of ``clk`` is in lane 0's skid buffer
+(west strip, south row). The latest is a fill register of the middle row's
+repeater at the slow and typical corners, and a miss FIFO register of the
+miss arbiter at the fast corner. Slice 0's clock pin is the earliest and
+slice 5's the latest. Inside a slice the clock takes about another 244 ps
+(slow), 183 ps (typical) or 148 ps (fast) from its pin to the mean of its
+registers, with a ``BUFx4`` driving the pin (the slice's sign-off on
+``slice-route-7``).
+
+Read flat with the constraints' drivers (``make clock_targets`` on
+``top-route-26`` and ``slice-route-7``), the slices' leaves lie at 421 to
+482 ps at the slow corner and 247 to 293 ps at the fast corner, and the
+strips' registers that face a slice lie up to 55.6 ps from that slice's
+leaves, against a target of 41.7 ps. The timing views carry the block's
+insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+clock pin, and no source latency. The constraints add 25 ps of setup and
+8 ps of hold uncertainty to both clocks.
 
 Resets
 ------
@@ -229,9 +262,9 @@ other, in any order.
      - the ``clk_cfg`` side of the register port
 
 From the sixth ``clk`` edge with ``rst_n`` low until up to 5 cycles after it
-rises, the block accepts no tracker request and no AXI beat. The memory port must be
-reset with ``rst_n``, so that no beat of an earlier burst arrives after it.
-The specification derives both lengths.
+rises, the block accepts no tracker request and no AXI beat. The memory port
+must be reset with ``rst_n``, so that no beat of an earlier burst arrives
+after it. The specification derives both lengths.
 
 Test
 ----
@@ -241,14 +274,14 @@ gate. There are 16 ``clk`` chains and one ``clk_cfg`` chain. Chain ``j`` of
 ``clk`` passes chain ``j mod 8`` of slices 0 to 2 (for ``j < 8``) or 3 to 5
 (for ``j >= 8``) and then its segment of the top. Each chain may invert the
 data shifted through it, since the library's scan flops have an inverting
-output.
+output. The lengths below are those of the chain reports of both layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-10``, ``slice-route-6``)
+     - Flops (``top-route-26``, ``slice-route-7``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -263,20 +296,22 @@ output.
      - 81
 
 At 10 ns a shift of the longest chain takes 37.1 us. ``scan_en`` must be
-settled before the first shift edge and held for the whole shift.
+settled before the first shift edge and held for the whole shift. Revision B
+has the same chains.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
-are the M9 straps of the top's mesh (1.6 um wide, VDD and VSS alternating
-every 4.32 um). The top's abstract also lists the ends of the M8 straps on
-the east and west edges as pins, slivers of 0.04 um that the chip should not
-join. The sign-off feeds the mesh from a planned array of 81 bump
-pads of 16 um on a 34.56 um pitch, nine by nine, VDD and VSS in a
-checkerboard with a VDD pad at the south west corner. The first pad's centre
-is at (20.36, 18.36) um. The pads are a plan for the chip: they are not drawn
-in the block's GDS, and the pad layer above M9 is left to the chip.
+are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
+VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
+from ``top-route-26`` also list the ends of the 2.0 um M8 straps on the east
+and west edges as pins, slivers of 0.04 um that the chip should not join. The
+sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
+34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
+pad at the south west corner. The first pad's centre is at (20.36, 18.36) um.
+The pads are a plan for the chip. They are not drawn in the block's GDS, and
+the pad layer above M9 is left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -286,23 +321,24 @@ in the block's GDS, and the pad layer above M9 is left to the chip.
      - Current at 0.7 V
      - Run
    * - Whole block
-     - 205.2 mW
-     - 293 mA, 7.2 mA for each VDD pad
-     - sign-off ``--only power`` on ``top-route-10``
+     - 211.8 mW
+     - 302.5 mA, 7.4 mA for each VDD pad
+     - sign-off of ``top-route-26``
    * - One slice
-     - 32.9 mW
-     - 47 mA
-     - the slice's sign-off on ``slice-route-6``
+     - 32.87 mW
+     - 47.0 mA
+     - the slice's sign-off on ``slice-route-7``
    * - Top logic without the slices
-     - 7.8 mW
-     - 11 mA
-     - sign-off ``--only power`` on ``top-route-10``
-   * - Whole block, the specification's estimate at the typical corner
-     - 254 mW
-     - 363 mA, 9 mA for each VDD pad
-     - estimate, no run
+     - 14.58 mW
+     - 20.8 mA
+     - sign-off of ``top-route-26``
+   * - One slice at an activity of 0.2 a cycle
+     - 39.34 mW
+     - 56.2 mA
+     - ``make flat_ir`` on ``slice-route-7``
 
-The sign-off's power follows the activity of the bench's workload test.
+The sign-off's power follows the activity of the bench's workload test, and
+the top counts each slice with the power of the slice's own run.
 The static drop is limited to 3% of the supply on each rail, of which the
 slice takes 1.0% and the top 2.0%.
 
@@ -315,30 +351,37 @@ slice takes 1.0% and the top 2.0%.
      - Run
    * - Slice
      - 1.0%
-     - 0.62% VDD, 0.67% VSS, fed only where the top's M6 straps cross the
+     - 0.438%, with ideal supplies on the slice's M5 pins
+     - the slice's sign-off on ``slice-route-7``
+   * - Slice, the project's own check
+     - 1.0%
+     - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
        slice's M5 pins
-     - ``make flat_ir`` on ``top-route-10`` and ``slice-route-6``
+     - ``make flat_ir`` on ``top-route-26`` and ``slice-route-7``
    * - Top
      - 2.0%
-     - 3.06% VDD, 3.17% VSS at ``u_slice3``, open
-     - sign-off ``--only ir`` on ``top-route-10``
+     - 1.18% VDD (at ``u_slice5``), 1.34% VSS (at ``u_slice3``)
+     - sign-off of ``top-route-26``
    * - Top, the project's own check
      - 2.0%
-     - 1.46% VDD, 1.69% VSS
-     - ``make flat_ir`` on ``top-route-10``
+     - 1.43% VDD, 1.61% VSS
+     - ``make flat_ir`` on ``top-route-26``
    * - Sum at the worst SRAM
      - 3.0%
-     - 1.47% (VSS, slices 1 and 3) in the own check, not measured with the
-       sign-off's top figure
-     - ``make flat_ir``
+     - 1.84% (VSS, banks 0 and 2 of slices 2 and 3) in the own check
+     - ``make flat_ir`` on ``top-route-26`` and ``slice-route-7``
 
-The own check takes M8 and M9 at the flow's resistance and the cells'
-activity as 0.2 a cycle, the sign-off at the kit's resistance, so the
-sign-off's figure is the one that counts. The mesh needs wider M8 and M9
-straps or more pads before the top's share holds.
+The sum at each SRAM was not measured with the sign-off's top figure. Adding
+the worst figures of the two levels gives at most 2.12% (VSS, 1.34% and
+0.78%). The own check reads the top higher than the sign-off. It counts every
+slice at 39.34 mW against the sign-off's 32.87 mW, and it takes M8 and M9 at
+M7's resistance, since the flow gives them none of their own, where the
+sign-off takes the kit's. The sign-off's figure is the one that counts.
 
 Layers
 ------
+
+The layers below were read from the routed DEF of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -348,25 +391,30 @@ Layers
      - Top
      - Chip
    * - M1, M2
-     - cell rails, signals on M2
-     - cell rails, signals on M2
+     - cell rails, signals
+     - cell rails, signals
      - none over the block
-   * - M3 to M5
-     - signals, and M5 straps as the slice's power pins
-     - signals, and M5 straps in the strips
+   * - M3, M4
+     - signals
+     - signals
+     - none over the block
+   * - M5
+     - signals, and 23 straps of 0.12 um on each net as the slice's power
+       pins
+     - signals, and supply straps of 0.12 um in the strips
      - none over the block
    * - M6, M7
      - free
-     - signals (the request, miss and fill buses cross the slices),
-       supply straps
+     - signals (the request, miss and fill buses cross the slices), supply
+       pairs of 0.288 um (M6) and 0.544 um (M7)
      - none over the block
    * - M8
      - free
-     - supply mesh
+     - supply mesh, straps of 2.0 um
      - none over the block
    * - M9
      - free
-     - supply mesh, the block's power pins
+     - supply mesh, straps of 3.0 um, the block's power pins
      - none over the block, except the bumps' vias
    * - V9, pad layer
      - free
@@ -374,16 +422,19 @@ Layers
      - bumps
 
 The top's abstract blocks M1 to M9 over the whole die, so the chip routes no
-wire across the block and reaches it only at its edge pins and its M9
-power pins.
+wire across the block and reaches it only at its edge pins and its M9 power
+pins.
 
 Revisions
 ---------
 
 Revision A is frozen. Revision B applies the edge-replicate rule of the
-interface document as an ECO on revision A's routed slice. The hand-off keeps
-revision A's top layout for both and replaces only the slice inside it, which
-holds while the slice's pins stay as they are.
+interface document as an ECO on revision A's routed slice (``slice-revb-eco-8``
+on ``slice-route-7``, the run record *Slice revision B ECO*). The ECO adds 196
+gates at 58 existing register inputs, with no flop, and moves no cell of
+revision A. The hand-off keeps revision A's top layout for both revisions and
+replaces only the slice inside it, which holds because the slice's pins are
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -393,31 +444,39 @@ holds while the slice's pins stay as they are.
      - Revision B
    * - Ports, pins and outline
      - as above
-     - the same, and the hand-off checks that the slice's pins equal those
-       the top was routed to
+     - the same. The slice abstract of revision B is identical to revision
+       A's, byte for byte.
    * - Registers
      - as in the interface document
      - the same, with ``ID`` at 0x50504331 in both, so software cannot tell
        them apart
+   * - Scan chains and clock tree
+     - as above
+     - the same flops and chains (8 chains of 7,353 scan flops in each
+       slice). The insertion in the slice's timing views differs by at most
+       0.1 ps.
    * - Samples where ``x0+1 = width`` or ``y0+1 = height``
      - read the padded memory
      - the edge is replicated
    * - AXI reads
      - every corner line of a quad, the padded tiles too
      - no line outside the image
-   * - Slice logic
-     - as routed in ``slice-route-6``
-     - gates in stage C (two compares against the width and height, forced
-       weights and corner masks) and in stage X (the replicated pixels). New
-       flops, if any, are to be confirmed by the run record of the revision B
-       ECO, which does not exist yet.
-   * - Timing, power and drop
+   * - Slice sign-off groups ``slack`` and ``ir``
+     - +0.023 ns setup, +0.004 ns hold, 0.438% drop (the slice's sign-off
+       on ``slice-route-7``, which passes)
+     - +0.023 ns setup, +0.004 ns hold, 0.438% drop (sign-off groups on
+       ``slice-revb-eco-8``, ``build/revb/so_timing`` and
+       ``build/revb/so_ir``)
+   * - Timing, power and drop of the top
      - as in this document
-     - not measured yet, to be confirmed by the same record and by the
-       sign-off runs of revision B
+     - not measured, because neither the top's sign-off with the revision B
+       slice nor its power has been run
 
-The hand-off of revision B (``make handoff_revb``) stops with a list of what
-is missing until the ECO and its sign-off runs have left their results.
+The sign-off groups that ran on revision B are listed in its run record.
+The hand-off of revision B (``make handoff_revb``) reads the sign-off folders
+that ``make signoff`` writes (``build/revb/signoff_slice`` and
+``build/revb/signoff_top``), and stops with a list of what is missing until
+they exist.
 
 Estimates
 ---------
@@ -428,8 +487,10 @@ and a LEF, and nothing else. These figures rest on it and are estimates:
 * The slices' setup and hold, at every corner, on paths through the SRAMs.
   The slow and fast corners take the typical model with 10% of derate either
   way.
-* Every power figure, which counts each SRAM at 3 mW, and so the supply
-  currents.
+* Every power figure, and so the supply currents. The sign-off counts each
+  SRAM with the power of its Liberty model (about 3.4 mW) and another 3 mW
+  that the slice's sign-off configuration adds, so the SRAMs make 25.5 mW of
+  a slice's 32.87 mW. The project's own check counts 3 mW for each.
 * Every drop figure, which follows from those currents.
 
 The timing views of both levels do not rest on the SRAM, because every port
@@ -440,7 +501,7 @@ Open items
 ----------
 
 These stand in ``signoff/pending``, each a miss of the block against its
-own limits.
+own limits. All were measured on ``top-route-26`` with ``slice-route-7``.
 
 .. list-table::
    :header-rows: 1
@@ -449,22 +510,45 @@ own limits.
      - Figure
      - Run
    * - Setup, slow corner
-     - -0.051 ns from ``trk_rsp_ready[1]`` into the return FIFO count of
-       lane 1, 51 ends, every one at a port
-     - whole sign-off on ``top-route-10``
-   * - Hold, fast corner
-     - -0.009 ns from ``axi_rdata[81]`` into its pin register, 5 ends
-     - whole sign-off on ``top-route-10``
+     - -0.031 ns from ``u_slice5/scan_out[0]`` into the first flop of a top
+       scan segment at the south end of the east strip, which the functional
+       mode times at the full period. Of the 434 ends nearly all are tracker
+       pins into the lanes' pin and return registers at about -0.020 ns,
+       through up to six hold buffers each.
+     - sign-off of ``top-route-26``
+   * - Setup, slow corner, the flow's and the flat timing
+     - -0.001 ns (flow's routed report) and -0.020 ns (flat), on the same
+       tracker pin paths
+     - ``make routed_report``, ``make flat_timing``
    * - Slew
-     - 1,211 pins over the library's 0.32 ns at the slow corner, worst
-       1.01 ns, on nets from the strips that cross whole slices
-     - whole sign-off on ``top-route-10``
-   * - Static drop of the top
-     - 3.17% (VSS) against its 2.0% share
-     - sign-off ``--only ir`` on ``top-route-10``
-   * - Strip registers facing the slices
-     - up to 88.5 ps from the slice's leaves, target 41.7 ps
-     - ``make clock_targets`` on ``top-route-10``
+     - 1,081 pins over the library's 0.32 ns at the slow corner (1,011 at
+       the fast corner), worst 0.897 ns, on nets from a strip that run up to
+       450 um over the slices and channels
+     - sign-off of ``top-route-26``
+   * - Port register skew
+     - 42.8 ps at the slow corner against 41.65 ps, 30 of 926 port
+       registers over (lane 0, balanced to row 0's slice leaves, which lie
+       ahead of the mean)
+     - sign-off of ``top-route-26``
+   * - Clock targets
+     - tracker port registers up to 40.7 ps from the mean against 36.7 ps
+       at the slow corner, and strip registers up to 55.6 ps (slow) and
+       53.9 ps (fast) from their slice's leaves against 41.7 ps, in both
+       modes
+     - ``make clock_targets``
+   * - Slice input hold budget
+     - at the fast corner an input of slice 4 (``rsp_credit``) changes
+       11.7 ps after the mean arrival at the slice's registers, 21.7 ps
+       short of the slices' hold budget of 33 ps, and every slice falls
+       short there in both modes. Hold into the slices read flat is met
+       (+0.016 ns), so the miss is in the budget that each slice's own
+       sign-off assumes.
+     - ``make flat_timing``
+
+Hold is met in the same sign-off run (+0.006 ns at the fast corner), and
+its other groups passed. Its ``ir`` group is listed as failed only
+because the open items still held a row for the top's drop when the run
+started, which the measured 1.34% no longer needs.
 
 Hand-off views
 --------------

@@ -768,8 +768,11 @@ and the plain registers are grouped likewise behind a buffer. After the tree,
 each group is padded to the mean arrival at its row's slice leaves at the
 slow corner, taken as the slice pin's arrival plus the insertion delay of the
 slice's timing view: first by buffers shared by the whole row, then by
-buffers ahead of each group's cell. The top's registers then lie within
-about 30 ps of the slices' leaves.
+buffers ahead of each group's cell. On ``top-route-26`` most groups lie
+within 20 ps of their target, but the register port's first scan flop lies
+55.6 ps ahead of slice 5's leaves and a fill register of row 1 50.4 ps after
+slice 2's, and lane 0's port registers, balanced to row 0's leaves, lie
+40.7 ps ahead of the mean of all top registers (``make clock_targets``).
 
 Port budgets count from the mean clock arrival at all the top's registers,
 and sign-off holds every port register within 5% of the period (41.7 ps at
