@@ -288,7 +288,7 @@ signoff:
 	$(MAKE) abstract LEVEL=ppc_slice
 	status=0; \
 	signoff run signoff/ppc_slice.toml -j 4 --record > build/signoff_ppc_slice.log 2>&1 & slice=$$!; \
-	$(MAKE) revb_eco revb_views revb_report || status=1; \
+	$(MAKE) revb_rtl revb_synth revb_eco revb_views revb_report || status=1; \
 	$(MAKE) synth place finish final routed_report LEVEL=ppc_top || status=1; \
 	$(MAKE) revb_top_gds || status=1; \
 	wait $$slice || status=1; cat build/signoff_ppc_slice.log; \

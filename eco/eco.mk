@@ -38,7 +38,7 @@ REVB_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PPC_ECO_DIR=$(REVB_SLICE) \
     MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M5 MIN_CLK_ROUTING_LAYER=M4 $(REVB_LAYOUT_TOOL_ENV) \
     FILL_CELLS="$(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))"
 
-.PHONY: revb_rtl revb_bench revb_eco revb_report revb_congestion revb_views revb_equiv revb_grid_check revb_scan_check revb_top_gds revb_picture
+.PHONY: revb_rtl revb_synth revb_bench revb_eco revb_report revb_congestion revb_views revb_equiv revb_grid_check revb_scan_check revb_top_gds revb_picture
 
 # patched copy of the RTL
 revb_rtl: $(REVB_PATCHED)
@@ -132,6 +132,9 @@ revb_views: $(REVB_DEF)
 # a synthesis of the patched RTL
 REVB_EQUIV = $(REVB)/equiv
 REVB_STAGES = $(REVB_EQUIV)/stages
+
+# the patched RTL synthesized, which the revision B sign-off reads as its synthesis
+revb_synth: $(REVB_STAGES)/ppc_slice.v
 
 revb_equiv: $(REVB_DEF) $(REVB_STAGES)/ppc_slice.v
 	python3 tools/equiv/check.py --top ppc_slice --netlist $(REVB_NETLIST) \
