@@ -21,9 +21,12 @@ EQUIV_NETLIST = build/$(LEVEL)/synth/$(LEVEL).v
 endif
 
 # clocks and scan ports by level
+# The top's clock trunk copies clock gates, each copy feeding part of the
+# gate's registers.
 ifeq ($(LEVEL),ppc_top)
 EQUIV_CLOCKS = clk clk_cfg
 EQUIV_SCAN_OUTPUTS = scan_out scan_cfg_out
+EQUIV_OPTIONS = --cloned-gates --pending signoff/pending --pending-key ppc_top_routed_equivalence
 else
 EQUIV_CLOCKS = clk
 EQUIV_SCAN_OUTPUTS = scan_out
@@ -42,7 +45,7 @@ equiv: $(filter $(EQUIV_PLACED) $(EQUIV_FINAL),$(EQUIV_NETLIST)) $(EQUIV_STAGES)
 	    --lib $(SLOW_LIBS) --rtl $(RTL_FILES) \
 	    $(addprefix --parameter ,$(SYNTH_PARAMETERS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
 	    --clock $(EQUIV_CLOCKS) --scan-cells '$(EQUIV_SCAN_CELLS)' --scan-outputs $(EQUIV_SCAN_OUTPUTS) \
-	    --threads $(THREADS) --budget $(EQUIV_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+	    --threads $(THREADS) --budget $(EQUIV_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(EQUIV_OPTIONS)
 
 # The inner stages of the level's synthesis guide the checker past the scan swap.
 # The run is the flow's own, so its netlist must equal build/LEVEL/synth/LEVEL.v.

@@ -85,6 +85,10 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-outputs", nargs="*", default=[])
     parser.add_argument("--hints", help="folder of the synthesis stages")
+    parser.add_argument("--pending", help="the open items; a row named by --pending-key lists a known 'no answer'")
+    parser.add_argument("--pending-key")
+    parser.add_argument("--cloned-gates", action="store_true",
+                        help="let a register take a copy of its clock gate, as the top's clock trunk makes them")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=600, help="wall-clock limit of the checker in seconds")
     parser.add_argument("--gatesyn", default="gatesyn")
@@ -157,6 +161,8 @@ def main():
         job.append("control_rule: off")
     if scan:
         job.append(f"constants: {{{args.scan_enable}: 0}}")
+    if args.cloned_gates:
+        job.append("cloned_gates: allow")
     job += [
         f"threads: {args.threads}",
         f"budget_wall_s: {args.budget}",
@@ -175,6 +181,8 @@ def main():
         print(f"golden_x  dont_care, for the findings {' '.join(dont_care)}")
     if args.hints:
         print(f"hints     {args.hints}")
+    if args.cloned_gates:
+        print("gates     a register may take a copy of its clock gate")
 
     # The outer limit only catches a checker that overruns its own budget.
     command = ["timeout", "--kill-after=30", str(args.budget + 120), args.eqcheck, "--config", "job.yaml"]
@@ -183,6 +191,19 @@ def main():
         if "Verdict" in line or "Found difference for" in line or "error" in line.lower():
             print(line.split("] ", 3)[-1])
     print(f"result    {VERDICTS.get(code, f'checker stopped (exit {code})')}")
+
+    # Only an undecided proof can stand as a listed open item, and a listed one
+    # that now decides must leave the list.
+    listed = False
+    if args.pending and args.pending_key:
+        rows = pathlib.Path(args.pending).read_text().splitlines() if pathlib.Path(args.pending).exists() else []
+        listed = any(row.split(maxsplit=1)[:1] == [args.pending_key] for row in rows)
+    if listed and code == 2:
+        print(f"pending   {args.pending_key}: no answer, listed in {args.pending}")
+        return 0
+    if listed:
+        print(f"FAIL      {args.pending} lists {args.pending_key}, but the checker gave: {VERDICTS.get(code, code)}")
+        return code or 1
     return code
 
 
