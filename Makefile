@@ -292,10 +292,10 @@ signoff:
 	$(MAKE) synth place finish final routed_report LEVEL=ppc_top || status=1; \
 	$(MAKE) revb_top_gds || status=1; \
 	wait $$slice || status=1; cat build/signoff_ppc_slice.log; \
-	signoff run signoff/ppc_slice_revb.toml -j 4 --out $(REVB_SIGNOFF)/signoff_slice > build/signoff_ppc_slice_revb.log 2>&1 & slice_revb=$$!; \
+	signoff run signoff/ppc_slice_revb.toml -j 4 --record --out $(REVB_SIGNOFF)/signoff_slice > build/signoff_ppc_slice_revb.log 2>&1 & slice_revb=$$!; \
 	signoff run signoff/ppc_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	wait $$slice_revb || status=1; cat build/signoff_ppc_slice_revb.log; \
-	signoff run signoff/ppc_top_revb.toml -j $(SIGNOFF_JOBS) --out $(REVB_SIGNOFF)/signoff_top || status=1; \
+	signoff run signoff/ppc_top_revb.toml -j $(SIGNOFF_JOBS) --record --out $(REVB_SIGNOFF)/signoff_top || status=1; \
 	for level in ppc_slice ppc_top; do \
 	    for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check LEVEL=$$level || status=1; done; \
 	done; \
