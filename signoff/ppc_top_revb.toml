@@ -60,6 +60,7 @@ name = "ppc_slice"
 lef = "build/ppc_slice_revb/views/ppc_slice.lef"
 gds = "build/ppc_slice_revb/views/ppc_slice.gds"
 lib = { slow = "build/ppc_slice_revb/views/ppc_slice_slow.lib", fast = "build/ppc_slice_revb/views/ppc_slice_fast.lib", typical = "build/ppc_slice_revb/views/ppc_slice_typical.lib" }
+report = "build/revb/signoff_slice/report.json"
 
 # Each SRAM's 3 mW counts in the slice's own run, whose power the top takes
 # for every slice; the SRAMs are no macros of the top's layout.
