@@ -1,0 +1,68 @@
+Release run
+===========
+
+Release 1.0 rests on one rebuild of everything from a clean clone of commit
+69f2399, in a folder of its own with an empty ``build/``, by ``make
+signoff``. It rebuilt the slice, the revision B ECO and the top, and they came
+out as the runs that they repeat: ``slice-route-7`` (+0.017 ns setup, +0.005
+ns hold), ``slice-revb-eco-8`` (185 cells added, 2 resized, no router
+violation) and ``top-route-26`` (setup -0.001 ns, hold +0.003 ns in the
+flow's own report, no router violation).
+
+The run did not go through in one piece. Three faults of ``make signoff``
+itself showed, each mended in a commit of its own, after which the rest was
+run by its own targets in the same clone:
+
+* ``revb_top_gds`` found no ``build/revb`` folder in a clean build (mended in
+  c0e3adb, then run by hand before the tops' sign-off).
+* The revision B sign-off read the patched RTL and its synthesis, which
+  nothing had made yet, so most of its groups could not run (4c6461b; the
+  two revision B runs were then made again).
+* Neither revision B run wrote its figures to ``runs/signoff.csv``, which its
+  ``record`` check asks for, and the top's ``levels`` check found no report
+  of the revision B slice where it looked (e746d22 and ae214b9, described
+  below).
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``ppc_slice``
+     - ``SIGNOFF PASS``, 27 passed
+     - setup +0.023 ns, hold +0.004 ns, 32.87 mW
+   * - ``ppc_top``
+     - ``SIGNOFF OPEN``, 25 passed; open: slack, clocks, electrical
+     - setup -0.031 ns (434 ends), hold +0.006 ns, 1,081 pins over the slew
+       limit, port skew 42.8 ps against 41.65 ps
+   * - ``ppc_slice_revb``
+     - ``SIGNOFF FAIL``, 28 passed; failed: record
+     - setup +0.023 ns, hold +0.004 ns, 185 cells added and moved
+   * - ``ppc_top_revb``
+     - ``SIGNOFF FAIL``, 24 passed; failed: slack, clocks, electrical,
+       levels, record
+     - as ``ppc_top``; ``levels`` found no passing run of its slice, and
+       its power counted no slice (14.6 mW)
+
+The revision B top failed where revision A's is open, because its pending
+rows (``ppc_top_revb:*``) were added after the run had read the list. Its
+drop check passed with the slices at no power, which says nothing; the
+revision A top's drop (1.18% and 1.34%) stands for it, since the slice's
+power and pins are unchanged.
+
+The own checks that followed passed, some on listed open items: scan shift
+through every chain and the reset check at both levels, the floorplan
+targets, flat timing, clock targets, the flat drop and the revision B bench,
+equivalence, grid and scan checks. ``make handoff`` then built the views of
+both revisions and levels under ``build/handoff/A`` and ``build/handoff/B``.
+
+Afterwards
+----------
+
+``signoff run signoff/ppc_slice_revb.toml -j 4 --record`` was run again in
+the working checkout on the same ECO, so that ``runs/signoff.csv`` holds its
+figures, and the top of revision B was then run once more on it (below).
