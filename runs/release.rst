@@ -64,5 +64,11 @@ Afterwards
 ----------
 
 ``signoff run signoff/ppc_slice_revb.toml -j 4 --record`` was run again in
-the working checkout on the same ECO, so that ``runs/signoff.csv`` holds its
-figures, and the top of revision B was then run once more on it (below).
+the working checkout on the same ECO (commit e746d22), so that
+``runs/signoff.csv`` holds its figures::
+
+    figures: synth_cells=26967 cell_area_um2=5295.5 power_mw=32.914
+             setup_slack_ns=0.023434 hold_slack_ns=0.004207
+    SIGNOFF PASS ppc_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The top of revision B was then run once more on it, with ``--record``.

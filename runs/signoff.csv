@@ -14,6 +14,24 @@ ppc_slice,setup_slack_ns,0.023141
 ppc_slice,synth_cells,26731
 ppc_slice,timed_endpoints,30342
 ppc_slice,wire_length_um,205687
+ppc_slice_revb,bench_hit_latency_cycles,13
+ppc_slice_revb,bench_quads_per_cycle,6
+ppc_slice_revb,bench_slice_quads_per_cycle,1
+ppc_slice_revb,cell_area_um2,5295.54
+ppc_slice_revb,core_area_um2,11199.2
+ppc_slice_revb,die_area_um2,11664.6
+ppc_slice_revb,eco_cells_added_and_moved,185
+ppc_slice_revb,eco_cells_removed,0
+ppc_slice_revb,eco_cells_resized,2
+ppc_slice_revb,excepted_endpoints,0
+ppc_slice_revb,exceptions,1
+ppc_slice_revb,hold_slack_ns,0.004207
+ppc_slice_revb,period_ns,0.833
+ppc_slice_revb,power_mw,32.9143
+ppc_slice_revb,setup_slack_ns,0.023434
+ppc_slice_revb,synth_cells,26967
+ppc_slice_revb,timed_endpoints,30342
+ppc_slice_revb,wire_length_um,207488
 ppc_top,bench_hit_latency_cycles,13
 ppc_top,bench_quads_per_cycle,6
 ppc_top,bench_slice_quads_per_cycle,1
