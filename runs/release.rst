@@ -71,4 +71,8 @@ the working checkout on the same ECO (commit e746d22), so that
              setup_slack_ns=0.023434 hold_slack_ns=0.004207
     SIGNOFF PASS ppc_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The top of revision B was then run once more on it, with ``--record``.
+The top of revision B was then run once more on it, with ``--record``
+(commit b0449c7), and now stands where revision A's top does::
+
+    figures: synth_cells=34679 cell_area_um2=11633 power_mw=212.06
+    SIGNOFF OPEN ppc_top_revb (not signed off): 26 passed; open: slack, clocks, electrical
