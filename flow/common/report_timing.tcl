@@ -3,11 +3,6 @@ source flow/common/load_stage.tcl
 set reports $::env(PPC_REPORTS)
 file mkdir $reports
 
-if {$routed} {
-    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-} else {
-    estimate_parasitics -placement
-}
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $reports/setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/hold_paths.rpt

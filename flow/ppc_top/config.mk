@@ -80,8 +80,12 @@ export PRE_FINAL_REPORT_TCL = $(PPC_TOP_DIR)/final_report.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PPC_TOP_DIR)/net_layers.tcl
 export POST_DETAIL_ROUTE_TCL = $(PPC_TOP_DIR)/route_eco.tcl
 # The sign-off's extraction read hold 5 ps worse than the flow's at the slices'
-# pins, and setup up to 12 ps worse at the tracker pins (top-route-23).
+# pins (top-route-23). Hold buffers come off an input port's path while it keeps
+# the hold margin, the guard and one buffer's delay at the fast corner (9 to 12 ps
+# for the hold cells on the tracker pins of top-route-26).
 export PPC_ROUTE_HOLD_MARGIN = 0.01
 export PPC_ROUTE_SETUP_MARGIN = 0.015
+export PPC_TRIM_GUARD = 0.003
+export PPC_TRIM_STEP = 0.012
 export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
 export PPC_MAX_LAYER = $(MAX_ROUTING_LAYER)
