@@ -65,6 +65,20 @@ proc ppc_serpentine {entries} {
     return [concat [lreplace $chain $k $k] [list $last]]
 }
 
+# Down the strip from its north end: the segments that follow slice 5, in the
+# north row, start beside it. Begun at the south end, the path from slice 5's
+# scan output to the first flop crossed the die and missed setup by 31 ps in the
+# functional mode, which times it at the full period (top-route-26).
+proc ppc_descending {entries} {
+    set chain [lmap entry [lsort -real -decreasing -index 1 $entries] { lindex $entry 2 }]
+    for {set k [expr {[llength $chain] - 1}]} {$k >= 0} {incr k -1} {
+        if {![string match *stage1_q* [[lindex $chain $k] getName]]} break
+    }
+    if {$k < 0} { error "a scan segment holds synchronizer stages only" }
+    set last [lindex $chain $k]
+    return [concat [lreplace $chain $k $k] [list $last]]
+}
+
 # clk chains: segment j lies in the j-th sixteenth of the flops from west to
 # east and follows the last slice of its chain, slice 2 (j < 8) or slice 5, in
 # front of scan_out[j]. The slices' scan inputs keep the pins' nets of the RTL,
@@ -75,7 +89,8 @@ set total [llength $clk_flops]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 puts $report "chain  top flops  slice chains  first  last"
 for {set j 0} {$j < $count} {incr j} {
-    set segment [ppc_serpentine [lrange $clk_flops [expr {$j * $total / $count}] [expr {($j + 1) * $total / $count - 1}]]]
+    set flops [lrange $clk_flops [expr {$j * $total / $count}] [expr {($j + 1) * $total / $count - 1}]]
+    set segment [expr {$j < $count / 2 ? [ppc_serpentine $flops] : [ppc_descending $flops]}]
     set slice_net [[$block findBTerm "scan_out\[$j\]"] getNet]
     if {$slice_net eq "NULL"} { error "scan_out\[$j\] has no net from its slice" }
     set last [ppc_thread $block $segment $slice_net]
