@@ -23,6 +23,76 @@ proc ppc_pin_xy {iterm dbu} {
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
+proc ppc_west {inst middle dbu} {
+    set box [$inst getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $middle}
+}
+
+proc ppc_is_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] && ![$inst isDoNotTouch]}
+}
+
+# A buffer whose loads are slice pins, or buffers on its own side that qualify
+# in turn
+proc ppc_slice_feed {inst middle dbu} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+    set net [$output getNet]
+    if {[$net isDoNotTouch] || [llength [$net getBTerms]] > 0} { return 0 }
+    set side [ppc_west $inst $middle $dbu]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match u_slice* [$load getName]]} continue
+        if {[ppc_is_buffer $load] && [ppc_west $load $middle $dbu] == $side
+            && [ppc_slice_feed $load $middle $dbu]} continue
+        return 0
+    }
+    return 1
+}
+
+proc ppc_feed_cone {inst} {
+    set cone [list [$inst getName]]
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match u_slice* [$load getName]]} { lappend cone {*}[ppc_feed_cone $load] }
+    }
+    return $cone
+}
+
+# Buffers that the timing-driven placement left in the far strip, between a
+# driver in one strip and slice pins alone, take the net across the die and
+# back: 925 of the 1,047 nets over the slew limit in top-route-26 ran from an
+# east strip driver to such a buffer in the west strip, which then drove a fill
+# pin of a west slice. They are taken out, so that the driver's own strip edge
+# drives the slice pins below.
+set far_feeds {}
+foreach inst [$block getInsts] {
+    if {![ppc_is_buffer $inst]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver NULL
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || [$driver isBlock]} continue
+    if {[ppc_west $driver $middle $dbu] == [ppc_west $inst $middle $dbu]} continue
+    if {![ppc_slice_feed $inst $middle $dbu]} continue
+    lappend far_feeds {*}[ppc_feed_cone $inst]
+}
+# remove_buffers takes every buffer of the design when its list is empty or
+# matches nothing, so the list is checked against the design first.
+set far_feeds [lsort -unique $far_feeds]
+if {[llength $far_feeds] > 0} {
+    if {[llength [get_cells -quiet $far_feeds]] != [llength $far_feeds]} {
+        error "crossing drivers: buffers to take out do not all match by name"
+    }
+    remove_buffers {*}$far_feeds
+}
+puts "crossing drivers: [llength $far_feeds] buffers taken out of the far strip"
+
 set crossing_nets {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
