@@ -1,7 +1,8 @@
-# After the tree: every group of registers (behind a clock gate or a group
-# buffer) is padded to the mean arrival of its row's slice leaves at the slow
-# corner, first by a shared delay ahead of the row's leaf cluster and then by
-# buffers ahead of each group's cell.
+# After the tree: the slice taps of all rows are brought to the latest one, then
+# every group of registers (behind a clock gate or a group buffer) is padded to
+# the mean arrival of its row's slice leaves at the slow corner, first by a
+# shared delay ahead of the row's leaf cluster and then by buffers ahead of each
+# group's cell.
 
 set block [ord::get_db_block]
 set pad_master BUFx2_ASAP7_75t_L
@@ -144,6 +145,41 @@ proc ppc_pad {load_iterm master count name} {
         set_dont_touch [get_full_name $buffer]
     }
 }
+
+# Taps first. The chains up the strips have equal depth but not equal wire, so
+# row 0's slices took the clock about 27 ps before row 2's, and the west strip's
+# about 7 ps before the east's (top-route-26). Each group was then balanced to
+# its own row, which left the port registers of the lanes in row 0 40.7 ps ahead
+# of the mean of all registers, against 36.7 ps. Every tap but the latest now
+# takes buffers at its input, in its strip, while its slice's leaves are more
+# than tap_least ahead of the latest slice's (a buffer adds about 16 ps; padded
+# in rounds against a moving latest, all six rose by 65 ps in top-route-27).
+# The tap drives the slice and the row's leaf cluster, so both move together,
+# and every row then has one target.
+set tap_master BUFx4f_ASAP7_75t_L
+set tap_least 9.0
+set ::ppc_tap_cells 0
+if {$::env(PPC_TAP_BALANCE)} {
+    set targets [ppc_targets]
+    set latest [tcl::mathfunc::max {*}[dict values $targets]]
+    foreach strip {west east} {
+        foreach row {0 1 2} {
+            set tap [$block findInst clk_trunk_${strip}_row${row}_tap]
+            for {set k 0} {$k < 6} {incr k} {
+                set need [expr {$latest - [dict get [ppc_targets] $strip,$row]}]
+                if {$need < $tap_least} break
+                unset_dont_touch [$tap getName]
+                ppc_pad [$tap findITerm A] $tap_master 1 clk_trunk_${strip}_row${row}_delay_$k
+                set_dont_touch [$tap getName]
+                incr ::ppc_tap_cells
+            }
+        }
+    }
+}
+dict for {key value} [ppc_targets] {
+    puts [format "clock balance: slice leaves of %s at %.1f ps" $key $value]
+}
+puts "clock balance: $::ppc_tap_cells delay buffers ahead of the taps"
 
 # Shared delay of each row, one buffer at a time, until the group that needs
 # the least is within a pad of its target

@@ -69,6 +69,8 @@ export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
 export PRE_CTS_TCL = $(PPC_TOP_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0
 export SKIP_CTS_REPAIR_TIMING = 1
+# slice taps brought to the latest row's before the groups are padded
+export PPC_TAP_BALANCE ?= 1
 export POST_CTS_TCL = $(PPC_TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.01
 
