@@ -88,11 +88,12 @@ their plusargs and cases by the name that the bench prints for them.
      - medium
      - Port registers of both edges form one balanced group; only the
        slice-facing strip registers are balanced to the slice leaves.
-     - ``make clock_targets`` on ``top-route-26``, against the mean of all
-       top registers: the tracker port registers of lane 0 lie up to
-       -40.7 ps from it at the slow corner, against 36.7 ps, and the
-       slice-facing registers up to -55.6 ps from their slice's leaves,
-       against 41.7 ps. Both stand in ``signoff/pending``.
+     - ``make clock_targets`` on ``top-route-28``, against the mean of all
+       top registers: every tracker and AXI port register lies within
+       36.7 ps of it (worst -23.3 ps, lane 0, slow corner); the sign-off's
+       port skew is 24.3 ps against 41.65 ps. One slice-facing register
+       lies +43.4 ps from its slice's leaves against 41.7 ps (slice 2,
+       listed in ``signoff/pending``).
    * - 9
      - The texel channel was sized from one pair's pins; four macros put 552
        pins and 512 fill wires through it.
@@ -111,7 +112,7 @@ their plusargs and cases by the name that the bench prints for them.
      - ``make flat_ir``, which feeds each slice only at the top's M6
        crossings and sums both levels at every SRAM, and the sign-off's
        drop check: 1.18% (VDD) and 1.34% (VSS) for the top on
-       ``top-route-26`` against its 2.0% share.
+       ``top-route-28`` against its 2.0% share.
    * - 11
      - A request held in stage D acts on its old lookup: a fill of its line
        lands while it is held, and it allocates the line a second time; or a
@@ -150,20 +151,22 @@ their plusargs and cases by the name that the bench prints for them.
        synthesis) between two values formed ahead; no register was added to
        the return credit loop.
      - ``top-route-23``, where the ready paths left the worst list; the
-       top's sign-off on ``top-route-26``, where the tracker pins still miss
-       by about 20 ps through their hold buffers (open in
-       ``signoff/pending``); bench ``+test=workload`` (6.000 samples a cycle,
-       hit latency 13, ready held high) and the random runs with random
-       ready. No run toggles ready every cycle.
+       top's sign-off on ``top-route-28``, where setup passes (+0.0078 ns)
+       once the routed repair reads its port reference after extraction and
+       the surplus hold buffers come off the tracker pins; bench
+       ``+test=workload`` (6.000 samples a cycle, hit latency 13, ready held
+       high) and the random runs with random ready. No run toggles ready
+       every cycle.
    * - C2
      - The port registers were balanced about their own mean, while the
        budgets count from the mean of all top registers.
      - medium
-     - The trunk by script, every group padded to its row's slice leaves,
-       and ``make clock_targets`` against the mean of all top registers.
-     - ``make clock_targets`` on ``top-route-26``: lane 0's port registers
-       lie -40.7 ps from the mean at the slow corner against 36.7 ps (open
-       in ``signoff/pending``), because row 0's leaves lie ahead of it.
+     - The trunk by script, every slice tap brought to the latest row's,
+       every group padded to its row's slice leaves, and ``make
+       clock_targets`` against the mean of all top registers.
+     - ``make clock_targets`` on ``top-route-28``: the port registers lie
+       within 23.3 ps of the mean at the slow corner against 36.7 ps; the
+       sign-off's port skew passes (24.3 ps against 41.65 ps).
    * - C3
      - The own drop check read half the sign-off's figure, and the grid had
        been sized from it.
@@ -174,7 +177,7 @@ their plusargs and cases by the name that the bench prints for them.
        the west halves).
      - ``make flat_ir`` against the sign-off on ``top-route-10`` (3.08% and
        3.18% against 3.06% and 3.17%); the sign-off's drop on
-       ``top-route-26``: 1.18% and 1.34% against 2.0%.
+       ``top-route-28``: 1.18% and 1.34% against 2.0%.
    * - C4
      - Revision B built from whole fan-in cones would take 400 to 500 cells.
      - high
@@ -191,5 +194,7 @@ their plusargs and cases by the name that the bench prints for them.
        buffer at its own strip's edge, kept from repair, and the slice's
        outputs are sized for 60 fF.
      - The top floorplan check (channels of 9.72 and 8.10 um, no rows);
-       the sign-off's ``electrical`` on ``top-route-26``: 1,081 pins still
-       over 0.32 ns (open in ``signoff/pending``).
+       the sign-off's ``electrical`` on ``top-route-28``: 411 pins still
+       over 0.32 ns (1,081 on ``top-route-26``), nearly all fill pins of the
+       west slices driven from the east strip (open in
+       ``signoff/pending``).

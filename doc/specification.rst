@@ -601,6 +601,13 @@ logic in the west strip. Their nets to the east column then crossed a whole
 slice and missed the slew limit. With 13.36 um and 42.30 um, 91 um2 of
 the east units' registers stayed west (``top-route-26``).
 
+Buffers that the timing-driven placement leaves between a driver in one
+strip and slice pins alone are taken out before the edge drivers go in, so
+that no net to a slice runs to the far strip and back; 1,190 were taken out
+in ``top-route-28``. The west slices' fill pins then sit 150 to 210 um from
+the east strip's edge drivers, with no place for a buffer between them, and
+about 380 of them miss the library's slew limit (listed in the open items).
+
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the
 AXI read data pin registers lost their clock gates after it, because the
@@ -765,14 +772,19 @@ other nor against the plain registers, and a gate with 518 registers (a row
 repeater's fill data) got a tree 250 ps deeper than the rest. So every gate is
 copied until each copy drives at most 32 registers of one strip within 24 um,
 and the plain registers are grouped likewise behind a buffer. After the tree,
-each group is padded to the mean arrival at its row's slice leaves at the
-slow corner, taken as the slice pin's arrival plus the insertion delay of the
-slice's timing view: first by buffers shared by the whole row, then by
-buffers ahead of each group's cell. On ``top-route-26`` most groups lie
-within 20 ps of their target, but the register port's first scan flop lies
-55.6 ps ahead of slice 5's leaves and a fill register of row 1 50.4 ps after
-slice 2's, and lane 0's port registers, balanced to row 0's leaves, lie
-40.7 ps ahead of the mean of all top registers (``make clock_targets``).
+each slice's tap first takes delay buffers at its input, in the strip,
+until its slice's leaves are within 9 ps of the latest row's: the chains
+have equal depth but not equal wire, and row 0's slices took the clock 27 ps
+before row 2's (``top-route-26``). Each group is then padded to the mean
+arrival at its row's slice leaves at the slow corner, taken as the slice
+pin's arrival plus the insertion delay of the slice's timing view: first by
+buffers shared by the whole row, then by buffers ahead of each group's cell.
+On ``top-route-28`` the port registers lie within 23.3 ps of the mean of all
+top registers at the slow corner, and the slice-facing registers within
+41.7 ps of their slice's leaves but for one of row 1's fill registers,
++43.4 ps after slice 2's (``make clock_targets``). Read flat, the west
+slices' leaves lie 10 to 25 ps ahead of the east ones, which the balance,
+reading each slice by its view on the placement's wires, does not see.
 
 Port budgets count from the mean clock arrival at all the top's registers,
 and sign-off holds every port register within 5% of the period (41.7 ps at

@@ -584,3 +584,69 @@ placed design (macros and slices excluded).
      - 0
      - 11,781
      - ``top_closure.rst``
+   * - ``top-route-27``
+     - see its record
+     - top, taps padded in rounds
+     - clock tree (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-28``
+     - 781cc3c
+     - top, port reference after extraction, scan order, far-strip buffers out, taps balanced
+     - GDS
+     - +0.008
+     - 0.000
+     - +0.007
+     - 6,935
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-29``
+     - see its record
+     - top, as top-route-28 without the taps' buffers
+     - global route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - GRT-0232
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-30``
+     - see its record
+     - top, edge drivers' slice nets on M6 and M7
+     - GDS
+     - -0.001
+     - -0.002
+     - +0.008
+     - 5,809
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-31``
+     - see its record
+     - top, edge drivers' slice nets twice as wide
+     - global route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - about 800,000
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-32``
+     - see its record
+     - top, edge drivers' slice nets on M4 to M7
+     - detailed route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 6,175
+     - 136
+     - not kept
+     - ``top_closure.rst``

@@ -35,19 +35,19 @@ ppc_slice_revb,wire_length_um,207488
 ppc_top,bench_hit_latency_cycles,13
 ppc_top,bench_quads_per_cycle,6
 ppc_top,bench_slice_quads_per_cycle,1
-ppc_top,cell_area_um2,11633
+ppc_top,cell_area_um2,11281
 ppc_top,core_area_um2,97296
 ppc_top,die_area_um2,100733
 ppc_top,excepted_endpoints,350
 ppc_top,exceptions,15
-ppc_top,hold_slack_ns,0.0062
+ppc_top,hold_slack_ns,0.006948
 ppc_top,max_delays_ns,0.833
 ppc_top,period_ns,0.833
-ppc_top,power_mw,211.782
-ppc_top,setup_slack_ns,-0.03119
+ppc_top,power_mw,211.377
+ppc_top,setup_slack_ns,0.007829
 ppc_top,synth_cells,34679
-ppc_top,timed_endpoints,70538
-ppc_top,wire_length_um,1.42086e+06
+ppc_top,timed_endpoints,70536
+ppc_top,wire_length_um,1.17537e+06
 ppc_top_revb,bench_hit_latency_cycles,13
 ppc_top_revb,bench_quads_per_cycle,6
 ppc_top_revb,bench_slice_quads_per_cycle,1

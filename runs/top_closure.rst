@@ -168,14 +168,119 @@ flow's own extraction reads them about 20 ps better. The hold buffers come
 from the inputs' hold budget of 0 from the mean arrival, with the derates
 of two clock branches that share only the root.
 
+Port reference, scan order, far-strip buffers and taps
+-----------------------------------------------------
+
+The tracker pins of ``top-route-26`` met setup in the flow (-0.001 ns) and
+missed it by about 20 ps in the sign-off. The port budgets count from the
+register whose clock arrival is nearest the mean of all registers, and the
+constraints pick that register when they are read. The routed repair read
+them before it extracted the wires, and picked a register about 25 ps ahead
+of the mean at both corners (``u_axi_read.g_table[28].entry_q[12]``, 426 ps
+at SS against a mean of 454 ps). Read after the extraction, the flow gave
+the sign-off's figures on the same layout: setup -19.9 ps at
+``u_lane3.pin_request[46]``, and +40.6 ps of hold at the fast corner on the
+same path, through eight hold buffers, where the repair had asked for 10.
+The repair now extracts first, and takes one hold buffer a round off each
+input port's chain while the path misses the setup margin and keeps the
+hold margin, a 3 ps guard and one buffer's delay.
+
+Three other causes were put into the same runs:
+
+* The scan segments after slice 5 started at the south end of their strip;
+  they now run down it from the north end, beside slice 5.
+* 925 of the 1,047 nets over the slew limit ran from an edge driver in the
+  east strip to a buffer that the timing-driven placement had left in the
+  west strip, next to the west slice's fill pin that it drove. Buffers
+  between a driver in one strip and slice pins alone are now taken out
+  before the edge drivers go in (1,190 of them).
+* The slice taps of row 0 took the clock 27 ps before row 2's, and the west
+  strip's 7 ps before the east's; the lanes of row 0, balanced to their
+  row, sat 40.7 ps ahead of the mean. Each tap now takes delay buffers at
+  its input until its slices are within 9 ps of the latest.
+
+``top-route-27`` padded the taps in rounds against the latest of each round,
+which moved: all six rose by 65 ps (slice leaves 534 to 546 ps). It was
+stopped after the tree. ``top-route-28`` pads each tap against the latest at
+the start (six buffers, leaves 467.0 to 480.5 ps); ``top-route-29``, the same
+without the taps' buffers, stopped in global routing (GRT-0232, 3,802 nets
+across the east strip's north edge against 3,562 tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-26``
+     - ``top-route-28``
+   * - Slice leaves, slow corner (ps)
+     - 439.2 to 474.5
+     - 467.0 to 480.5
+   * - Far-strip buffers taken out
+     - none
+     - 1,190
+   * - Hold buffers taken off input ports' paths
+     - none
+     - 8
+   * - Global-route overflow
+     - 7,268
+     - 6,935
+   * - Setup WNS, flow's routed report (ns)
+     - -0.001 (constraints read before extraction)
+     - +0.008
+   * - Hold WNS, fast corner (ns)
+     - +0.003
+     - +0.007
+   * - Sign-off setup, func SS (ns)
+     - -0.031 (434 ends)
+     - +0.0078
+   * - Sign-off hold, func FF (ns)
+     - +0.0062
+     - +0.0069
+   * - Sign-off port skew, SS
+     - 42.8 ps, 30 of 926 registers over
+     - passes
+   * - Pins over the slew limit at SS
+     - 1,081 (sign-off)
+     - 444 (flow's extraction)
+
+The sign-off figures of ``top-route-28`` come from a run of its slack and
+clocks groups alone (``--only slack,clocks``); the whole sign-off is in the
+README.
+
+Slew of the west slices' fill pins
+----------------------------------
+
+Of the 444 pins over the limit in ``top-route-28``, 380 are fill pins of the
+west slices (172 of slice 4, 120 of slice 2, 81 of slice 0). Each is driven
+from the east strip's edge, 150 to 210 um from the pin, and the router
+lengthened the worst of them by up to 130 um around other nets (344 um for
+212 um between the pins of ``u_slice4/fill_data[52]``, 77.5 fF, 0.533 ns).
+Most misses are small: 169 pins at 0.32 to 0.35 ns and 176 at 0.35 to
+0.40 ns.
+
+``top-route-30`` held the 1,790 nets from edge drivers to slice pins to M6
+and M7. Global routing passed (overflow 5,809), detailed routing began with
+233,491 violations (109,454 shorts on M6) and ended clean, but the nets
+detoured further around each other: 1,082 pins missed, up to 0.91 ns.
+``top-route-31`` drew the same nets at twice the width; global routing
+overflowed by about 800,000 tracks and the run was stopped. ``top-route-32``
+held them to M4 to M7, the horizontal layers above M2 and M3. Timed on the
+global route's estimate, 1,078 pins missed against 924 for ``top-route-28``
+read the same way (133 against 61 over 0.5 ns); detailed routing stalled at
+136 violations and the run was stopped. Each of the three moved the misses
+rather than removing them, so ``top-route-28`` stays, with the misses open.
+
+Routed standard-cell area without taps and fill: 11,633 um2 on
+``top-route-26``, 11,281 um2 on ``top-route-28``.
+
 Open
 ----
 
-The top is not signed off. Its sign-off on ``top-route-26`` fails setup by
-31 ps (434 ends) and slew on 1,081 pins; drop, hold, clocks and the other
-groups pass. The scan segments that follow slice 5 should start at the
-north end of their strip, and the tracker pins need either fewer hold
-buffers or a reference for their budgets on their own clock branch. The
-slew misses are nets of up to 450 um over the slices, which no strip-side
-driver brings under 0.32 ns; those need the units that they join placed in
-one strip, which three different ways of forcing it did not achieve.
+The top of ``top-route-28`` misses only the library's slew limit, on the
+pins above. Setup, hold and port skew now pass in its sign-off; the record
+of the whole run is in the README. The fill pins sit on the north edge of
+every slice, so a west slice's pins lie 150 to 210 um from the east strip
+and 60 to 120 um from the west strip, with no place for a buffer between
+them. What is left is a change of the plan rather than of the layout: the
+slice's fill pins nearer the channel between the columns (a new slice
+layout), or repeater rows in that channel, which the plan keeps plain.
