@@ -12,15 +12,14 @@ memory port. What the ports do is given in the interface document
 (*Interface of the pyramid patch cache*), and how the block is built in the
 specification.
 
-Every figure below was measured on the routed top of ``top-route-26`` with the
+Every figure below was measured on the routed top of ``top-route-28`` with the
 slices of ``slice-route-7`` (revision A), unless its row names another run.
 Revision B is the slice of ``slice-revb-eco-8`` in the same top (see
 Revisions). Where a figure comes from a sign-off run, the run is named with
 the layout that it judged.
 
-The block is not signed off. The sign-off of ``top-route-26`` fails on setup
-by 31 ps, on slew over the slices and on the skew of the tracker port
-registers, as the section Open items gives. The views that chip integration
+The block is not signed off. The sign-off of ``top-route-28`` fails only on
+slew, on 411 pins over the slices, as the section Open items gives. The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -30,7 +29,8 @@ Pins
 Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has no signal pin. Coordinates are
 the pin centres in um from the block's origin, read from the routed DEF of
-``top-route-26``.
+``top-route-26``; the pins of ``top-route-28`` are the same (its DEF's pin
+section is identical).
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,7 @@ output. The lengths below are those of the chain reports of both layouts.
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-26``, ``slice-route-7``)
+     - Flops (``top-route-28``, ``slice-route-7``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -305,7 +305,7 @@ Power
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
 are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
 VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
-from ``top-route-26`` also list the ends of the 2.0 um M8 straps on the east
+from ``top-route-28`` also list the ends of the 2.0 um M8 straps on the east
 and west edges as pins, slivers of 0.04 um that the chip should not join. The
 sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
 34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
@@ -321,17 +321,17 @@ the pad layer above M9 is left to the chip.
      - Current at 0.7 V
      - Run
    * - Whole block
-     - 211.8 mW
-     - 302.5 mA, 7.4 mA for each VDD pad
-     - sign-off of ``top-route-26``
+     - 211.4 mW
+     - 302.0 mA, 7.4 mA for each VDD pad
+     - sign-off of ``top-route-28``
    * - One slice
      - 32.87 mW
      - 47.0 mA
      - the slice's sign-off on ``slice-route-7``
    * - Top logic without the slices
-     - 14.58 mW
-     - 20.8 mA
-     - sign-off of ``top-route-26``
+     - 14.16 mW
+     - 20.2 mA
+     - sign-off of ``top-route-28``
    * - One slice at an activity of 0.2 a cycle
      - 39.34 mW
      - 56.2 mA
@@ -357,19 +357,19 @@ slice takes 1.0% and the top 2.0%.
      - 1.0%
      - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
        slice's M5 pins
-     - ``make flat_ir`` on ``top-route-26`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-28`` and ``slice-route-7``
    * - Top
      - 2.0%
-     - 1.18% VDD (at ``u_slice5``), 1.34% VSS (at ``u_slice3``)
-     - sign-off of ``top-route-26``
+     - 1.18% VDD (at ``u_slice1``), 1.34% VSS (at ``u_slice3``)
+     - sign-off of ``top-route-28``
    * - Top, the project's own check
      - 2.0%
      - 1.43% VDD, 1.61% VSS
-     - ``make flat_ir`` on ``top-route-26``
+     - ``make flat_ir`` on ``top-route-28``
    * - Sum at the worst SRAM
      - 3.0%
-     - 1.84% (VSS, banks 0 and 2 of slices 2 and 3) in the own check
-     - ``make flat_ir`` on ``top-route-26`` and ``slice-route-7``
+     - 1.84% (VSS) in the own check
+     - ``make flat_ir`` on ``top-route-28`` and ``slice-route-7``
 
 The sum at each SRAM was not measured with the sign-off's top figure. Adding
 the worst figures of the two levels gives at most 2.12% (VSS, 1.34% and
@@ -469,8 +469,10 @@ unchanged.
        ``build/revb/so_ir``)
    * - Timing, power and drop of the top
      - as in this document
-     - not measured, because neither the top's sign-off with the revision B
-       slice nor its power has been run
+     - setup +0.0078 ns, hold +0.0069 ns, 211.7 mW, drop 1.18% (VDD) and
+       1.34% (VSS); slew open on the same 411 pins as revision A (the
+       sign-off of ``ppc_top_revb`` on ``top-route-28``, ``SIGNOFF OPEN``,
+       28 passed)
 
 The sign-off groups that ran on revision B are listed in its run record.
 The hand-off of revision B (``make handoff_revb``) reads the sign-off folders
@@ -501,7 +503,7 @@ Open items
 ----------
 
 These stand in ``signoff/pending``, each a miss of the block against its
-own limits. All were measured on ``top-route-26`` with ``slice-route-7``.
+own limits. All were measured on ``top-route-28`` with ``slice-route-7``.
 
 .. list-table::
    :header-rows: 1
@@ -509,46 +511,33 @@ own limits. All were measured on ``top-route-26`` with ``slice-route-7``.
    * - Item
      - Figure
      - Run
-   * - Setup, slow corner
-     - -0.031 ns from ``u_slice5/scan_out[0]`` into the first flop of a top
-       scan segment at the south end of the east strip, which the functional
-       mode times at the full period. Of the 434 ends nearly all are tracker
-       pins into the lanes' pin and return registers at about -0.020 ns,
-       through up to six hold buffers each.
-     - sign-off of ``top-route-26``
-   * - Setup, slow corner, the flow's and the flat timing
-     - -0.001 ns (flow's routed report) and -0.020 ns (flat), on the same
-       tracker pin paths
-     - ``make routed_report``, ``make flat_timing``
    * - Slew
-     - 1,081 pins over the library's 0.32 ns at the slow corner (1,011 at
-       the fast corner), worst 0.897 ns, on nets from a strip that run up to
-       450 um over the slices and channels
-     - sign-off of ``top-route-26``
-   * - Port register skew
-     - 42.8 ps at the slow corner against 41.65 ps, 30 of 926 port
-       registers over (lane 0, balanced to row 0's slice leaves, which lie
-       ahead of the mean)
-     - sign-off of ``top-route-26``
-   * - Clock targets
-     - tracker port registers up to 40.7 ps from the mean against 36.7 ps
-       at the slow corner, and strip registers up to 55.6 ps (slow) and
-       53.9 ps (fast) from their slice's leaves against 41.7 ps, in both
-       modes
+     - 411 pins over the library's 0.32 ns at the slow corner (358 typical,
+       335 fast), worst 0.623 ns. Nearly all are fill pins of the west
+       slices, driven from the east strip's edge over 150 to 210 um of the
+       slices and channels, where no buffer can stand.
+     - sign-off of ``top-route-28``
+   * - Clock targets, slice-facing registers
+     - one fill register of row 1 at +43.4 ps from slice 2's leaves at the
+       slow corner against 41.7 ps, in both modes; the port registers pass
+       (worst -23.3 ps against 36.7 ps)
      - ``make clock_targets``
    * - Slice input hold budget
-     - at the fast corner an input of slice 4 (``rsp_credit``) changes
-       11.7 ps after the mean arrival at the slice's registers, 21.7 ps
-       short of the slices' hold budget of 33 ps, and every slice falls
-       short there in both modes. Hold into the slices read flat is met
+     - at the fast corner an input of a slice changes 19.0 ps short of the
+       slices' hold budget of 33 ps after the mean arrival at the slice's
+       registers, in both modes. Hold into the slices read flat is met
        (+0.016 ns), so the miss is in the budget that each slice's own
        sign-off assumes.
      - ``make flat_timing``
+   * - Setup of the placed top
+     - -0.043 ns with ideal clocks, one end: slice 5's scan output through
+       the placement's buffers into a top scan segment. The routed top and
+       the sign-off meet setup.
+     - ``make report`` on the placed top
 
-Hold is met in the same sign-off run (+0.006 ns at the fast corner), and
-its other groups passed. Its ``ir`` group is listed as failed only
-because the open items still held a row for the top's drop when the run
-started, which the measured 1.34% no longer needs.
+The same sign-off run passes setup (+0.0078 ns at the slow corner), hold
+(+0.0069 ns at the fast corner), the port skew (24.3 ps against 41.65 ps)
+and every group but ``electrical`` (``SIGNOFF OPEN``, 28 passed).
 
 Hand-off views
 --------------
