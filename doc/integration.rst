@@ -162,16 +162,19 @@ strips over about 290 um of wire in the south margin, which loads the pin
 with about 41 fF. Each root drives three chains of equal depth to a tap at
 every slice row. Each tap drives the clock pin of the slice on its side of
 the row (the west taps slices 0, 2 and 4, the east taps slices 1, 3 and 5)
-over wire alone, and the leaf groups of its strip. The register groups were padded to
-the mean arrival at their row's slice leaves at the slow corner (3,105 pad
-buffers on 865 groups). ``clk_cfg`` drives only the ``clk_cfg`` side of the
-register bridge, on a tree of its own.
+over wire alone, and the leaf groups of its strip. Each tap takes delay buffers
+at its input until its slice's leaves are within 9 ps of the latest row's (six
+buffers), and the register groups are then padded to the mean arrival at their
+row's slice leaves at the slow corner (``runs/top_closure.rst``). ``clk_cfg``
+drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
-the constraints' derates. It was measured on ``top-route-26`` in the way that
-``make handoff`` writes ``reports/clock_insertion_CORNER.rpt``. Each
-register counts with the middle of its early and late arrival.
+the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
+that ``make handoff`` wrote for ``top-route-28``. Each register counts with
+the middle of its early and late arrival for the mean; the latest register
+and the slice pins are given with their late arrival, the slice pins from
+early to late.
 
 .. list-table::
    :header-rows: 1
@@ -179,63 +182,62 @@ register counts with the middle of its early and late arrival.
    * - Clock
      - Corner
      - Mean at the top's registers
-     - Earliest and latest at the top's registers
+     - Latest register
      - Slice clock pins
    * - ``clk``
      - slow
-     - 391 ps
-     - 325 to 468 ps
-     - 104 to 179 ps
+     - 407 ps
+     - 467 ps
+     - 134 to 177 ps
    * - ``clk``
      - typical
-     - 293 ps
-     - 243 to 352 ps
-     - 82 to 145 ps
+     - 305 ps
+     - 350 ps
+     - 104 to 143 ps
    * - ``clk``
      - fast
-     - 237 ps
-     - 195 to 285 ps
-     - 69 to 125 ps
+     - 245 ps
+     - 283 ps
+     - 86 to 123 ps
    * - ``clk_cfg``
      - slow
-     - 81 ps
-     - 17 to 99 ps
+     - 77 ps
+     - 94 ps
      - none
    * - ``clk_cfg``
      - typical
-     - 59 ps
-     - 13 to 72 ps
+     - 56 ps
+     - 69 ps
      - none
    * - ``clk_cfg``
      - fast
-     - 46 ps
-     - 10 to 56 ps
+     - 45 ps
+     - 54 ps
      - none
 
 The port budgets count from the mean as the constraints see it, with the
-``BUFx4`` in front of the pin. That driver puts the mean of ``clk`` at
-456 ps (slow), 331 ps (typical) and 261 ps (fast), and the sign-off read
-454.3 ps at the slow corner. With the chip's own clock driver in its place,
-the mean and the budgets move by the difference between that driver and a
-``BUFx4`` into 41 fF.
+``BUFx4`` in front of the pin. With that driver the sign-off of
+``top-route-28`` reads the top's registers of ``clk`` at 438.6 to 492.3 ps
+(mean 465.5 ps) at the slow corner, 317.2 to 362.6 ps (mean 340.0 ps) at the
+typical corner and 249.3 to 290.4 ps (mean 270.0 ps) at the fast corner.
+With the chip's own clock driver in its place, the mean and the budgets move
+by the difference between that driver and a ``BUFx4`` into 41 fF.
 
-At every corner the earliest register of ``clk`` is in lane 0's skid buffer
-(west strip, south row). The latest is a fill register of the middle row's
-repeater at the slow and typical corners, and a miss FIFO register of the
-miss arbiter at the fast corner. Slice 0's clock pin is the earliest and
-slice 5's the latest. Inside a slice the clock takes about another 244 ps
-(slow), 183 ps (typical) or 148 ps (fast) from its pin to the mean of its
-registers, with a ``BUFx4`` driving the pin (the slice's sign-off on
-``slice-route-7``).
+At every corner the earliest register of ``clk`` in the sign-off is in lane
+1's skid buffer (west strip, south row), and the latest a fill register of
+the middle row's repeater (a coalescer register at the slow corner). Inside a
+slice the clock takes about another 244 ps (slow), 183 ps (typical) or
+148 ps (fast) from its pin to the mean of its registers, with a ``BUFx4``
+driving the pin (the slice's sign-off on ``slice-route-7``).
 
 Read flat with the constraints' drivers (``make clock_targets`` on
-``top-route-26`` and ``slice-route-7``), the slices' leaves lie at 421 to
-482 ps at the slow corner and 247 to 293 ps at the fast corner, and the
-strips' registers that face a slice lie up to 55.6 ps from that slice's
-leaves, against a target of 41.7 ps. The timing views carry the block's
-insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
-clock pin, and no source latency. The constraints add 25 ps of setup and
-8 ps of hold uncertainty to both clocks.
+``top-route-28`` and ``slice-route-7``), the slices' leaves lie at 452 to
+477 ps at the slow corner and 265 to 290 ps at the fast corner, and the
+strips' registers that face a slice lie within 41.7 ps of that slice's
+leaves but one (+43.4 ps, see Open items). The timing views carry the
+block's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+each clock pin, and no source latency. The constraints add 25 ps of setup
+and 8 ps of hold uncertainty to both clocks.
 
 Resets
 ------

@@ -273,6 +273,11 @@ rather than removing them, so ``top-route-28`` stays, with the misses open.
 Routed standard-cell area without taps and fill: 11,633 um2 on
 ``top-route-26``, 11,281 um2 on ``top-route-28``.
 
+The whole sign-off of ``top-route-28`` is ``SIGNOFF OPEN`` with 28 groups
+passed and ``electrical`` open (411 pins), for both revisions. A CI dry run
+from a clean clone of commit 138e333 rebuilt the top, and its routed DEF is
+identical to that of ``top-route-28``.
+
 Open
 ----
 
