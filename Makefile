@@ -69,14 +69,25 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	    echo "source $(ROOT)/$(SDC)" > $(RESULTS)/1_2_yosys.sdc; \
 	fi
 
-place: $(RESULTS)/1_2_yosys.v
+# The top's layout reads copies of the slice's timing views whose input hold
+# checks carry the slice's hold budget: 4% of the functional period after the
+# mean clock arrival at its registers, less the hold uncertainty of the top's
+# constraints (8 ps), which its timing adds again. Reports and checks read the
+# views themselves.
+HOLD_BUDGET_VIEWS = $(foreach corner,slow fast,build/ppc_slice/views/hold_budget/ppc_slice_$(corner).lib)
+build/ppc_slice/views/hold_budget/ppc_slice_%.lib: build/ppc_slice/views/ppc_slice_%.lib flow/common/hold_budget.py
+	mkdir -p $(dir $@)
+	python3 flow/common/hold_budget.py $< $@ --share 0.04 --period 833 --uncertainty 8
+LAYOUT_VIEWS = $(if $(filter ppc_top,$(LEVEL)),$(HOLD_BUDGET_VIEWS))
+
+place: $(RESULTS)/1_2_yosys.v $(LAYOUT_VIEWS)
 	$(PNR) place
 	$(MAKE) --no-print-directory def report LEVEL=$(LEVEL)
 
 # later stages, each from the saved database of the one before
 LAYOUT_STAGES = cts grt route finish
 .PHONY: $(LAYOUT_STAGES) final final_picture
-$(LAYOUT_STAGES): $(RESULTS)/1_2_yosys.v
+$(LAYOUT_STAGES): $(RESULTS)/1_2_yosys.v $(LAYOUT_VIEWS)
 	$(PNR) $@
 
 # final layout as DEF and GDS, for the checks and sign-off

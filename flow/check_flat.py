@@ -194,7 +194,11 @@ def read_boundary(path):
 def check_boundary(mode, folder, hold_ends, options):
     """Hold into each slice read flat, and the earliest change at its inputs against the slice's hold budget;
     the report lines and, for each corner, the worst hold slack (ps) and the worst margin to the budget (ps)."""
-    period, leaves, inputs = read_boundary(folder / "netlist" / "boundary.tsv")
+    # leaves read flat; inputs read with the slice's view, where the top's wire ends at the slice's pin
+    period, leaves, _ = read_boundary(folder / "netlist" / "boundary.tsv")
+    view_period, _, inputs = read_boundary(folder / "views" / "boundary.tsv")
+    if view_period != period:
+        raise CheckError(f"the two boundary files of {folder} give different periods")
     # The top's registers and tree are the same in every mode, so the budget is a
     # share of the functional period in shift mode too, as in the slice's constraints.
     budget_period = period
@@ -230,9 +234,10 @@ def check_boundary(mode, folder, hold_ends, options):
               "and the hold slack of paths that enter the slice, read flat", ""]
     lines += table(["slice", "corner", "inputs", "leaves (ps)", "earliest change (ps)", "budget (ps)", "budget",
                     "earliest input", "hold into slice (ns)"], rows)
-    lines += ["", "The earliest change counts from the mean clock arrival at the slice's own registers. The slice's",
-              "constraints assume no input changes sooner than the budget; the hold into the slice is what the",
-              "assembled block has."]
+    lines += ["", "The earliest change counts from the mean clock arrival at the slice's own registers, read flat, to",
+              "the earliest change at the slice's pin, read with the slice's view, where the top's wire ends. The",
+              "slice's constraints assume no input changes sooner than the budget; the hold into the slice is what",
+              "the assembled block has."]
     if unclocked:
         lines.append(f"{len(unclocked)} slice inputs carry no change on clk (constant or unclocked), "
                      f"such as {', '.join(unclocked[:3])}")

@@ -44,9 +44,13 @@ foreach {check delay} {setup max hold min} {
     }
 }
 
-# Slice inputs against the hold budget of the slice's own constraints: the earliest
-# change at each input after the mean clock arrival at the slice's registers, both
-# read flat
+# Slice inputs against the hold budget of the slice's own constraints: the mean
+# clock arrival at the slice's registers, read flat, and the earliest change at
+# each input, read where the slice is its view. Read flat, an input is a
+# hierarchical pin, which the timer gives its driver's arrival: the top's wire up
+# to the slice's edge was left out (52.7 ps and a slew of 175 ps at
+# u_slice3/ctl_wr_valid in top-route-40). With the view, the top's wire ends at
+# the slice's pin, which is where the slice's constraints place the change.
 proc clock_arrival {pin corner} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return "" }
@@ -80,7 +84,12 @@ if {$model eq "netlist"} {
             if {!$count} { error "no clock arrival at the registers of $slice at the $corner corner" }
             puts $table [join [list leaves $slice $corner $count [expr {$sum / $count}]] \t]
         }
-        foreach pin [get_pins $slice/* -filter "direction == input"] {
+    }
+} else {
+    foreach slice $slices {
+        set inputs [get_pins $slice/* -filter "direction == input"]
+        if {![llength $inputs]} { error "$slice has no input pin in its view" }
+        foreach pin $inputs {
             if {[file tail [get_full_name $pin]] in {clk scan_en}} continue
             foreach corner {slow fast} {
                 set time [earliest_change $pin $corner]

@@ -16,8 +16,10 @@ export CORNER = WC
 # the slice's abstract and timing views, from its own run
 SLICE_VIEWS ?= $(PPC_ROOT)/build/ppc_slice/views
 SLICE_LEF ?= $(SLICE_VIEWS)/ppc_slice.lef
-SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/ppc_slice_slow.lib
-SLICE_FAST_LIB ?= $(SLICE_VIEWS)/ppc_slice_fast.lib
+# The layout reads copies of the timing views whose input hold checks carry the
+# slice's hold budget (flow/common/hold_budget.py), so that hold repair delivers it.
+SLICE_SLOW_LIB ?= $(SLICE_VIEWS)/hold_budget/ppc_slice_slow.lib
+SLICE_FAST_LIB ?= $(SLICE_VIEWS)/hold_budget/ppc_slice_fast.lib
 export ADDITIONAL_LEFS = $(SLICE_LEF)
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/ppc_slice.gds
 export ADDITIONAL_LIBS = $(SLICE_SLOW_LIB)
@@ -59,6 +61,12 @@ export OR_SEED = 1
 # after global placement: the scan segments of the strips, stitched by location,
 # and the drivers of the nets that cross a slice
 export POST_GLOBAL_PLACE_TCL = $(PPC_TOP_DIR)/place.tcl
+# a net that reaches the pins of both slices of a row takes one edge driver for both
+export PPC_SHARED_CROSSING ?= 1
+# drivers of slice pins on one edge spread over a band, in um a driver
+export PPC_CROSSING_SPREAD ?= 0.1
+# nets from an edge driver to the other strip on these layers alone
+export PPC_STRIP_LAYERS ?= M6-M7
 export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
 
 # clock tree: our own trunk from the south pin up both strips to a tap at every
