@@ -88,12 +88,12 @@ their plusargs and cases by the name that the bench prints for them.
      - medium
      - Port registers of both edges form one balanced group; only the
        slice-facing strip registers are balanced to the slice leaves.
-     - ``make clock_targets`` on ``top-route-28``, against the mean of all
+     - ``make clock_targets`` on ``top-route-41``, against the mean of all
        top registers: every tracker and AXI port register lies within
-       36.7 ps of it (worst -23.3 ps, lane 0, slow corner); the sign-off's
-       port skew is 24.3 ps against 41.65 ps. One slice-facing register
-       lies +43.4 ps from its slice's leaves against 41.7 ps (slice 2,
-       listed in ``signoff/pending``).
+       36.7 ps of it (worst -22.2 ps, lane 0, slow corner), and every
+       slice-facing register within 41.7 ps of its slice's leaves (worst
+       +38.3 ps, slice 0); the sign-off's port skew is 24.5 ps against
+       41.65 ps.
    * - 9
      - The texel channel was sized from one pair's pins; four macros put 552
        pins and 512 fill wires through it.
@@ -112,7 +112,7 @@ their plusargs and cases by the name that the bench prints for them.
      - ``make flat_ir``, which feeds each slice only at the top's M6
        crossings and sums both levels at every SRAM, and the sign-off's
        drop check: 1.18% (VDD) and 1.34% (VSS) for the top on
-       ``top-route-28`` against its 2.0% share.
+       ``top-route-41`` against its 2.0% share.
    * - 11
      - A request held in stage D acts on its old lookup: a fill of its line
        lands while it is held, and it allocates the line a second time; or a
@@ -151,9 +151,10 @@ their plusargs and cases by the name that the bench prints for them.
        synthesis) between two values formed ahead; no register was added to
        the return credit loop.
      - ``top-route-23``, where the ready paths left the worst list; the
-       top's sign-off on ``top-route-28``, where setup passes (+0.0078 ns)
-       once the routed repair reads its port reference after extraction and
-       the surplus hold buffers come off the tracker pins; bench
+       top's sign-offs on ``top-route-28`` and ``top-route-41``, where
+       setup passes (+0.0078 ns and +0.0064 ns) once the routed repair reads
+       its port reference after extraction and the surplus hold buffers come
+       off the tracker pins; bench
        ``+test=workload`` (6.000 samples a cycle, hit latency 13, ready held
        high) and the random runs with random ready. No run toggles ready
        every cycle.
@@ -164,9 +165,9 @@ their plusargs and cases by the name that the bench prints for them.
      - The trunk by script, every slice tap brought to the latest row's,
        every group padded to its row's slice leaves, and ``make
        clock_targets`` against the mean of all top registers.
-     - ``make clock_targets`` on ``top-route-28``: the port registers lie
-       within 23.3 ps of the mean at the slow corner against 36.7 ps; the
-       sign-off's port skew passes (24.3 ps against 41.65 ps).
+     - ``make clock_targets`` on ``top-route-41``: the port registers lie
+       within 22.2 ps of the mean at the slow corner against 36.7 ps; the
+       sign-off's port skew passes (24.5 ps against 41.65 ps).
    * - C3
      - The own drop check read half the sign-off's figure, and the grid had
        been sized from it.
@@ -177,7 +178,7 @@ their plusargs and cases by the name that the bench prints for them.
        the west halves).
      - ``make flat_ir`` against the sign-off on ``top-route-10`` (3.08% and
        3.18% against 3.06% and 3.17%); the sign-off's drop on
-       ``top-route-28``: 1.18% and 1.34% against 2.0%.
+       ``top-route-41``: 1.18% and 1.34% against 2.0%.
    * - C4
      - Revision B built from whole fan-in cones would take 400 to 500 cells.
      - high
@@ -191,10 +192,12 @@ their plusargs and cases by the name that the bench prints for them.
        slice (an INVx1 at 46 fF gave 578 ps).
      - medium
      - Channels stay plain; every strip net that reaches the far half gets a
-       buffer at its own strip's edge, kept from repair, and the slice's
-       outputs are sized for 60 fF.
+       buffer at its own strip's edge, kept from repair, one for both slices
+       of a row where they share the bus, spread over a band of the strip;
+       nets between the strips keep to M6 and M7; the slice's outputs are
+       sized for 60 fF.
      - The top floorplan check (channels of 9.72 and 8.10 um, no rows);
-       the sign-off's ``electrical`` on ``top-route-28``: 411 pins still
-       over 0.32 ns (1,081 on ``top-route-26``), nearly all fill pins of the
-       west slices driven from the east strip (open in
-       ``signoff/pending``).
+       the sign-off's ``electrical`` on ``top-route-41``: 65 pins still
+       over 0.32 ns (411 on ``top-route-28``, 1,081 on ``top-route-26``),
+       31 on nets between the strips and 34 fill pins of the west slices
+       (open in ``signoff/pending``).

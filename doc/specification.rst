@@ -603,10 +603,23 @@ the east units' registers stayed west (``top-route-26``).
 
 Buffers that the timing-driven placement leaves between a driver in one
 strip and slice pins alone are taken out before the edge drivers go in, so
-that no net to a slice runs to the far strip and back; 1,190 were taken out
-in ``top-route-28``. The west slices' fill pins then sit 150 to 210 um from
-the east strip's edge drivers, with no place for a buffer between them, and
-about 380 of them miss the library's slew limit (listed in the open items).
+that no net to a slice runs to the far strip and back. A bus that both
+slices of a row share (the fill data and the table writes) takes one edge
+driver for both: the buffers between its driver and the near slice come out
+too (3,354 buffers in all in ``top-route-41``), and its wire runs from the
+driver over the near slice's pin to the far one's. With a driver for each
+slice, two wires a bit left the east strip, and M6 over the east slices'
+east edge ran out of tracks (``top-route-28``). The drivers of pins on one
+slice edge (the fill pins on the north edge of each row) are spread over a
+band of the strip, 0.1 um a driver in the order of their pins, so that each
+wire leaves its driver at its own height; standing at the pins' height, 500
+drivers of row 2 crowded the strip's north-east corner. The nets from an
+edge driver to cells of the other strip (221 in ``top-route-41``) run 270 um
+or more, and keep to M6 and M7. The west slices' fill pins still sit 150 to
+210 um from the east strip's edge drivers, and the router lengthens some of
+those wires round others at the row's north edge; 69 pins miss the
+library's slew limit in the flow's extraction of ``top-route-41`` (listed
+in the open items).
 
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the
@@ -659,7 +672,12 @@ so it changes no earlier than 4% of the period (33 ps, a fast-corner
 clock-to-output and a buffer) after the mean arrival. Without that hold
 budget, every input took up to four hold buffers inside the slice. The
 top's registers and tree are the same in shift mode, so the hold budget
-stays 33 ps there, not 4% of the 10 ns shift period. ``scan_en`` changes only between shifts and
+stays 33 ps there, not 4% of the 10 ns shift period. The slice's timing
+views hold only what its registers need (about 2 ps before the mean
+arrival at the fast corner), so the top's layout reads copies of them whose
+input hold checks are raised to the mean arrival plus the budget, less the
+top's hold uncertainty of 8 ps, which the top's timing adds again; its hold
+repair then delivers the budget. ``scan_en`` changes only between shifts and
 its tree reaches every flop, so it gets 25% outside. Every input is driven by
 a ``BUFx4``. Every output runs to a strip, and the far column's outputs
 cross the neighbouring slice on M6 to reach it. The longest such net of the
@@ -779,12 +797,14 @@ before row 2's (``top-route-26``). Each group is then padded to the mean
 arrival at its row's slice leaves at the slow corner, taken as the slice
 pin's arrival plus the insertion delay of the slice's timing view: first by
 buffers shared by the whole row, then by buffers ahead of each group's cell.
-On ``top-route-28`` the port registers lie within 23.3 ps of the mean of all
+On ``top-route-41`` the port registers lie within 22.2 ps of the mean of all
 top registers at the slow corner, and the slice-facing registers within
-41.7 ps of their slice's leaves but for one of row 1's fill registers,
-+43.4 ps after slice 2's (``make clock_targets``). Read flat, the west
-slices' leaves lie 10 to 25 ps ahead of the east ones, which the balance,
-reading each slice by its view on the placement's wires, does not see.
+38.3 ps of their slice's leaves (``make clock_targets``; on ``top-route-28``
+one fill register of row 1 lay +43.4 ps after slice 2's). Read flat, the
+west slices' leaves lie 8 to 27 ps ahead of the east ones (451 to 454 ps
+against 462 to 478 ps), which the balance, reading each slice by its view on
+the placement's wires, does not see; the facing registers' margin rests on
+that.
 
 Port budgets count from the mean clock arrival at all the top's registers,
 and sign-off holds every port register within 5% of the period (41.7 ps at

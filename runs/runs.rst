@@ -650,3 +650,135 @@ placed design (macros and slices excluded).
      - 136
      - not kept
      - ``top_closure.rst``
+   * - ``top-route-33``
+     - see its record
+     - top, near slice pins on the edge drivers of shared nets
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 942
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-34``
+     - see its record
+     - top, shared buses on one edge driver, buffers to the near slice out (driver height wrong)
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 1,877
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-35``
+     - see its record
+     - top, as top-route-34 with the driver height fixed
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 219
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-36``
+     - see its record
+     - top, as top-route-35 with the crossing nets on M6 and M7
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 195
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-37``
+     - see its record
+     - top, as top-route-36 with the edge drivers spread
+     - detailed route (failed)
+     - not judged
+     - not judged
+     - not judged
+     - 44
+     - 56,596
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-38``
+     - see its record
+     - top, row repeater cells moved east, crossing nets limited in length, hold-budget views
+     - global route
+     - not judged
+     - not judged
+     - not judged
+     - 1,668
+     - not run
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-39``
+     - see its record
+     - top, shared buses, drivers spread, crossing nets limited in length, hold-budget views
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.000
+     - 154
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-40``
+     - see its record
+     - top, shared buses, drivers spread, hold-budget views
+     - GDS
+     - +0.003
+     - 0.000
+     - +0.007
+     - 294
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-41``
+     - e67d9ba
+     - top, as top-route-40 with the strip-to-strip nets on M6 and M7
+     - GDS
+     - +0.010
+     - 0.000
+     - +0.006
+     - 272
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-42``
+     - see its record
+     - top, as top-route-41 with the strip-to-strip nets twice as wide
+     - GDS
+     - not judged
+     - not judged
+     - not judged
+     - 379
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-43``
+     - see its record
+     - top, as top-route-41 with the crossing nets to slice pins on M4 to M7
+     - detailed route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 203
+     - 169
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-44``
+     - see its record
+     - top, as top-route-41 with the crossing nets to slice pins on M3 to M7
+     - detailed route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 158
+     - 164
+     - not kept
+     - ``top_closure.rst``

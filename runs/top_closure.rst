@@ -2,8 +2,8 @@ Top closure runs
 ================
 
 These runs followed the first full pass (``top-route-10``). None of them
-closed the top, and the flow that CI runs stays that of ``top-route-10``
-with the lane's new return FIFO. Figures are the flow's own reports.
+closed the top. The flow that CI runs is that of ``top-route-41``. Figures
+are the flow's own reports unless a sign-off is named.
 
 Clock trunk
 -----------
@@ -278,14 +278,112 @@ passed and ``electrical`` open (411 pins), for both revisions. A CI dry run
 from a clean clone of commit 138e333 rebuilt the top, and its routed DEF is
 identical to that of ``top-route-28``.
 
+Shared buses, spread drivers and strip nets
+-------------------------------------------
+
+The global route of ``top-route-28`` crowded M6 over the east slices' east
+edge (up to 145% of what detailed routing can fill near x = 268 um). Every
+fill bit left the east strip on two wires, one from the edge driver of the
+west slice's pin and one from a buffer of the east slice's pin, and the
+router took the far wires round the crowding. A wire of ``top-route-28``
+(``u_slice4/fill_data[52]``) ran 46 um south of its driver and back.
+
+* ``top-route-33`` gave a net's near slice pins to its edge driver as well.
+  Only 320 nets changed, because placement had already split the others
+  with buffers of its own. Overflow fell to 942, but 1,062 pins missed on
+  the global route's estimate (924 for ``top-route-28``).
+* ``top-route-34`` also took out the buffers between a shared bus's driver
+  and the near slice (3,354 buffers in all, 1,188 nets to the pins of both
+  slices). It placed the driver at half the pins' height, an error of the
+  script: 1,909 pins missed on the estimate.
+* ``top-route-35`` fixed the height: overflow 219, and 837 pins missed on
+  the estimate. 500 drivers of row 2 stood within 20 um of the strip's
+  north-east corner, and the global route took their wires up to 60 um
+  south through the strip and over the slices and back.
+* ``top-route-36`` held all crossing nets to M6 and M7 (734 on the
+  estimate); ``top-route-37`` also spread the drivers of one slice edge over
+  a band of the strip, 0.1 um a driver in the order of their pins' x (318
+  on the estimate, overflow 44). Its detailed routing did not close (56,596
+  violations after two starts, 17,765 of the last sample's on M6).
+* ``top-route-38`` moved the row repeaters' cells that placement had put in
+  the west strip (249) to the east strip's edge and limited the crossing
+  nets' length. Only registers and clock gates keep their names after
+  synthesis, so their gates stayed west and the scan order and enables
+  crossed the die: 1,221 pins missed on the estimate. The move was dropped.
+* ``top-route-39`` and ``-40`` routed the shared buses and the spread
+  drivers without a layer limit, with and without the length limit. Both
+  routed clean; 107 and 102 pins missed in the flow's extraction. Most of
+  the rest ran from an edge driver to cells of the other strip (270 um and
+  more), on M2 and M4 along the channels between the rows.
+* ``top-route-41`` held those 221 strip-to-strip nets to M6 and M7: 69 pins
+  over the limit, worst 0.603 ns. ``top-route-42`` drew them twice as wide
+  as well (98 pins, worst 0.480 ns, the misses moved back to the fill
+  pins). ``top-route-43`` and ``-44`` kept the crossing nets to slice pins
+  off M2 and M3 (M4 to M7) or off M2 (M3 to M7); detailed routing stood at
+  169 and 164 violations after 10 iterations and both were stopped.
+
+``top-route-41`` is the flow: one edge driver for each shared bus, the
+buffers between driver and slices out, the drivers spread, and the strip
+nets on M6 and M7. The working checkout's rebuild of the top at commit
+e67d9ba gave a routed DEF identical to that of ``top-route-41``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-28``
+     - ``top-route-41``
+   * - Global-route overflow
+     - 6,935
+     - 272
+   * - Pins over the slew limit, SS, flow's extraction
+     - 444
+     - 69
+   * - Pins over the slew limit on the global route's estimate
+     - 924
+     - 579
+   * - Setup WNS, flow's routed report (ns)
+     - +0.008
+     - +0.010
+   * - Hold WNS, fast corner (ns)
+     - +0.007
+     - +0.006
+
+Hold budget at the slice inputs
+-------------------------------
+
+The flat check read each slice input's earliest change at the flat
+netlist's hierarchical pin, which the timer gives its driver's time, so the
+top's wire up to the slice was left out: 52.7 ps, at a slew of 175 ps, on
+``u_slice3/ctl_wr_valid`` of ``top-route-40``. It now reads the change at
+the slice's pin with the slice's view, where the top's wire ends, against
+the mean clock arrival at the slice's registers read flat. Read that way,
+``top-route-28`` was still 18.0 ps short of the budget at the fast corner
+(19.0 ps before), because the top's hold repair reads the slice's views,
+which ask only what the slice's registers need (about 2 ps before the mean
+arrival). The top's layout now reads copies of the views whose input hold
+checks are raised to the mean arrival plus the budget, less the top's hold
+uncertainty, which the top's timing adds again. On ``top-route-40`` the
+earliest input then lay +2.0 ps from the budget, and on ``top-route-41``
++3.9 ps in both modes (``make flat_timing``). On ``top-route-41`` every
+slice-facing register also lies within the clock target (worst +38.3 ps
+against 41.7 ps, slice 0 at the slow corner, ``make clock_targets``), so
+the rows ``flat_hold_budget_fast``, ``flat_shift_hold_budget_fast`` and
+``clock_targets(_shift)_facing`` left ``signoff/pending``.
+
 Open
 ----
 
-The top of ``top-route-28`` misses only the library's slew limit, on the
-pins above. Setup, hold and port skew now pass in its sign-off; the record
-of the whole run is in the README. The fill pins sit on the north edge of
-every slice, so a west slice's pins lie 150 to 210 um from the east strip
-and 60 to 120 um from the west strip, with no place for a buffer between
-them. What is left is a change of the plan rather than of the layout: the
-slice's fill pins nearer the channel between the columns (a new slice
-layout), or repeater rows in that channel, which the plan keeps plain.
+The top of ``top-route-41`` misses only the library's slew limit, on 65
+pins at the slow corner (the record of its sign-off is in the README).
+Setup, hold, the port skew, the flat timing with the slices' hold budget
+and the clock targets pass. 31 of the pins are cells of the far strip on
+nets from an edge driver across the whole die, 270 um and more on M6 and
+M7; 34 are fill pins of the west slices, 150 to 210 um from the east strip,
+whose wires the router lengthens round the others at the row's north edge.
+No buffer can stand between. What is left is a change of the plan rather
+than of the layout: the slice's fill pins nearer the channel between the
+columns (a new slice layout), repeater rows in that channel, which the plan
+keeps plain, or the units whose nets cross between the strips (the reset
+synchronizer of the east strip's registers, the table write copies of the
+west slices) moved by RTL to the strip that they serve.
