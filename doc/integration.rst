@@ -12,14 +12,14 @@ memory port. What the ports do is given in the interface document
 (*Interface of the pyramid patch cache*), and how the block is built in the
 specification.
 
-Every figure below was measured on the routed top of ``top-route-28`` with the
+Every figure below was measured on the routed top of ``top-route-41`` with the
 slices of ``slice-route-7`` (revision A), unless its row names another run.
 Revision B is the slice of ``slice-revb-eco-8`` in the same top (see
 Revisions). Where a figure comes from a sign-off run, the run is named with
 the layout that it judged.
 
-The block is not signed off. The sign-off of ``top-route-28`` fails only on
-slew, on 411 pins over the slices, as the section Open items gives. The views that chip integration
+The block is not signed off. The sign-off of ``top-route-41`` fails only on
+slew, on 65 pins, as the section Open items gives. The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -29,8 +29,8 @@ Pins
 Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has no signal pin. Coordinates are
 the pin centres in um from the block's origin, read from the routed DEF of
-``top-route-26``; the pins of ``top-route-28`` are the same (its DEF's pin
-section is identical).
+``top-route-26``; the pins of ``top-route-28`` and ``top-route-41`` are the
+same (their DEFs place every pin alike).
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
 the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
-that ``make handoff`` wrote for ``top-route-28``. Each register counts with
+that ``make handoff`` wrote for ``top-route-41``. Each register counts with
 the middle of its early and late arrival for the mean; the latest register
 and the slice pins are given with their late arrival, the slice pins from
 early to late.
@@ -187,18 +187,18 @@ early to late.
    * - ``clk``
      - slow
      - 407 ps
-     - 467 ps
-     - 134 to 177 ps
+     - 462 ps
+     - 133 to 175 ps
    * - ``clk``
      - typical
-     - 305 ps
-     - 350 ps
-     - 104 to 143 ps
+     - 304 ps
+     - 347 ps
+     - 102 to 142 ps
    * - ``clk``
      - fast
      - 245 ps
-     - 283 ps
-     - 86 to 123 ps
+     - 282 ps
+     - 85 to 122 ps
    * - ``clk_cfg``
      - slow
      - 77 ps
@@ -217,24 +217,24 @@ early to late.
 
 The port budgets count from the mean as the constraints see it, with the
 ``BUFx4`` in front of the pin. With that driver the sign-off of
-``top-route-28`` reads the top's registers of ``clk`` at 438.6 to 492.3 ps
-(mean 465.5 ps) at the slow corner, 317.2 to 362.6 ps (mean 340.0 ps) at the
-typical corner and 249.3 to 290.4 ps (mean 270.0 ps) at the fast corner.
+``top-route-41`` reads the top's registers of ``clk`` at 450.3 to 503.4 ps
+(mean 478.8 ps) at the slow corner, 326.6 to 372.8 ps (mean 350.6 ps) at the
+typical corner and 257.2 to 299.8 ps (mean 278.6 ps) at the fast corner.
 With the chip's own clock driver in its place, the mean and the budgets move
 by the difference between that driver and a ``BUFx4`` into 41 fF.
 
 At every corner the earliest register of ``clk`` in the sign-off is in lane
-1's skid buffer (west strip, south row), and the latest a fill register of
-the middle row's repeater (a coalescer register at the slow corner). Inside a
+0's return FIFO (west strip, south row), and the latest in the miss FIFO of
+slice 5 (east strip). Inside a
 slice the clock takes about another 244 ps (slow), 183 ps (typical) or
 148 ps (fast) from its pin to the mean of its registers, with a ``BUFx4``
 driving the pin (the slice's sign-off on ``slice-route-7``).
 
 Read flat with the constraints' drivers (``make clock_targets`` on
-``top-route-28`` and ``slice-route-7``), the slices' leaves lie at 452 to
-477 ps at the slow corner and 265 to 290 ps at the fast corner, and the
-strips' registers that face a slice lie within 41.7 ps of that slice's
-leaves but one (+43.4 ps, see Open items). The timing views carry the
+``top-route-41`` and ``slice-route-7``), the slices' leaves lie at 451 to
+478 ps at the slow corner and 264 to 287 ps at the fast corner, and the
+strips' registers that face a slice lie within 38.3 ps of that slice's
+leaves. The timing views carry the
 block's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 each clock pin, and no source latency. The constraints add 25 ps of setup
 and 8 ps of hold uncertainty to both clocks.
@@ -283,7 +283,7 @@ output. The lengths below are those of the chain reports of both layouts.
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-28``, ``slice-route-7``)
+     - Flops (``top-route-41``, ``slice-route-7``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -307,7 +307,7 @@ Power
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
 are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
 VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
-from ``top-route-28`` also list the ends of the 2.0 um M8 straps on the east
+from ``top-route-41`` also list the ends of the 2.0 um M8 straps on the east
 and west edges as pins, slivers of 0.04 um that the chip should not join. The
 sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
 34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
@@ -323,17 +323,17 @@ the pad layer above M9 is left to the chip.
      - Current at 0.7 V
      - Run
    * - Whole block
-     - 211.4 mW
-     - 302.0 mA, 7.4 mA for each VDD pad
-     - sign-off of ``top-route-28``
+     - 211.5 mW
+     - 302.2 mA, 7.4 mA for each VDD pad
+     - sign-off of ``top-route-41``
    * - One slice
      - 32.87 mW
      - 47.0 mA
      - the slice's sign-off on ``slice-route-7``
    * - Top logic without the slices
-     - 14.16 mW
-     - 20.2 mA
-     - sign-off of ``top-route-28``
+     - 14.30 mW
+     - 20.4 mA
+     - sign-off of ``top-route-41``
    * - One slice at an activity of 0.2 a cycle
      - 39.34 mW
      - 56.2 mA
@@ -359,19 +359,19 @@ slice takes 1.0% and the top 2.0%.
      - 1.0%
      - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
        slice's M5 pins
-     - ``make flat_ir`` on ``top-route-28`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-41`` and ``slice-route-7``
    * - Top
      - 2.0%
-     - 1.18% VDD (at ``u_slice1``), 1.34% VSS (at ``u_slice3``)
-     - sign-off of ``top-route-28``
+     - 1.18% VDD (at ``u_slice5``), 1.34% VSS (at ``u_slice3``)
+     - sign-off of ``top-route-41``
    * - Top, the project's own check
      - 2.0%
      - 1.43% VDD, 1.61% VSS
-     - ``make flat_ir`` on ``top-route-28``
+     - ``make flat_ir`` on ``top-route-41``
    * - Sum at the worst SRAM
      - 3.0%
      - 1.84% (VSS) in the own check
-     - ``make flat_ir`` on ``top-route-28`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-41`` and ``slice-route-7``
 
 The sum at each SRAM was not measured with the sign-off's top figure. Adding
 the worst figures of the two levels gives at most 2.12% (VSS, 1.34% and
@@ -471,9 +471,9 @@ unchanged.
        ``build/revb/so_ir``)
    * - Timing, power and drop of the top
      - as in this document
-     - setup +0.0078 ns, hold +0.0069 ns, 211.7 mW, drop 1.18% (VDD) and
-       1.34% (VSS); slew open on the same 411 pins as revision A (the
-       sign-off of ``ppc_top_revb`` on ``top-route-28``, ``SIGNOFF OPEN``,
+     - setup +0.0064 ns, hold +0.0069 ns, 211.8 mW, drop 1.18% (VDD) and
+       1.34% (VSS); slew open on the same 65 pins as revision A (the
+       sign-off of ``ppc_top_revb`` on ``top-route-41``, ``SIGNOFF OPEN``,
        28 passed)
 
 The sign-off groups that ran on revision B are listed in its run record.
@@ -505,7 +505,7 @@ Open items
 ----------
 
 These stand in ``signoff/pending``, each a miss of the block against its
-own limits. All were measured on ``top-route-28`` with ``slice-route-7``.
+own limits. All were measured on ``top-route-41`` with ``slice-route-7``.
 
 .. list-table::
    :header-rows: 1
@@ -514,32 +514,27 @@ own limits. All were measured on ``top-route-28`` with ``slice-route-7``.
      - Figure
      - Run
    * - Slew
-     - 411 pins over the library's 0.32 ns at the slow corner (358 typical,
-       335 fast), worst 0.623 ns. Nearly all are fill pins of the west
-       slices, driven from the east strip's edge over 150 to 210 um of the
-       slices and channels, where no buffer can stand.
-     - sign-off of ``top-route-28``
-   * - Clock targets, slice-facing registers
-     - one fill register of row 1 at +43.4 ps from slice 2's leaves at the
-       slow corner against 41.7 ps, in both modes; the port registers pass
-       (worst -23.3 ps against 36.7 ps)
-     - ``make clock_targets``
-   * - Slice input hold budget
-     - at the fast corner an input of a slice changes 19.0 ps short of the
-       slices' hold budget of 33 ps after the mean arrival at the slice's
-       registers, in both modes. Hold into the slices read flat is met
-       (+0.016 ns), so the miss is in the budget that each slice's own
-       sign-off assumes.
-     - ``make flat_timing``
+     - 65 pins over the library's 0.32 ns at the slow corner (53 typical,
+       48 fast), worst 0.649 ns. 31 are cells of the far strip on nets from
+       an edge driver across the whole die, 270 um and more on M6 and M7
+       (the east strip's reset, table writes of the west slices' copies,
+       fill valids, scan links and test enables); 34 are fill pins of the
+       west slices,
+       driven from the east strip's edge over 150 to 210 um (worst
+       0.407 ns). No buffer can stand over the slices or in the channels.
+     - sign-off of ``top-route-41``
    * - Setup of the placed top
-     - -0.043 ns with ideal clocks, one end: slice 5's scan output through
-       the placement's buffers into a top scan segment. The routed top and
-       the sign-off meet setup.
+     - -0.064 ns with ideal clocks, two ends: slice 5's scan output through
+       the placement's buffers into a top scan segment, and ``axi_arready``
+       into the AXI read port's outstanding count (-0.006 ns). The routed
+       top and the sign-off meet setup.
      - ``make report`` on the placed top
 
-The same sign-off run passes setup (+0.0078 ns at the slow corner), hold
-(+0.0069 ns at the fast corner), the port skew (24.3 ps against 41.65 ps)
-and every group but ``electrical`` (``SIGNOFF OPEN``, 28 passed).
+The same sign-off run passes setup (+0.0064 ns at the slow corner), hold
+(+0.0069 ns at the fast corner), the port skew (24.5 ps against 41.65 ps)
+and every group but ``electrical`` (``SIGNOFF OPEN``, 28 passed). The flat
+timing with the slices' hold budget and the clock targets, open on
+``top-route-28``, pass on ``top-route-41``.
 
 Hand-off views
 --------------
