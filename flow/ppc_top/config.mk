@@ -67,6 +67,17 @@ export PPC_SHARED_CROSSING ?= 1
 export PPC_CROSSING_SPREAD ?= 0.1
 # nets from an edge driver to the other strip on these layers alone
 export PPC_STRIP_LAYERS ?= M6-M7
+# spacing rules (layer and um pairs) for the strip-to-strip nets and for the
+# nets from an edge driver to slice pins (net_layers.tcl, which gives the runs
+# that judged these and the three below)
+export PPC_STRIP_SPACING ?= M6 0.096 M7 0.096
+export PPC_CROSSING_SPACING ?=
+# layers of the nets from an edge driver to slice pins, and the edge drivers' cell
+# (crossing_drivers.tcl)
+export PPC_CROSSING_LAYERS ?=
+export PPC_CROSSING_CELL ?=
+# routing layers kept out of the channels and margins between the strips
+export PPC_CHANNEL_BLOCK_LAYERS ?=
 export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
 
 # clock tree: our own trunk from the south pin up both strips to a tap at every
@@ -97,5 +108,14 @@ export PPC_ROUTE_HOLD_MARGIN = 0.01
 export PPC_ROUTE_SETUP_MARGIN = 0.015
 export PPC_TRIM_GUARD = 0.003
 export PPC_TRIM_STEP = 0.012
+# slew after routing: drivers of nets over the limit less the margin (ns) take
+# this cell; empty leaves them
+export PPC_SLEW_ECO_CELL ?= BUFx16f_ASAP7_75t_SL
+export PPC_SLEW_ECO_MARGIN ?= 0.03
+# then rounds in which nets over the limit less their margin (ns) are routed
+# again on these layers
+export PPC_SLEW_REROUTE_ROUNDS ?= 8
+export PPC_SLEW_REROUTE_MARGIN ?= 0.01
+export PPC_SLEW_REROUTE_LAYERS ?= M4-M7
 export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
 export PPC_MAX_LAYER = $(MAX_ROUTING_LAYER)

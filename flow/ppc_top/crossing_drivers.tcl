@@ -12,7 +12,13 @@ set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
 set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 source $::env(PPC_TOP_DIR)/geometry.tcl
 
+# The edge drivers are BUFx6f, or the cell that PPC_CROSSING_CELL names.
+# top-route-48, with BUFx12f_SL, was stopped, and the flow leaves it unset: the
+# stronger buffer goes in after routing, on the nets that need it (route_eco.tcl).
 set crossing_master BUFx6f_ASAP7_75t_L
+if {[info exists ::env(PPC_CROSSING_CELL)] && $::env(PPC_CROSSING_CELL) ne ""} {
+    set crossing_master $::env(PPC_CROSSING_CELL)
+}
 set west_edge [expr {[lindex $column_x 0] - $slice_halo}]
 set east_edge [expr {[lindex $column_x 1] + $slice_width + $slice_halo}]
 set middle [expr {($west_edge + $east_edge) / 2}]
