@@ -194,10 +194,13 @@ their plusargs and cases by the name that the bench prints for them.
      - Channels stay plain; every strip net that reaches the far half gets a
        buffer at its own strip's edge, kept from repair, one for both slices
        of a row where they share the bus, spread over a band of the strip;
-       nets between the strips keep to M6 and M7; the slice's outputs are
-       sized for 60 fF.
+       nets between the strips keep to M6 and M7 with the next track free
+       on each side; after routing, the nets near the limit take the
+       strongest buffer as driver and are routed again in rounds; the
+       slice's outputs are sized for 60 fF.
      - The top floorplan check (channels of 9.72 and 8.10 um, no rows);
-       the sign-off's ``electrical`` on ``top-route-41``: 65 pins still
-       over 0.32 ns (411 on ``top-route-28``, 1,081 on ``top-route-26``),
-       31 on nets between the strips and 34 fill pins of the west slices
-       (open in ``signoff/pending``).
+       the sign-off's ``electrical`` on ``top-route-52``: 4 pins still
+       over 0.32 ns, worst 0.366 ns (65 on ``top-route-41``, 411 on
+       ``top-route-28``, 1,081 on ``top-route-26``), two on nets between
+       the strips made by repair buffers and two fill pins of the west
+       slices (open in ``signoff/pending``).

@@ -12,14 +12,14 @@ memory port. What the ports do is given in the interface document
 (*Interface of the pyramid patch cache*), and how the block is built in the
 specification.
 
-Every figure below was measured on the routed top of ``top-route-41`` with the
+Every figure below was measured on the routed top of ``top-route-52`` with the
 slices of ``slice-route-7`` (revision A), unless its row names another run.
 Revision B is the slice of ``slice-revb-eco-8`` in the same top (see
 Revisions). Where a figure comes from a sign-off run, the run is named with
 the layout that it judged.
 
-The block is not signed off. The sign-off of ``top-route-41`` fails only on
-slew, on 65 pins, as the section Open items gives. The views that chip integration
+The block is not signed off. The sign-off of ``top-route-52`` fails only on
+slew, on 4 pins, as the section Open items gives. The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -29,8 +29,8 @@ Pins
 Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has no signal pin. Coordinates are
 the pin centres in um from the block's origin, read from the routed DEF of
-``top-route-26``; the pins of ``top-route-28`` and ``top-route-41`` are the
-same (their DEFs place every pin alike).
+``top-route-26``; the pins of ``top-route-28``, ``top-route-41`` and
+``top-route-52`` are the same (their DEFs place every pin alike).
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,7 @@ drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
 the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
-that ``make handoff`` wrote for ``top-route-41``. Each register counts with
+that ``make handoff`` wrote for ``top-route-52``. Each register counts with
 the middle of its early and late arrival for the mean; the latest register
 and the slice pins are given with their late arrival, the slice pins from
 early to late.
@@ -186,54 +186,54 @@ early to late.
      - Slice clock pins
    * - ``clk``
      - slow
-     - 407 ps
-     - 462 ps
-     - 133 to 175 ps
+     - 406 ps
+     - 460 ps
+     - 136 to 172 ps
    * - ``clk``
      - typical
      - 304 ps
-     - 347 ps
-     - 102 to 142 ps
+     - 345 ps
+     - 105 to 138 ps
    * - ``clk``
      - fast
-     - 245 ps
-     - 282 ps
-     - 85 to 122 ps
+     - 244 ps
+     - 280 ps
+     - 88 to 119 ps
    * - ``clk_cfg``
      - slow
-     - 77 ps
-     - 94 ps
+     - 76 ps
+     - 93 ps
      - none
    * - ``clk_cfg``
      - typical
      - 56 ps
-     - 69 ps
+     - 68 ps
      - none
    * - ``clk_cfg``
      - fast
-     - 45 ps
+     - 44 ps
      - 54 ps
      - none
 
 The port budgets count from the mean as the constraints see it, with the
 ``BUFx4`` in front of the pin. With that driver the sign-off of
-``top-route-41`` reads the top's registers of ``clk`` at 450.3 to 503.4 ps
-(mean 478.8 ps) at the slow corner, 326.6 to 372.8 ps (mean 350.6 ps) at the
-typical corner and 257.2 to 299.8 ps (mean 278.6 ps) at the fast corner.
+``top-route-52`` reads the top's registers of ``clk`` at 442.3 to 493.5 ps
+(mean 469.9 ps) at the slow corner, 319.7 to 364.9 ps (mean 343.3 ps) at the
+typical corner and 251.3 to 293.2 ps (mean 272.5 ps) at the fast corner.
 With the chip's own clock driver in its place, the mean and the budgets move
 by the difference between that driver and a ``BUFx4`` into 41 fF.
 
 At every corner the earliest register of ``clk`` in the sign-off is in lane
-0's return FIFO (west strip, south row), and the latest in the miss FIFO of
-slice 5 (east strip). Inside a
+0's return FIFO (west strip, south row), and the latest a fill register of
+row 1's repeater (east strip). Inside a
 slice the clock takes about another 244 ps (slow), 183 ps (typical) or
 148 ps (fast) from its pin to the mean of its registers, with a ``BUFx4``
 driving the pin (the slice's sign-off on ``slice-route-7``).
 
 Read flat with the constraints' drivers (``make clock_targets`` on
-``top-route-41`` and ``slice-route-7``), the slices' leaves lie at 451 to
-478 ps at the slow corner and 264 to 287 ps at the fast corner, and the
-strips' registers that face a slice lie within 38.3 ps of that slice's
+``top-route-52`` and ``slice-route-7``), the slices' leaves lie at 456 to
+475 ps at the slow corner and 267 to 287 ps at the fast corner, and the
+strips' registers that face a slice lie within 32.2 ps of that slice's
 leaves. The timing views carry the
 block's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 each clock pin, and no source latency. The constraints add 25 ps of setup
@@ -283,7 +283,7 @@ output. The lengths below are those of the chain reports of both layouts.
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-41``, ``slice-route-7``)
+     - Flops (``top-route-52``, ``slice-route-7``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -307,7 +307,7 @@ Power
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
 are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
 VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
-from ``top-route-41`` also list the ends of the 2.0 um M8 straps on the east
+from ``top-route-52`` also list the ends of the 2.0 um M8 straps on the east
 and west edges as pins, slivers of 0.04 um that the chip should not join. The
 sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
 34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
@@ -325,7 +325,7 @@ the pad layer above M9 is left to the chip.
    * - Whole block
      - 211.5 mW
      - 302.2 mA, 7.4 mA for each VDD pad
-     - sign-off of ``top-route-41``
+     - sign-off of ``top-route-52``
    * - One slice
      - 32.87 mW
      - 47.0 mA
@@ -333,7 +333,7 @@ the pad layer above M9 is left to the chip.
    * - Top logic without the slices
      - 14.30 mW
      - 20.4 mA
-     - sign-off of ``top-route-41``
+     - sign-off of ``top-route-52``
    * - One slice at an activity of 0.2 a cycle
      - 39.34 mW
      - 56.2 mA
@@ -359,19 +359,19 @@ slice takes 1.0% and the top 2.0%.
      - 1.0%
      - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
        slice's M5 pins
-     - ``make flat_ir`` on ``top-route-41`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-52`` and ``slice-route-7``
    * - Top
      - 2.0%
      - 1.18% VDD (at ``u_slice5``), 1.34% VSS (at ``u_slice3``)
-     - sign-off of ``top-route-41``
+     - sign-off of ``top-route-52``
    * - Top, the project's own check
      - 2.0%
      - 1.43% VDD, 1.61% VSS
-     - ``make flat_ir`` on ``top-route-41``
+     - ``make flat_ir`` on ``top-route-52``
    * - Sum at the worst SRAM
      - 3.0%
      - 1.84% (VSS) in the own check
-     - ``make flat_ir`` on ``top-route-41`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-52`` and ``slice-route-7``
 
 The sum at each SRAM was not measured with the sign-off's top figure. Adding
 the worst figures of the two levels gives at most 2.12% (VSS, 1.34% and
@@ -471,9 +471,9 @@ unchanged.
        ``build/revb/so_ir``)
    * - Timing, power and drop of the top
      - as in this document
-     - setup +0.0064 ns, hold +0.0069 ns, 211.8 mW, drop 1.18% (VDD) and
-       1.34% (VSS); slew open on the same 65 pins as revision A (the
-       sign-off of ``ppc_top_revb`` on ``top-route-41``, ``SIGNOFF OPEN``,
+     - setup +0.0023 ns, hold +0.0052 ns, 211.8 mW, drop 1.18% (VDD) and
+       1.34% (VSS); slew open on the same 4 pins as revision A (the
+       sign-off of ``ppc_top_revb`` on ``top-route-52``, ``SIGNOFF OPEN``,
        28 passed)
 
 The sign-off groups that ran on revision B are listed in its run record.
@@ -505,7 +505,7 @@ Open items
 ----------
 
 These stand in ``signoff/pending``, each a miss of the block against its
-own limits. All were measured on ``top-route-41`` with ``slice-route-7``.
+own limits. All were measured on ``top-route-52`` with ``slice-route-7``.
 
 .. list-table::
    :header-rows: 1
@@ -514,27 +514,27 @@ own limits. All were measured on ``top-route-41`` with ``slice-route-7``.
      - Figure
      - Run
    * - Slew
-     - 65 pins over the library's 0.32 ns at the slow corner (53 typical,
-       48 fast), worst 0.649 ns. 31 are cells of the far strip on nets from
-       an edge driver across the whole die, 270 um and more on M6 and M7
-       (the east strip's reset, table writes of the west slices' copies,
-       fill valids, scan links and test enables); 34 are fill pins of the
-       west slices,
-       driven from the east strip's edge over 150 to 210 um (worst
-       0.407 ns). No buffer can stand over the slices or in the channels.
-     - sign-off of ``top-route-41``
+     - 4 pins over the library's 0.32 ns at each corner, worst 0.366 ns at
+       the slow corner. Two are nets between the strips that repair buffers
+       made (slice 1's output to the west strip, 0.363 ns; the scan enable
+       to the east strip's table clock gates, 0.361 ns); two are fill pins
+       of the west slices driven from the east strip's edge
+       (``u_slice2/fill_data[32]`` 0.366 ns, ``u_slice4/fill_data[69]``
+       0.328 ns). No buffer can stand over the slices or in the channels.
+     - sign-off of ``top-route-52``
    * - Setup of the placed top
-     - -0.064 ns with ideal clocks, two ends: slice 5's scan output through
+     - -0.064 ns with ideal clocks (``top-route-41``, whose placement
+       ``top-route-52`` keeps), two ends: slice 5's scan output through
        the placement's buffers into a top scan segment, and ``axi_arready``
        into the AXI read port's outstanding count (-0.006 ns). The routed
        top and the sign-off meet setup.
      - ``make report`` on the placed top
 
-The same sign-off run passes setup (+0.0064 ns at the slow corner), hold
-(+0.0069 ns at the fast corner), the port skew (24.5 ps against 41.65 ps)
+The same sign-off run passes setup (+0.0023 ns at the slow corner), hold
+(+0.0052 ns at the fast corner), the port skew (23.0 ps against 41.65 ps)
 and every group but ``electrical`` (``SIGNOFF OPEN``, 28 passed). The flat
 timing with the slices' hold budget and the clock targets, open on
-``top-route-28``, pass on ``top-route-41``.
+``top-route-28``, pass on ``top-route-41`` and ``top-route-52``.
 
 Hand-off views
 --------------

@@ -617,9 +617,19 @@ drivers of row 2 crowded the strip's north-east corner. The nets from an
 edge driver to cells of the other strip (221 in ``top-route-41``) run 270 um
 or more, and keep to M6 and M7. The west slices' fill pins still sit 150 to
 210 um from the east strip's edge drivers, and the router lengthens some of
-those wires round others at the row's north edge; 69 pins miss the
-library's slew limit in the flow's extraction of ``top-route-41`` (listed
-in the open items).
+those wires round others at the row's north edge; 69 pins missed the
+library's slew limit in the flow's extraction of ``top-route-41``.
+
+Slew on these nets comes from coupling and detours more than from length:
+a 265 um strip-to-strip net on M6 beside free tracks carried 25 fF and
+0.12 ns of slew, one between full tracks 81 fF and 0.65 ns (sign-off
+parasitics of ``top-route-41``). The strip-to-strip nets therefore take a
+rule that keeps the next M6 and M7 track free on each side. After detailed
+routing, each net over 0.29 ns at the slow corner whose driver is a buffer
+takes a BUFx16f_SL, ahead of the hold repair, and up to eight rounds route
+the nets still over 0.31 ns again on M4 to M7, away from M2 (46 Ohm/um
+against 12 on M6). On ``top-route-52`` this left 4 pins over the limit in
+the sign-off, worst 0.366 ns (listed in the open items).
 
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the

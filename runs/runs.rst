@@ -782,3 +782,102 @@ placed design (macros and slices excluded).
      - 164
      - not kept
      - ``top_closure.rst``
+   * - ``top-route-45``
+     - see its record
+     - top, as top-route-41 with a spacing rule on the strip-to-strip nets
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-46``
+     - see its record
+     - top, as top-route-45 with a spacing rule on every crossing net to slice pins
+     - detailed route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 1
+     - 62,654
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-47``
+     - see its record
+     - top, as top-route-45 with the crossing nets to slice pins on M3 to M7
+     - GDS
+     - -0.006
+     - -0.012
+     - +0.007
+     - 48
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-48``
+     - see its record
+     - top, as top-route-47 with BUFx12f_SL edge drivers
+     - detailed route (stopped)
+     - not judged
+     - not judged
+     - not judged
+     - 60
+     - 54
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-49``
+     - see its record
+     - top, as top-route-41 with stronger drivers after routing
+     - GDS
+     - +0.010
+     - 0.000
+     - +0.006
+     - 272
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-50``
+     - see its record
+     - top, as top-route-45 with stronger drivers after routing
+     - GDS
+     - +0.005
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-51``
+     - see its record
+     - top, as top-route-49 with M2 kept out of the channels and margins
+     - GDS
+     - +0.001
+     - 0.000
+     - +0.007
+     - 1,899
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-52``
+     - 807db2c
+     - top, as top-route-45 with stronger drivers and eight rerouting rounds after routing
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-53``
+     - see its record
+     - top, as top-route-52 with rerouting rounds at 0.305 ns that also swap drivers and space strip nets
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``

@@ -371,19 +371,129 @@ against 41.7 ps, slice 0 at the slow corner, ``make clock_targets``), so
 the rows ``flat_hold_budget_fast``, ``flat_shift_hold_budget_fast`` and
 ``clock_targets(_shift)_facing`` left ``signoff/pending``.
 
+Coupling, stronger drivers and rerouting
+----------------------------------------
+
+The slew of a long net is set by its wire's resistance and capacitance, and
+on ``top-route-41`` these came far more from the route than from the length.
+Read in the sign-off's parasitics (slow corner), two strip-to-strip nets of
+about the same length differ by a factor of five:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire
+     - R (kOhm)
+     - C (fF)
+     - Slew (ns)
+   * - ``crossing_16_net12379`` (scan, BUFx12)
+     - 265 um, all M6, free tracks beside it
+     - 3.30
+     - 24.6
+     - 0.120
+   * - ``crossing_1789_net14152`` (fill data, BUFx12)
+     - 318 um, 268 on M6 and 51 on M7, between full tracks
+     - 5.97
+     - 81.2
+     - 0.649
+
+The west slices' fill nets that miss take M2 in the channels and the margin
+north of the top row (up to 92 um of it, at 46 Ohm/um against 12 on M6).
+
+* ``top-route-45`` gave the 221 strip-to-strip nets a rule that keeps the
+  next track free on each side (M6 and M7 at 0.096 um,
+  ``PPC_STRIP_SPACING``). Global routing overflowed by 308, detailed
+  routing closed, and the strip-to-strip nets fell to a worst of 0.41 ns in
+  the flow's extraction; the fill pins of slice 4, the top row's west slice,
+  took their place (91 pins over the limit, 32 of slice 4).
+* ``top-route-46`` gave the same rule on M6 to every net from an edge driver
+  to slice pins (about 1,800). Detailed routing started at 158,586
+  violations and stood at 62,654 after its first round; it was stopped.
+* ``top-route-47`` held the nets to slice pins to M3 to M7 as well: they
+  routed clean after 20 rounds, but went round each other, 413 pins over the
+  limit (up to 0.92 ns) and setup -5.6 ps. ``top-route-48``, the same with
+  BUFx12f_SL edge drivers, was stopped in its last routing.
+* ``top-route-51`` kept M2 out of the channels and margins between the
+  strips by routing obstructions (``PPC_CHANNEL_BLOCK_LAYERS``): overflow
+  1,899 and 109 pins over the limit.
+
+ECOs on the routed database of ``top-route-41``, read in the flow's
+extraction:
+
+* the 141 nets over 0.30 ns rerouted on M6 and M7: 124 pins over the limit,
+  since the fill nets of slice 4 then took 90 to 148 um of M7 to reach their
+  pins;
+* the same nets at 0.16 um on M6 and M7, a width of the layers' table:
+  detailed routing started at 243,722 violations and left 45,109;
+* the same nets with a spacing of three times the layers' own on M4 to M7:
+  the far-strip nets fell to 0.40 ns, but the neighbours pushed aside went
+  over, 172 pins in all;
+* the drivers of the nets over the limit swapped for BUFx16f_SL with the
+  wires held: 69 pins to 49.
+
+The flow now takes both of the last two steps on the routed design
+(``flow/ppc_top/route_eco.tcl``). Ahead of the hold repair, the driver of
+every net over 0.29 ns that is a buffer becomes a BUFx16f_SL
+(``PPC_SLEW_ECO_CELL``, ``PPC_SLEW_ECO_MARGIN``). After the last routing, in
+up to eight rounds, each net still over 0.31 ns loses its wires and is routed
+again on M4 to M7 (``PPC_SLEW_REROUTE_ROUNDS``, ``PPC_SLEW_REROUTE_MARGIN``,
+``PPC_SLEW_REROUTE_LAYERS``). ``top-route-49`` took the driver swap alone on
+the routing of ``top-route-41`` (53 pins, worst 0.595 ns), ``top-route-50``
+on that of ``top-route-45`` (55 pins, worst 0.402 ns). Rerouted by hand on
+the routed design of ``top-route-50``, the rounds left 32, 16, 12, 10 and 9
+pins over the limit, each with no router violation, setup at +4.2 to +4.5 ps
+and hold at +1.0 to +1.2 ps. On that of ``top-route-49`` the first round left
+41, but the worst far-strip net rose to 0.664 ns: without the spacing rule,
+rerouting does not mend the strip-to-strip nets.
+
+``top-route-52`` is the flow at commit 807db2c, built in the working
+checkout from the placement and tree of ``top-route-41``: the spacing rule on
+the strip-to-strip nets, 168 drivers swapped for BUFx16f_SL (187 pins over
+0.29 ns) and eight rerouting rounds (67, 33, 15, 12, 8, 7, 7 and 7 nets over
+0.31 ns). The flow's extraction then reads 7 pins over the limit (worst
+0.365 ns), setup +0.004 ns and hold +0.001 ns at the fast corner. Its
+sign-off is ``SIGNOFF OPEN`` with ``electrical`` alone open, on 4 pins at
+each corner::
+
+    u_slice2/fill_data[32]   limit 0.3199   slew 0.3662   fill, west slice of row 1
+    load_slew32563/A         limit 0.3200   slew 0.3629   slice 1's output to the west strip
+    rebuffer8453/A           limit 0.3200   slew 0.3607   scan enable to the east strip's gates
+    u_slice4/fill_data[69]   limit 0.3196   slew 0.3276   fill, west slice of row 2
+
+Setup +0.0023 ns, hold +0.0052 ns, port skew 23.0 ps, drop 1.18% and
+1.34%, 211.5 mW and 10,520 um2 of cells; all other groups pass. Two of the
+four are strip-to-strip nets that repair buffers made after the spacing
+rule was given (they carry no ``crossing_`` name). Of the two fill pins, the
+rounds did not bring down ``u_slice2/fill_data[32]`` (0.365 ns in the flow's
+extraction as well), and the flow's extraction read ``u_slice4/fill_data[69]``
+under the rounds' 0.31 ns where the sign-off's reads 0.328 ns.
+
+``top-route-53`` tried the rounds at 0.305 ns, with the net's driver swapped
+for BUFx16f_SL in each round and the spacing rule and the strip layers given
+to any rerouted net with cells in both strips. The flow's extraction read 1
+pin over the limit; a sign-off run of ``electrical`` and ``slack`` alone
+(``--only``) read 3 at the slow corner (``rebuffer8453/A`` 0.354 ns,
+``u_slice2/fill_data[99]`` 0.343 ns, ``u_slice4/fill_data[69]`` 0.325 ns)
+and setup and hold met. The gain of one pin did not pay for a second whole
+sign-off of both revisions in this round, so the flow stays at
+``top-route-52``.
+
 Open
 ----
 
-The top of ``top-route-41`` misses only the library's slew limit, on 65
-pins at the slow corner (the record of its sign-off is in the README).
-Setup, hold, the port skew, the flat timing with the slices' hold budget
-and the clock targets pass. 31 of the pins are cells of the far strip on
-nets from an edge driver across the whole die, 270 um and more on M6 and
-M7; 34 are fill pins of the west slices, 150 to 210 um from the east strip,
-whose wires the router lengthens round the others at the row's north edge.
-No buffer can stand between. What is left is a change of the plan rather
-than of the layout: the slice's fill pins nearer the channel between the
-columns (a new slice layout), repeater rows in that channel, which the plan
-keeps plain, or the units whose nets cross between the strips (the reset
-synchronizer of the east strip's registers, the table write copies of the
-west slices) moved by RTL to the strip that they serve.
+The top of ``top-route-52`` misses only the library's slew limit, on 4
+pins at each corner (the record of its sign-off is in the README). Setup,
+hold, the port skew, the flat timing with the slices' hold budget and the
+clock targets pass. Of the 65 pins of ``top-route-41``, the spacing rule
+took the strip-to-strip nets below the limit, and the stronger drivers and
+the rerouting rounds the fill pins of the west slices but two. What is left:
+two strip-to-strip nets that repair buffers made after the rule was given
+(a rule for every net with cells in both strips, given again after the last
+repair, is the next step; ``top-route-53`` gave it in the rounds and left
+one of them at 0.354 ns), and two fill pins within 0.05 ns of the limit: one
+that the rounds did not mend, and one that the flow's extraction reads under
+the rounds' threshold and the sign-off's over the limit. The plan changes named before (the slice's fill pins nearer
+the channel between the columns, repeater rows in that channel, or the
+units whose nets cross between the strips moved by RTL to the strip that
+they serve) would remove the cause rather than the symptom.
