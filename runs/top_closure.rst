@@ -477,7 +477,8 @@ pin over the limit; a sign-off run of ``electrical`` and ``slack`` alone
 ``u_slice2/fill_data[99]`` 0.343 ns, ``u_slice4/fill_data[69]`` 0.325 ns)
 and setup and hold met. The gain of one pin did not pay for a second whole
 sign-off of both revisions in this round, so the flow stays at
-``top-route-52``.
+``top-route-52``. A CI dry run from a clean clone of commit a539519 rebuilt
+the top, and its routed DEF is identical to that of ``top-route-52``.
 
 Open
 ----
