@@ -115,7 +115,16 @@ export PPC_SLEW_ECO_MARGIN ?= 0.03
 # then rounds in which nets over the limit less their margin (ns) are routed
 # again on these layers
 export PPC_SLEW_REROUTE_ROUNDS ?= 8
-export PPC_SLEW_REROUTE_MARGIN ?= 0.01
+export PPC_SLEW_REROUTE_MARGIN ?= 0.02
 export PPC_SLEW_REROUTE_LAYERS ?= M4-M7
+# spacing rule (layer and um pairs) for a net rerouted a second time; empty
+# leaves none
+export PPC_SLEW_REROUTE_SPACING ?=
+# nets from an edge driver to two slices' pins that are still over the limit
+# less the margin after the rounds: the far pin takes a driver of its own
+export PPC_SLEW_SPLIT ?= 1
+# slew after routing is judged on OpenROAD's extraction, which the sign-off
+# runs; empty judges it on the router's own (route_eco.tcl)
+export PPC_OPEN_RC_EXE ?= openroad
 export PPC_MIN_LAYER = $(MIN_ROUTING_LAYER)
 export PPC_MAX_LAYER = $(MAX_ROUTING_LAYER)

@@ -15,47 +15,88 @@ set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 
-# Slew. The nets that cross a slice carry no repair buffer (none can stand over
-# a slice or in a channel), so a net over the slew limit at the slow corner on
-# the extracted wires, less PPC_SLEW_ECO_MARGIN, takes PPC_SLEW_ECO_CELL as its
-# driver, where that is a buffer. BUFx16f_ASAP7_75t_SL took 69 such pins of
-# top-route-41 to 49, with the wires held. This comes ahead of the hold repair,
-# which then sees the faster drivers.
-if {[info exists ::env(PPC_SLEW_ECO_CELL)] && $::env(PPC_SLEW_ECO_CELL) ne ""} {
-    # the SDC's units are ps
-    set slew_limit [expr {(0.32 - $::env(PPC_SLEW_ECO_MARGIN)) * 1000}]
-    # A limit on the design for this report alone: detailed routing writes no
-    # constraints, and the stages after it read those of global routing.
-    set_max_transition $slew_limit [current_design]
-    with_output_to_variable slew_report { report_check_types -max_slew -violators -corner slow }
+# Slew is judged on the wires as the sign-off extracts them. Its extractor,
+# OpenROAD's, keeps a straight wire as one resistor with the wire's coupling
+# capacitance at one end, where the router's own extraction splits the wire at
+# about 50 Ohm. On the routed top of top-route-52 the router's extraction read
+# rebuffer8453/A at 0.265 ns and u_slice4/fill_data[69] at 0.280 ns; the
+# sign-off read 0.361 and 0.328 ns, over the 0.32 ns limit, and the rounds
+# below never saw them. Where PPC_OPEN_RC_EXE names OpenROAD, the design is
+# written as DEF, extracted there by flow/common/open_rc.tcl with the kit's
+# rules and via resistances, and its SPEF read back; the same DEF then gives
+# the sign-off's SPEF byte for byte. Without it, the router's extraction serves.
+proc ppc_slew_parasitics {} {
+    if {![info exists ::env(PPC_OPEN_RC_EXE)] || $::env(PPC_OPEN_RC_EXE) eq ""} {
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        return
+    }
+    set def $::env(RESULTS_DIR)/5_2_open_rc.def
+    set spef $::env(RESULTS_DIR)/5_2_open_rc.spef
+    write_def $def
+    set lefs [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)]
+    exec env PPC_RC_LEFS=$lefs PPC_RC_DEF=$def PPC_RC_SPEF=$spef \
+        $::env(PPC_OPEN_RC_EXE) -no_splash -threads 1 -exit \
+        [file dirname $::env(PPC_TOP_DIR)]/common/open_rc.tcl >& $::env(LOG_DIR)/5_2_open_rc.log
+    read_spef $spef
+}
+
+# Pins over a slew limit in ps at the slow corner, on the parasitics read last.
+# The limit is set on the design for this report alone: detailed routing writes
+# no constraints, and the stages after it read those of global routing.
+proc ppc_slew_pins {limit} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable report { report_check_types -max_slew -violators -corner slow }
     set_max_transition 320 [current_design]
-    set slew_pins {}
-    foreach line [split $slew_report \n] {
+    set pins {}
+    foreach line [split $report \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            lappend slew_pins $name
+            lappend pins $name
         } elseif {[string match *VIOLATED* $line]} {
             error "slew report line not read: $line"
         }
     }
-    set slew_pins [lsort -unique $slew_pins]
-    set slew_drivers {}
-    foreach name $slew_pins {
-        set net [get_nets -of_objects [get_pins $name]]
-        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [lsort -unique $pins]
+}
+
+# The drivers of these nets that are buffers become PPC_SLEW_ECO_CELL; returns
+# how many changed.
+proc ppc_strong_drivers {nets} {
+    set resized 0
+    foreach name $nets {
+        foreach driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction==output"] {
             set inst [get_cells -of_objects $driver]
-            if {[string match BUF* [get_property $inst ref_name]]} {
-                dict set slew_drivers [get_full_name $inst] 1
+            set cell [get_property $inst ref_name]
+            if {[string match BUF* $cell] && $cell ne $::env(PPC_SLEW_ECO_CELL)} {
+                replace_cell $inst $::env(PPC_SLEW_ECO_CELL)
+                incr resized
             }
         }
     }
-    set resized 0
-    foreach name [dict keys $slew_drivers] {
-        set inst [get_cells $name]
-        if {[get_property $inst ref_name] eq $::env(PPC_SLEW_ECO_CELL)} continue
-        replace_cell $inst $::env(PPC_SLEW_ECO_CELL)
-        incr resized
-    }
+    return $resized
+}
+
+proc ppc_nets_of {pins} {
+    set nets {}
+    foreach name $pins { dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1 }
+    return [dict keys $nets]
+}
+
+# Slew. The nets that cross a slice carry no repair buffer (none can stand over
+# a slice or in a channel), so a net over the slew limit at the slow corner,
+# less PPC_SLEW_ECO_MARGIN, takes PPC_SLEW_ECO_CELL as its driver, where that
+# is a buffer. BUFx16f_ASAP7_75t_SL took 69 such pins of top-route-41 to 49,
+# with the wires held. This comes ahead of the hold repair, which then sees the
+# faster drivers on the router's own extraction.
+if {[info exists ::env(PPC_SLEW_ECO_CELL)] && $::env(PPC_SLEW_ECO_CELL) ne ""} {
+    # the SDC's units are ps
+    set slew_limit [expr {(0.32 - $::env(PPC_SLEW_ECO_MARGIN)) * 1000}]
+    ppc_slew_parasitics
+    set slew_pins [ppc_slew_pins $slew_limit]
+    set resized [ppc_strong_drivers [ppc_nets_of $slew_pins]]
     puts "slew: [llength $slew_pins] pins over [format %.0f $slew_limit] ps, $resized drivers now $::env(PPC_SLEW_ECO_CELL)"
+    if {[info exists ::env(PPC_OPEN_RC_EXE)] && $::env(PPC_OPEN_RC_EXE) ne ""} {
+        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    }
 }
 
 # Hold buffers that the routed design does not need. The repair after the tree
@@ -118,40 +159,161 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
     -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 
-# Slew, in rounds on the routed design. A net still over the slew limit less
-# PPC_SLEW_REROUTE_MARGIN at the slow corner loses its wires and is routed again on
-# PPC_SLEW_REROUTE_LAYERS, away from M2 and M3 (46 and 36 Ohm/um against 12 on
-# M6), for up to PPC_SLEW_REROUTE_ROUNDS rounds. On the routed design of
-# top-route-50 the rounds took the pins over the limit from 55 to 32, 16, 12,
-# 10 and 9, with no router violation left after any of them.
-proc ppc_slew_nets {limit} {
-    set_max_transition $limit [current_design]
-    with_output_to_variable report { report_check_types -max_slew -violators -corner slow }
-    set_max_transition 320 [current_design]
-    set nets {}
-    foreach line [split $report \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
-            dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
-        } elseif {[string match *VIOLATED* $line]} {
-            error "slew report line not read: $line"
+# A net from an edge driver to the pins of two slices that is still over the
+# threshold after the rounds gives its pin farther from the driver a driver of
+# its own (PPC_SLEW_SPLIT): a PPC_SLEW_ECO_CELL beside the first, fed from the
+# first one's input, so that neither net carries the other's branch. Returns
+# the new buffer. On the routed design of top-route-57 this took three such
+# pins from 0.3175, 0.3202 and 0.3154 ns to 0.3106, 0.3033 and 0.3164 ns.
+proc ppc_split_far_pin {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    set driver NULL
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins $iterm
         }
     }
-    return [dict keys $nets]
+    if {$driver eq "NULL" || [llength $pins] < 2} { return "" }
+    set first [$driver getInst]
+    if {![string match BUF* [[$first getMaster] getName]]} { return "" }
+    set input [[$first findITerm A] getNet]
+    if {$input eq "NULL"} { return "" }
+    lassign [$first getLocation] x0 y0
+    set far NULL
+    set far_distance -1
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+        if {$distance > $far_distance} {
+            set far $iterm
+            set far_distance $distance
+        }
+    }
+    set master [[ord::get_db] findMaster $::env(PPC_SLEW_ECO_CELL)]
+    set base "slew_split_[$first getName]"
+    set inst [odb::dbInst_create $block $master $base]
+    set far_net [odb::dbNet_create $block ${base}_net]
+    # the edge drivers' nets are kept from the repair; the new ones are too
+    set touch_net [$net isDoNotTouch]
+    set touch_input [$input isDoNotTouch]
+    $net setDoNotTouch 0
+    $input setDoNotTouch 0
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $far_net
+    $far disconnect
+    $far connect $far_net
+    $net setDoNotTouch $touch_net
+    $input setDoNotTouch $touch_input
+    $far_net setDoNotTouch $touch_net
+    $inst setDoNotTouch [$first isDoNotTouch]
+    $inst setOrient [$first getOrient]
+    $inst setLocation $x0 $y0
+    $inst setPlacementStatus PLACED
+    foreach rule [list [$net getNonDefaultRule]] {
+        if {$rule ne "NULL"} { $far_net setNonDefaultRule $rule }
+    }
+    return $inst
+}
+
+# Slew, in rounds on the routed design. A net still over the slew limit less
+# PPC_SLEW_REROUTE_MARGIN at the slow corner loses its wires and is routed again,
+# for up to PPC_SLEW_REROUTE_ROUNDS rounds. Its driver, where that is a buffer,
+# becomes PPC_SLEW_ECO_CELL. A net with cells in both strips takes the strip
+# nets' spacing rule and layers (net_layers.tcl): repair buffers made two such
+# nets after the rule was given, and both missed the limit (top-route-52). Any
+# other net goes on PPC_SLEW_REROUTE_LAYERS, away from M2 and M3 (46 and 36
+# Ohm/um against 12 on M6). On top-route-58 the rounds took the nets over
+# 0.30 ns from 88 to 51, 21, 10, 8, 10, 9 and 5, with no router violation
+# left after any of them; at 0.31 ns (top-route-54) they stopped at 3 nets and
+# the sign-off read 2 pins over the limit.
+#
+# A net that is over the threshold again after it was routed again takes
+# PPC_SLEW_REROUTE_SPACING, pairs of layer and spacing in um, where that is
+# set: most of such a net's capacitance is coupling (28 of 40 fF for the net
+# of rebuffer8453/A on top-route-52, in the sign-off's extraction). With M4 to
+# M7 (top-route-55) or M6 and M7 (top-route-56) the spaced nets pushed their
+# neighbours over, the rounds did not converge, and the flow leaves it unset.
+
+# cells of a net on both sides of the die's middle
+proc ppc_both_strips {net middle} {
+    set sides {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict set sides [expr {[$box xMin] + [$box xMax] < 2 * $middle}] 1
+    }
+    expr {[dict size $sides] == 2}
 }
 if {[info exists ::env(PPC_SLEW_REROUTE_ROUNDS)] && $::env(PPC_SLEW_REROUTE_ROUNDS) > 0} {
     set slew_limit [expr {(0.32 - $::env(PPC_SLEW_REROUTE_MARGIN)) * 1000}]
     set block [ord::get_db_block]
-    for {set round 1} {$round <= $::env(PPC_SLEW_REROUTE_ROUNDS)} {incr round} {
-        extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-        set nets [ppc_slew_nets $slew_limit]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    set strip_rule [$block findNonDefaultRule ppc_strip_spacing]
+    set again_rule NULL
+    if {[info exists ::env(PPC_SLEW_REROUTE_SPACING)] && $::env(PPC_SLEW_REROUTE_SPACING) ne ""} {
+        create_ndr -name ppc_slew_spacing -spacing $::env(PPC_SLEW_REROUTE_SPACING)
+        set again_rule [$block findNonDefaultRule ppc_slew_spacing]
+    }
+    set rerouted {}
+    for {set round 1} {1} {incr round} {
+        ppc_slew_parasitics
+        set nets [ppc_nets_of [ppc_slew_pins $slew_limit]]
+        if {$round > $::env(PPC_SLEW_REROUTE_ROUNDS)} {
+            puts "slew after the rounds: [llength $nets] nets over [format %.0f $slew_limit] ps"
+            if {[info exists ::env(PPC_SLEW_SPLIT)] && $::env(PPC_SLEW_SPLIT) && [llength $nets]} {
+                global_route -start_incremental
+                set split {}
+                foreach name $nets {
+                    set inst [ppc_split_far_pin $name]
+                    if {$inst eq ""} continue
+                    set wire [[$block findNet $name] getWire]
+                    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                    lappend split $name [$inst getName]_net
+                }
+                global_connect
+                if {[llength $split]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $split }
+                puts "slew: [expr {[llength $split] / 2}] nets split at their far slice pin"
+                detailed_placement
+                global_route -end_incremental
+                detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
+                    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+                ppc_slew_parasitics
+                puts "slew after the split: [llength [ppc_nets_of [ppc_slew_pins $slew_limit]]] nets over [format %.0f $slew_limit] ps"
+            }
+            break
+        }
         puts "slew round $round: [llength $nets] nets over [format %.0f $slew_limit] ps"
         if {[llength $nets] == 0} break
         global_route -start_incremental
-        foreach name $nets {
-            set wire [[$block findNet $name] getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set resized 0
+        if {[info exists ::env(PPC_SLEW_ECO_CELL)] && $::env(PPC_SLEW_ECO_CELL) ne ""} {
+            set resized [ppc_strong_drivers $nets]
         }
-        set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $nets
+        set strip {}
+        set other {}
+        foreach name $nets {
+            set net [$block findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            if {[ppc_both_strips $net $middle]} {
+                if {$strip_rule ne "NULL"} { $net setNonDefaultRule $strip_rule }
+                lappend strip $name
+            } else {
+                if {$again_rule ne "NULL" && [dict exists $rerouted $name]} { $net setNonDefaultRule $again_rule }
+                lappend other $name
+            }
+            dict set rerouted $name 1
+        }
+        if {[llength $strip]} { set_net_routing -layers $::env(PPC_STRIP_LAYERS) $strip }
+        if {[llength $other]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $other }
+        puts "slew round $round: [llength $strip] of them between the strips, $resized drivers changed"
+        detailed_placement
         global_route -end_incremental
         detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
             -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
