@@ -15,6 +15,15 @@ set_propagated_clock [all_clocks]
 
 global_route -start_incremental
 
+# Ends an incremental routing step: cells that moved or changed size are
+# legalized, and the nets without wires are routed.
+proc ppc_route_changed {} {
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
+        -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+}
+
 # Slew is judged on the wires as the sign-off extracts them. Its extractor,
 # OpenROAD's, keeps a straight wire as one resistor with the wire's coupling
 # capacitance at one end, where the router's own extraction splits the wire at
@@ -153,11 +162,7 @@ repair_timing -hold -hold_margin $::env(PPC_ROUTE_HOLD_MARGIN) -setup_margin 0
 
 # The tracker pins' paths carry hold buffers, which setup repair must keep.
 repair_timing -setup -setup_margin $::env(PPC_ROUTE_SETUP_MARGIN) -skip_buffer_removal
-detailed_placement
-global_route -end_incremental
-
-detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+ppc_route_changed
 
 # A net from an edge driver to the pins of two slices that is still over the
 # threshold after the rounds gives its pin farther from the driver a driver of
@@ -279,10 +284,7 @@ if {[info exists ::env(PPC_SLEW_REROUTE_ROUNDS)] && $::env(PPC_SLEW_REROUTE_ROUN
                 global_connect
                 if {[llength $split]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $split }
                 puts "slew: [expr {[llength $split] / 2}] nets split at their far slice pin"
-                detailed_placement
-                global_route -end_incremental
-                detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
-                    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+                ppc_route_changed
                 ppc_slew_parasitics
                 puts "slew after the split: [llength [ppc_nets_of [ppc_slew_pins $slew_limit]]] nets over [format %.0f $slew_limit] ps"
             }
@@ -313,9 +315,6 @@ if {[info exists ::env(PPC_SLEW_REROUTE_ROUNDS)] && $::env(PPC_SLEW_REROUTE_ROUN
         if {[llength $strip]} { set_net_routing -layers $::env(PPC_STRIP_LAYERS) $strip }
         if {[llength $other]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $other }
         puts "slew round $round: [llength $strip] of them between the strips, $resized drivers changed"
-        detailed_placement
-        global_route -end_incremental
-        detailed_route -bottom_routing_layer $::env(PPC_MIN_LAYER) -top_routing_layer $::env(PPC_MAX_LAYER) \
-            -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+        ppc_route_changed
     }
 }
