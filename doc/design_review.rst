@@ -195,12 +195,13 @@ their plusargs and cases by the name that the bench prints for them.
        buffer at its own strip's edge, kept from repair, one for both slices
        of a row where they share the bus, spread over a band of the strip;
        nets between the strips keep to M6 and M7 with the next track free
-       on each side; after routing, the nets near the limit take the
-       strongest buffer as driver and are routed again in rounds; the
-       slice's outputs are sized for 60 fF.
+       on each side; after routing, the nets near the limit, read in the
+       sign-off's extraction, take the strongest buffer as driver and are
+       routed again in rounds; the slice's outputs are sized for 60 fF.
      - The top floorplan check (channels of 9.72 and 8.10 um, no rows);
-       the sign-off's ``electrical`` on ``top-route-52``: 4 pins still
-       over 0.32 ns, worst 0.366 ns (65 on ``top-route-41``, 411 on
-       ``top-route-28``, 1,081 on ``top-route-26``), two on nets between
-       the strips made by repair buffers and two fill pins of the west
-       slices (open in ``signoff/pending``).
+       the sign-off's ``electrical`` on ``top-route-58`` passes: no pin
+       over 0.32 ns, worst 0.3185 ns (4 pins on ``top-route-52``, 65 on
+       ``top-route-41``, 411 on ``top-route-28``, 1,081 on
+       ``top-route-26``), once the repair judged slew on the sign-off's
+       own extraction and gave the far slice pin of the nets still near
+       the limit a driver of its own.

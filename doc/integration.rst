@@ -12,14 +12,15 @@ memory port. What the ports do is given in the interface document
 (*Interface of the pyramid patch cache*), and how the block is built in the
 specification.
 
-Every figure below was measured on the routed top of ``top-route-52`` with the
+Every figure below was measured on the routed top of ``top-route-58`` with the
 slices of ``slice-route-7`` (revision A), unless its row names another run.
 Revision B is the slice of ``slice-revb-eco-8`` in the same top (see
 Revisions). Where a figure comes from a sign-off run, the run is named with
 the layout that it judged.
 
-The block is not signed off. The sign-off of ``top-route-52`` fails only on
-slew, on 4 pins, as the section Open items gives. The views that chip integration
+The top of revision A signs off: the sign-off of ``top-route-58`` is
+``SIGNOFF PASS``, 29 passed, and the section Open items gives what stays
+open outside it. The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -29,8 +30,9 @@ Pins
 Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has no signal pin. Coordinates are
 the pin centres in um from the block's origin, read from the routed DEF of
-``top-route-26``; the pins of ``top-route-28``, ``top-route-41`` and
-``top-route-52`` are the same (their DEFs place every pin alike).
+``top-route-26``; the pins of ``top-route-28``, ``top-route-41``,
+``top-route-52`` and ``top-route-58`` are the same (their DEFs place every
+pin alike).
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +173,7 @@ drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
 the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
-that ``make handoff`` wrote for ``top-route-52``. Each register counts with
+that ``make handoff`` wrote for ``top-route-58``. Each register counts with
 the middle of its early and late arrival for the mean; the latest register
 and the slice pins are given with their late arrival, the slice pins from
 early to late.
@@ -186,13 +188,13 @@ early to late.
      - Slice clock pins
    * - ``clk``
      - slow
-     - 406 ps
-     - 460 ps
-     - 136 to 172 ps
+     - 405 ps
+     - 457 ps
+     - 136 to 171 ps
    * - ``clk``
      - typical
-     - 304 ps
-     - 345 ps
+     - 303 ps
+     - 344 ps
      - 105 to 138 ps
    * - ``clk``
      - fast
@@ -217,9 +219,9 @@ early to late.
 
 The port budgets count from the mean as the constraints see it, with the
 ``BUFx4`` in front of the pin. With that driver the sign-off of
-``top-route-52`` reads the top's registers of ``clk`` at 442.3 to 493.5 ps
-(mean 469.9 ps) at the slow corner, 319.7 to 364.9 ps (mean 343.3 ps) at the
-typical corner and 251.3 to 293.2 ps (mean 272.5 ps) at the fast corner.
+``top-route-58`` reads the top's registers of ``clk`` at 442.3 to 493.1 ps
+(mean 469.6 ps) at the slow corner, 319.7 to 364.6 ps (mean 343.0 ps) at the
+typical corner and 251.3 to 293.0 ps (mean 272.3 ps) at the fast corner.
 With the chip's own clock driver in its place, the mean and the budgets move
 by the difference between that driver and a ``BUFx4`` into 41 fF.
 
@@ -231,9 +233,9 @@ slice the clock takes about another 244 ps (slow), 183 ps (typical) or
 driving the pin (the slice's sign-off on ``slice-route-7``).
 
 Read flat with the constraints' drivers (``make clock_targets`` on
-``top-route-52`` and ``slice-route-7``), the slices' leaves lie at 456 to
-475 ps at the slow corner and 267 to 287 ps at the fast corner, and the
-strips' registers that face a slice lie within 32.2 ps of that slice's
+``top-route-58`` and ``slice-route-7``), the slices' leaves lie at 456 to
+474 ps at the slow corner and 267 to 287 ps at the fast corner, and the
+strips' registers that face a slice lie within 31.2 ps of that slice's
 leaves. The timing views carry the
 block's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 each clock pin, and no source latency. The constraints add 25 ps of setup
@@ -283,7 +285,7 @@ output. The lengths below are those of the chain reports of both layouts.
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-52``, ``slice-route-7``)
+     - Flops (``top-route-58``, ``slice-route-7``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -307,7 +309,7 @@ Power
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
 are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
 VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
-from ``top-route-52`` also list the ends of the 2.0 um M8 straps on the east
+from ``top-route-58`` also list the ends of the 2.0 um M8 straps on the east
 and west edges as pins, slivers of 0.04 um that the chip should not join. The
 sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
 34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
@@ -325,15 +327,15 @@ the pad layer above M9 is left to the chip.
    * - Whole block
      - 211.5 mW
      - 302.2 mA, 7.4 mA for each VDD pad
-     - sign-off of ``top-route-52``
+     - sign-off of ``top-route-58``
    * - One slice
      - 32.87 mW
      - 47.0 mA
      - the slice's sign-off on ``slice-route-7``
    * - Top logic without the slices
-     - 14.30 mW
+     - 14.31 mW
      - 20.4 mA
-     - sign-off of ``top-route-52``
+     - sign-off of ``top-route-58``
    * - One slice at an activity of 0.2 a cycle
      - 39.34 mW
      - 56.2 mA
@@ -359,19 +361,19 @@ slice takes 1.0% and the top 2.0%.
      - 1.0%
      - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
        slice's M5 pins
-     - ``make flat_ir`` on ``top-route-52`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-58`` and ``slice-route-7``
    * - Top
      - 2.0%
      - 1.18% VDD (at ``u_slice5``), 1.34% VSS (at ``u_slice3``)
-     - sign-off of ``top-route-52``
+     - sign-off of ``top-route-58``
    * - Top, the project's own check
      - 2.0%
      - 1.43% VDD, 1.61% VSS
-     - ``make flat_ir`` on ``top-route-52``
+     - ``make flat_ir`` on ``top-route-58``
    * - Sum at the worst SRAM
      - 3.0%
      - 1.84% (VSS) in the own check
-     - ``make flat_ir`` on ``top-route-52`` and ``slice-route-7``
+     - ``make flat_ir`` on ``top-route-58`` and ``slice-route-7``
 
 The sum at each SRAM was not measured with the sign-off's top figure. Adding
 the worst figures of the two levels gives at most 2.12% (VSS, 1.34% and
@@ -471,10 +473,9 @@ unchanged.
        ``build/revb/so_ir``)
    * - Timing, power and drop of the top
      - as in this document
-     - setup +0.0023 ns, hold +0.0052 ns, 211.8 mW, drop 1.18% (VDD) and
-       1.34% (VSS); slew open on the same 4 pins as revision A (the
-       sign-off of ``ppc_top_revb`` on ``top-route-52``, ``SIGNOFF OPEN``,
-       28 passed)
+     - setup +0.0029 ns, hold +0.0053 ns, 211.8 mW, drop 1.18% (VDD) and
+       1.34% (VSS), worst slew 0.3185 ns as for revision A (the sign-off of
+       ``ppc_top_revb`` on ``top-route-58``, ``SIGNOFF PASS``, 29 passed)
 
 The sign-off groups that ran on revision B are listed in its run record.
 The hand-off of revision B (``make handoff_revb``) reads the sign-off folders
@@ -504,8 +505,9 @@ levels, since the kit has no layout of it, and the chip must supply one.
 Open items
 ----------
 
-These stand in ``signoff/pending``, each a miss of the block against its
-own limits. All were measured on ``top-route-52`` with ``slice-route-7``.
+These stand in ``signoff/pending``. Neither is a group of the sign-off,
+which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` with
+``slice-route-7``).
 
 .. list-table::
    :header-rows: 1
@@ -513,28 +515,25 @@ own limits. All were measured on ``top-route-52`` with ``slice-route-7``.
    * - Item
      - Figure
      - Run
-   * - Slew
-     - 4 pins over the library's 0.32 ns at each corner, worst 0.366 ns at
-       the slow corner. Two are nets between the strips that repair buffers
-       made (slice 1's output to the west strip, 0.363 ns; the scan enable
-       to the east strip's table clock gates, 0.361 ns); two are fill pins
-       of the west slices driven from the east strip's edge
-       (``u_slice2/fill_data[32]`` 0.366 ns, ``u_slice4/fill_data[69]``
-       0.328 ns). No buffer can stand over the slices or in the channels.
-     - sign-off of ``top-route-52``
    * - Setup of the placed top
      - -0.064 ns with ideal clocks (``top-route-41``, whose placement
-       ``top-route-52`` keeps), two ends: slice 5's scan output through
+       ``top-route-58`` keeps), two ends: slice 5's scan output through
        the placement's buffers into a top scan segment, and ``axi_arready``
        into the AXI read port's outstanding count (-0.006 ns). The routed
        top and the sign-off meet setup.
      - ``make report`` on the placed top
+   * - Equivalence of the routed top, by the project's own checker
+     - no answer: it finds no relation between the registers, since the
+       clock trunk copies clock gates; the placed netlist proves equal,
+       and the sign-off's equivalence passes on the routed top
+     - ``make equiv LEVEL=ppc_top`` on ``top-route-58``
 
-The same sign-off run passes setup (+0.0023 ns at the slow corner), hold
-(+0.0052 ns at the fast corner), the port skew (23.0 ps against 41.65 ps)
-and every group but ``electrical`` (``SIGNOFF OPEN``, 28 passed). The flat
-timing with the slices' hold budget and the clock targets, open on
-``top-route-28``, pass on ``top-route-41`` and ``top-route-52``.
+The sign-off of ``top-route-58`` passes setup (+0.0029 ns at the slow
+corner), hold (+0.0053 ns at the fast corner), the port skew (22.7 ps
+against 41.65 ps) and slew, with the worst pin 0.3185 ns against 0.32 ns, a
+margin of 1.5 ps. The flat timing with the slices' hold budget and the clock
+targets, open on ``top-route-28``, pass on ``top-route-41``,
+``top-route-52`` and ``top-route-58``.
 
 Hand-off views
 --------------

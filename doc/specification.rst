@@ -627,9 +627,15 @@ parasitics of ``top-route-41``). The strip-to-strip nets therefore take a
 rule that keeps the next M6 and M7 track free on each side. After detailed
 routing, each net over 0.29 ns at the slow corner whose driver is a buffer
 takes a BUFx16f_SL, ahead of the hold repair, and up to eight rounds route
-the nets still over 0.31 ns again on M4 to M7, away from M2 (46 Ohm/um
-against 12 on M6). On ``top-route-52`` this left 4 pins over the limit in
-the sign-off, worst 0.366 ns (listed in the open items).
+the nets still over 0.30 ns again on M4 to M7, away from M2 (46 Ohm/um
+against 12 on M6), with the driver swapped and, for a net between the
+strips, the strips' rule and layers. A net to two slices' pins still over
+0.30 ns after the rounds gives its far pin a driver of its own. Slew is
+judged there on the same extraction as the sign-off's (OpenROAD's), which
+keeps a straight wire as one resistor with its coupling at the far end and
+reads a long run up to 0.1 ns slower than the router's own. On
+``top-route-52``, judged on the router's extraction, 4 pins stayed over the
+limit in the sign-off; on ``top-route-58`` none does.
 
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the

@@ -881,3 +881,58 @@ placed design (macros and slices excluded).
      - 0
      - not kept
      - ``top_closure.rst``
+   * - ``top-route-54``
+     - see its record
+     - top, as top-route-52 with slew judged on OpenROAD's extraction and the rounds of top-route-53 at 0.31 ns
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-55``
+     - see its record
+     - top, as top-route-54 with nets rerouted twice spaced on M4 to M7
+     - stopped in its fifth rerouting round
+     - not reached
+     - not reached
+     - not reached
+     - 308
+     - 8,946 when stopped
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-56``
+     - see its record
+     - top, as top-route-54 with nets rerouted twice spaced on M6 and M7
+     - stopped in its last rerouting round
+     - not reached
+     - not reached
+     - not reached
+     - 308
+     - not reached
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-57``
+     - see its record
+     - top, as top-route-54 with the rounds at 0.30 ns
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``
+   * - ``top-route-58``
+     - 446cb91
+     - top, as top-route-57 with the far slice pin of each net still over 0.30 ns given its own driver
+     - GDS
+     - +0.004
+     - 0.000
+     - +0.001
+     - 308
+     - 0
+     - not kept
+     - ``top_closure.rst``

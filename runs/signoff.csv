@@ -35,32 +35,32 @@ ppc_slice_revb,wire_length_um,207488
 ppc_top,bench_hit_latency_cycles,13
 ppc_top,bench_quads_per_cycle,6
 ppc_top,bench_slice_quads_per_cycle,1
-ppc_top,cell_area_um2,10520.1
+ppc_top,cell_area_um2,10521.2
 ppc_top,core_area_um2,97296
 ppc_top,die_area_um2,100733
 ppc_top,excepted_endpoints,350
 ppc_top,exceptions,15
-ppc_top,hold_slack_ns,0.005159
+ppc_top,hold_slack_ns,0.005327
 ppc_top,max_delays_ns,0.833
 ppc_top,period_ns,0.833
-ppc_top,power_mw,211.516
-ppc_top,setup_slack_ns,0.002338
+ppc_top,power_mw,211.515
+ppc_top,setup_slack_ns,0.002872
 ppc_top,synth_cells,34679
 ppc_top,timed_endpoints,70538
-ppc_top,wire_length_um,918195
+ppc_top,wire_length_um,918995
 ppc_top_revb,bench_hit_latency_cycles,13
 ppc_top_revb,bench_quads_per_cycle,6
 ppc_top_revb,bench_slice_quads_per_cycle,1
-ppc_top_revb,cell_area_um2,10520.1
+ppc_top_revb,cell_area_um2,10521.2
 ppc_top_revb,core_area_um2,97296
 ppc_top_revb,die_area_um2,100733
 ppc_top_revb,excepted_endpoints,350
 ppc_top_revb,exceptions,15
-ppc_top_revb,hold_slack_ns,0.005159
+ppc_top_revb,hold_slack_ns,0.005327
 ppc_top_revb,max_delays_ns,0.833
 ppc_top_revb,period_ns,0.833
-ppc_top_revb,power_mw,211.797
-ppc_top_revb,setup_slack_ns,0.002338
+ppc_top_revb,power_mw,211.796
+ppc_top_revb,setup_slack_ns,0.002872
 ppc_top_revb,synth_cells,34679
 ppc_top_revb,timed_endpoints,70538
-ppc_top_revb,wire_length_um,918195
+ppc_top_revb,wire_length_um,918995

@@ -480,21 +480,122 @@ sign-off of both revisions in this round, so the flow stays at
 ``top-route-52``. A CI dry run from a clean clone of commit a539519 rebuilt
 the top, and its routed DEF is identical to that of ``top-route-52``.
 
+Slew as the sign-off extracts it
+--------------------------------
+
+The rerouting rounds of ``top-route-52`` judged slew on the router's own
+extraction, and two of the four pins that the sign-off failed were never
+over the rounds' threshold there. Timed in one session on the same routed
+database, the router's extraction and the sign-off's SPEF give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Router's extraction (ns)
+     - Sign-off's SPEF (ns)
+   * - ``u_slice2/fill_data[32]``
+     - 0.365
+     - 0.366
+   * - ``load_slew32563/A``
+     - 0.349
+     - 0.363
+   * - ``rebuffer8453/A``
+     - 0.265
+     - 0.361
+   * - ``u_slice4/fill_data[69]``
+     - 0.280
+     - 0.328
+
+Both carry about the same resistance and capacitance (the net of
+``rebuffer8453/A``: 5.17 kOhm and 40.4 fF against 5.19 kOhm and 39.7 fF),
+but they are shaped differently. The sign-off's extractor, OpenROAD's, keeps
+the net's 265 um straight run on M4 as one 4.08 kOhm resistor, with 27.7 fF
+(its ground capacitance and all its coupling) at the far end; the router's
+splits the run into resistors of about 50 Ohm with the capacitance spread
+along it. OpenROAD's extraction of the same DEF, with the kit's rules and via
+resistances (``flow/common/open_rc.tcl``), gave a SPEF byte-identical to the
+sign-off's, in 30 s. The route repair now judges slew on it
+(``PPC_OPEN_RC_EXE``): it writes DEF, extracts it there and reads the SPEF
+back, for the driver swap ahead of the hold repair and for every rerouting
+round. Hold and setup repair keep the router's extraction. The rounds also
+swap the drivers of the nets that they reroute, give the strip nets' spacing
+rule and layers to any rerouted net with cells in both strips (as
+``top-route-53`` did), and report the count left after the last round.
+
+All runs below start from the global routing of ``top-route-52`` (the
+placement and tree of ``top-route-41``); ``--only`` is a sign-off run of
+``electrical`` and ``slack`` on the run's final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against ``top-route-52``
+     - Nets over the threshold, by round
+     - Result
+   * - ``top-route-54``
+     - slew judged on OpenROAD's extraction; the rounds of ``top-route-53``
+       at 0.31 ns
+     - 64, 38, 14, 8, 5, 3, 3, 3
+     - ``--only``: 2 pins over at SS (``u_slice4/fill_data[84]`` 0.3276
+       ns, ``u_slice4/fill_data[92]`` 0.3233 ns), 1 at TT, none at FF;
+       setup +1.7 ps, hold +5.7 ps
+   * - ``top-route-55``
+     - as ``-54``, and a net rerouted a second time spaced on M4 to M7
+       (``PPC_SLEW_REROUTE_SPACING``)
+     - 64, 38, 43, 33, 60
+     - stopped: the spaced nets pushed their neighbours over, and detailed
+       routing stood at 8,946 violations in round 5
+   * - ``top-route-56``
+     - as ``-55``, spaced on M6 and M7 only
+     - 64, 38, 32, 26, 23, 25, 23, 25
+     - stopped in its last routing: no convergence
+   * - ``top-route-57``
+     - as ``-54``, rounds at 0.30 ns (``PPC_SLEW_REROUTE_MARGIN`` 0.02)
+     - 88, 51, 21, 10, 8, 10, 9, 5; 5 left after the last round
+     - ``--only``: 1 pin over at SS, ``u_slice2/fill_data[51]`` 0.3202 ns
+       against its 0.3198 ns; setup +2.9 ps, hold +5.3 ps
+   * - ``top-route-58``
+     - as ``-57``, and each net from an edge driver to two slices' pins
+       still over 0.30 ns after the rounds gives its far pin a driver of its
+       own (``PPC_SLEW_SPLIT``)
+     - as ``-57``; 3 nets split, 5 nets over 0.30 ns after the split
+     - ``--only``: no pin over at any corner in either mode; setup +2.9
+       ps, hold +5.3 ps
+
+On the routed database of ``top-route-57``, a trial of the split read in
+OpenROAD's extraction took ``u_slice2/fill_data[32]`` from 0.3175 to 0.3106
+ns, ``u_slice2/fill_data[51]`` from 0.3202 to 0.3033 ns and
+``u_slice4/fill_data[84]`` from 0.3154 to 0.3164 ns; the far pin's own net
+still carries the long run, so the split gains little, and the margin left
+at the limit is thin. The flow of ``top-route-58`` is committed as 446cb91, and
+``top-route-58`` is the top of release 1.4. The flow's routed report reads
+setup +0.004 ns and hold +0.001 ns at the fast corner, with no router
+violation.
+
+The whole sign-off of ``top-route-58`` is ``SIGNOFF PASS``, 29 passed
+(record in the README and ``signoff/excerpts.rst``): no pin over the slew
+limit at any corner, the worst ``rebuffer6543/A`` at 0.3185 ns against
+0.32 ns at the slow corner; setup +0.0029 ns, hold +0.0053 ns, port skew
+22.7 ps, drop 1.18% and 1.34%, 211.5 mW.
+
 Open
 ----
 
-The top of ``top-route-52`` misses only the library's slew limit, on 4
-pins at each corner (the record of its sign-off is in the README). Setup,
-hold, the port skew, the flat timing with the slices' hold budget and the
-clock targets pass. Of the 65 pins of ``top-route-41``, the spacing rule
-took the strip-to-strip nets below the limit, and the stronger drivers and
-the rerouting rounds the fill pins of the west slices but two. What is left:
-two strip-to-strip nets that repair buffers made after the rule was given
-(a rule for every net with cells in both strips, given again after the last
-repair, is the next step; ``top-route-53`` gave it in the rounds and left
-one of them at 0.354 ns), and two fill pins within 0.05 ns of the limit: one
-that the rounds did not mend, and one that the flow's extraction reads under
-the rounds' threshold and the sign-off's over the limit. The plan changes named before (the slice's fill pins nearer
-the channel between the columns, repeater rows in that channel, or the
-units whose nets cross between the strips moved by RTL to the strip that
-they serve) would remove the cause rather than the symptom.
+The top signs off. What stays open or thin:
+
+* The slew margin: the worst pin of ``top-route-58``, ``rebuffer6543/A``,
+  is 1.5 ps under the limit, and five nets stay over the rounds' 0.30 ns
+  after the split. A change of routing elsewhere on the top can take one of
+  them over again; the flow reads the same extraction as the sign-off and
+  reports the count (``slew after the split``), so it shows in the flow's
+  log before the sign-off runs. The plan changes named before (the
+  slice's fill pins nearer the channel between the columns, repeater rows in
+  that channel, or the units whose nets cross between the strips moved by
+  RTL to the strip that they serve) would remove the cause.
+* The placed top misses setup with ideal clocks by 0.064 ns (pending row
+  ``ppc_top_placed_setup``); the routed top meets it.
+* The project's own equivalence check of the routed top gives no answer
+  (pending row ``ppc_top_routed_equivalence``); the sign-off's equivalence
+  passes.
