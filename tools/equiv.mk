@@ -26,26 +26,44 @@ endif
 ifeq ($(LEVEL),ppc_top)
 EQUIV_CLOCKS = clk clk_cfg
 EQUIV_SCAN_OUTPUTS = scan_out scan_cfg_out
-EQUIV_OPTIONS = --cloned-gates --pending signoff/pending --pending-key ppc_top_routed_equivalence
+EQUIV_OPTIONS = --cloned-gates
 else
 EQUIV_CLOCKS = clk
 EQUIV_SCAN_OUTPUTS = scan_out
 endif
 EQUIV_SCAN_CELLS = SDF*
 
+# The routed top is proven in two steps: its placed netlist against the RTL,
+# then the routed netlist against the placed one. Against the RTL at once the
+# checker found no relation between the registers within 600 s, or 3,000 s on
+# top-route-41, since the clock trunk copies clock gates; against the placed
+# netlist, whose registers keep their names, it proved top-route-58 equal in
+# about a minute.
+ifeq ($(LEVEL),ppc_top)
+EQUIV_VIA = $(filter $(EQUIV_FINAL),$(EQUIV_NETLIST))
+endif
+EQUIV_VIA_GOLDEN = $(if $(EQUIV_VIA),$(EQUIV_PLACED))
+
 .PHONY: equiv
 
-# Only the placed netlist and the hints are made here. A synthesized or given
-# netlist must exist, so that a check never starts the flow's own synthesis.
-equiv: $(filter $(EQUIV_PLACED) $(EQUIV_FINAL),$(EQUIV_NETLIST)) $(EQUIV_STAGES)/$(LEVEL).v
-	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST), run make synth LEVEL=$(LEVEL) first"; exit 1; }
-	python3 tools/equiv/check.py --top $(LEVEL) --netlist $(EQUIV_NETLIST) \
-	    --work $(EQUIV_DIR)/$(basename $(notdir $(EQUIV_NETLIST))) \
-	    --hints $(EQUIV_STAGES)/st \
+# one check of a netlist: $(1) netlist, $(2) reference options
+equiv_check = python3 tools/equiv/check.py --top $(LEVEL) --netlist $(1) \
+	    --work $(EQUIV_DIR)/$(basename $(notdir $(1))) $(2) \
 	    --lib $(SLOW_LIBS) --rtl $(RTL_FILES) \
 	    $(addprefix --parameter ,$(SYNTH_PARAMETERS)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES)) \
 	    --clock $(EQUIV_CLOCKS) --scan-cells '$(EQUIV_SCAN_CELLS)' --scan-outputs $(EQUIV_SCAN_OUTPUTS) \
 	    --threads $(THREADS) --budget $(EQUIV_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK) $(EQUIV_OPTIONS)
+
+# Only the placed netlist and the hints are made here. A synthesized or given
+# netlist must exist, so that a check never starts the flow's own synthesis.
+equiv: $(filter $(EQUIV_PLACED) $(EQUIV_FINAL),$(EQUIV_NETLIST)) $(EQUIV_VIA_GOLDEN) $(EQUIV_STAGES)/$(LEVEL).v
+	@test -f $(EQUIV_NETLIST) || { echo "equiv: no netlist $(EQUIV_NETLIST), run make synth LEVEL=$(LEVEL) first"; exit 1; }
+ifneq ($(EQUIV_VIA),)
+	$(call equiv_check,$(EQUIV_VIA_GOLDEN),--hints $(EQUIV_STAGES)/st)
+	$(call equiv_check,$(EQUIV_NETLIST),--golden $(EQUIV_VIA_GOLDEN))
+else
+	$(call equiv_check,$(EQUIV_NETLIST),--hints $(EQUIV_STAGES)/st)
+endif
 
 # The inner stages of the level's synthesis guide the checker past the scan swap.
 # The run is the flow's own, so its netlist must equal build/LEVEL/synth/LEVEL.v.

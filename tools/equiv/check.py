@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Equivalence of a gate netlist against the RTL, with gatesyn's reference and eqcheck."""
+"""Equivalence of a gate netlist against the RTL, with gatesyn's reference and eqcheck.
+
+With --golden the reference is another gate netlist of the same level, one
+already proven equal to the RTL; gatesyn's reference then serves only for the
+black boxes, and the synthesis hints are not used."""
 import argparse
 import fnmatch
 import os
@@ -85,6 +89,7 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-outputs", nargs="*", default=[])
     parser.add_argument("--hints", help="folder of the synthesis stages")
+    parser.add_argument("--golden", help="gate netlist proven equal to the RTL, taken as the reference")
     parser.add_argument("--pending", help="the open items; a row named by --pending-key lists a known 'no answer'")
     parser.add_argument("--pending-key")
     parser.add_argument("--cloned-gates", action="store_true",
@@ -114,6 +119,18 @@ def main():
     if scan:
         netlist = remove_outputs(netlist, args.top, args.scan_outputs)
     (inputs / "net.v").write_text(netlist)
+    if args.golden:
+        if args.hints:
+            raise SystemExit("check.py: --hints map the RTL to a netlist, and do not go with --golden")
+        golden_path = pathlib.Path(args.golden)
+        if not golden_path.is_file():
+            raise SystemExit(f"check.py: no golden netlist {args.golden}")
+        golden = golden_path.read_text()
+        if has_scan_cells(golden, args.scan_cells) != scan:
+            raise SystemExit("check.py: the golden netlist and the netlist differ in scan")
+        if scan:
+            golden = remove_outputs(golden, args.top, args.scan_outputs)
+        (inputs / "golden.v").write_text(golden)
     if args.hints:
         shutil.copytree(os.path.realpath(args.hints), inputs / "st")
 
@@ -140,12 +157,13 @@ def main():
         for kind in sorted(refused):
             print(f"finding {kind}: {', '.join(kinds[kind][:5])}")
         raise SystemExit("check.py: the RTL holds what this job does not cover")
-    dont_care = sorted(DONT_CARE_KINDS & kinds.keys())
+    # the RTL's x findings do not reach a gate netlist taken as the reference
+    dont_care = [] if args.golden else sorted(DONT_CARE_KINDS & kinds.keys())
 
     # job
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['in/{'golden.v' if args.golden else 'ref.v'}', 'in/ref.v.boxes']",
         "  - ['in/net.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
@@ -173,6 +191,7 @@ def main():
     (work / "job.yaml").write_text("\n".join(job) + "\n")
 
     print(f"netlist   {netlist_path}")
+    print(f"reference {args.golden or 'the RTL'}")
     print(f"work      {work}")
     print(f"clocks    {' '.join(args.clock)}")
     if scan:
