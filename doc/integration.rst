@@ -505,7 +505,7 @@ levels, since the kit has no layout of it, and the chip must supply one.
 Open items
 ----------
 
-These stand in ``signoff/pending``. Neither is a group of the sign-off,
+This stands in ``signoff/pending``. It is not a group of the sign-off,
 which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` with
 ``slice-route-7``).
 
@@ -522,11 +522,6 @@ which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` with
        into the AXI read port's outstanding count (-0.006 ns). The routed
        top and the sign-off meet setup.
      - ``make report`` on the placed top
-   * - Equivalence of the routed top, by the project's own checker
-     - no answer: it finds no relation between the registers, since the
-       clock trunk copies clock gates; the placed netlist proves equal,
-       and the sign-off's equivalence passes on the routed top
-     - ``make equiv LEVEL=ppc_top`` on ``top-route-58``
 
 The sign-off of ``top-route-58`` passes setup (+0.0029 ns at the slow
 corner), hold (+0.0053 ns at the fast corner), the port skew (22.7 ps

@@ -596,6 +596,9 @@ The top signs off. What stays open or thin:
   RTL to the strip that they serve) would remove the cause.
 * The placed top misses setup with ideal clocks by 0.064 ns (pending row
   ``ppc_top_placed_setup``); the routed top meets it.
-* The project's own equivalence check of the routed top gives no answer
-  (pending row ``ppc_top_routed_equivalence``); the sign-off's equivalence
-  passes.
+
+The project's own equivalence check of the routed top, which gave no answer
+against the RTL (no relation between the registers, with the trunk's clock
+gate copies), now goes through the placed netlist: the placed netlist is
+proven equal to the RTL and the routed one to the placed, on
+``top-route-58`` (``tools/README.rst``), so that open item is closed.
