@@ -570,7 +570,9 @@ ns, ``u_slice2/fill_data[51]`` from 0.3202 to 0.3033 ns and
 ``u_slice4/fill_data[84]`` from 0.3154 to 0.3164 ns; the far pin's own net
 still carries the long run, so the split gains little, and the margin left
 at the limit is thin. The flow of ``top-route-58`` is committed as 446cb91, and
-``top-route-58`` is the top of release 1.4. The flow's routed report reads
+``top-route-58`` is the top of release 1.4; CI dry runs from clean clones of
+commits 7af0f46 and c30ae0e rebuilt its routed DEF byte for byte. The flow's
+routed report reads
 setup +0.004 ns and hold +0.001 ns at the fast corner, with no router
 violation.
 
