@@ -90,8 +90,6 @@ def main():
     parser.add_argument("--scan-outputs", nargs="*", default=[])
     parser.add_argument("--hints", help="folder of the synthesis stages")
     parser.add_argument("--golden", help="gate netlist proven equal to the RTL, taken as the reference")
-    parser.add_argument("--pending", help="the open items; a row named by --pending-key lists a known 'no answer'")
-    parser.add_argument("--pending-key")
     parser.add_argument("--cloned-gates", action="store_true",
                         help="let a register take a copy of its clock gate, as the top's clock trunk makes them")
     parser.add_argument("--threads", type=int, default=4)
@@ -210,19 +208,6 @@ def main():
         if "Verdict" in line or "Found difference for" in line or "error" in line.lower():
             print(line.split("] ", 3)[-1])
     print(f"result    {VERDICTS.get(code, f'checker stopped (exit {code})')}")
-
-    # Only an undecided proof can stand as a listed open item, and a listed one
-    # that now decides must leave the list.
-    listed = False
-    if args.pending and args.pending_key:
-        rows = pathlib.Path(args.pending).read_text().splitlines() if pathlib.Path(args.pending).exists() else []
-        listed = any(row.split(maxsplit=1)[:1] == [args.pending_key] for row in rows)
-    if listed and code == 2:
-        print(f"pending   {args.pending_key}: no answer, listed in {args.pending}")
-        return 0
-    if listed:
-        print(f"FAIL      {args.pending} lists {args.pending_key}, but the checker gave: {VERDICTS.get(code, code)}")
-        return code or 1
     return code
 
 
