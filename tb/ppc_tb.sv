@@ -193,12 +193,33 @@ module ppc_tb;
   // Return side control
   int           rsp_ready_percent[LANES];
   longint       rsp_hold_until[LANES];
+  bit           rsp_ready_before[LANES];
+
+  // trk_rsp_ready alternating every cycle, odd lanes opposite to even ones.
+  // It takes precedence over the random draws and draws nothing itself.
+  bit           rsp_ready_toggle = 1'b0;
 
   // Latency of the requests taken while latency_probe is set
   bit           latency_probe = 0;
   int           probe_latency_worst = 0;
   int           probe_latency_best = 1 << 30;
   int           latency_worst = 0;
+
+  // Edge at which each lane's current return was first offered. A probe's
+  // offered latency ends there, and equals its latency when ready is high.
+  longint       offered_at[LANES];
+  int           probe_offer_worst = 0;
+  int           probe_offer_best = 1 << 30;
+  int           probe_taken_at_offer[LANES];
+  int           probe_held[LANES];
+
+  // Throughput window, counted edge by edge in the clk process
+  int           window_left = 0;
+  int           window_edges = 0;
+  int           window_ready[LANES];
+  int           window_taken[LANES];
+  int           window_idle[LANES];
+  int           window_idle_after_low[LANES];
 
   // Lanes in lockstep take the same traffic and one trk_rsp_ready pattern,
   // so their handshakes must agree cycle for cycle
@@ -388,8 +409,14 @@ module ppc_tb;
     latency = int'(cycle - expected[lane].items[index].taken);
     if (latency > latency_worst) latency_worst = latency;
     if (latency_probe) begin
+      int offered;
+      offered = int'(offered_at[lane] - expected[lane].items[index].taken);
       if (latency > probe_latency_worst) probe_latency_worst = latency;
       if (latency < probe_latency_best) probe_latency_best = latency;
+      if (offered > probe_offer_worst) probe_offer_worst = offered;
+      if (offered < probe_offer_best) probe_offer_best = offered;
+      if (offered_at[lane] == cycle) probe_taken_at_offer[lane]++;
+      else probe_held[lane]++;
     end
     expected[lane].remove(index);
     returned[lane]++;
@@ -420,6 +447,8 @@ module ppc_tb;
       rsp_hold_until[lane] = 0;
       returned[lane] = 0;
       rsp_was_stalled[lane] = 1'b0;
+      rsp_ready_before[lane] = 1'b0;
+      offered_at[lane] = 0;
     end
   end
 
@@ -484,11 +513,33 @@ module ppc_tb;
                    trk_rsp_outside[lane] !== stalled_outside[lane])
             fail($sformatf("lane %0d: return fields changed while trk_rsp_ready was low", lane));
         end
+        if (trk_rsp_valid[lane] === 1'b1 && !rsp_was_stalled[lane]) offered_at[lane] = cycle;
         rsp_was_stalled[lane] = checks_on && trk_rsp_valid[lane] === 1'b1 && !trk_rsp_ready[lane];
         stalled_track[lane] = trk_rsp_track[8*lane +: 8];
         stalled_sample[lane] = trk_rsp_sample[16*lane +: 16];
         stalled_outside[lane] = trk_rsp_outside[lane];
         if (checks_on && trk_rsp_valid[lane] === 1'b1 && trk_rsp_ready[lane]) check_return(lane);
+
+        // Throughput window
+        if (window_left > 0) begin
+          if (rsp_ready_toggle && trk_rsp_ready[lane] == rsp_ready_before[lane])
+            fail($sformatf("lane %0d: trk_rsp_ready stayed %0b for two cycles while toggling", lane,
+                           trk_rsp_ready[lane]));
+          if (trk_rsp_ready[lane]) begin
+            window_ready[lane]++;
+            if (trk_rsp_valid[lane] === 1'b1) begin
+              window_taken[lane]++;
+            end else begin
+              window_idle[lane]++;
+              if (!rsp_ready_before[lane]) window_idle_after_low[lane]++;
+            end
+          end
+        end
+        rsp_ready_before[lane] = trk_rsp_ready[lane];
+      end
+      if (window_left > 0) begin
+        window_edges++;
+        window_left--;
       end
 
       if (lockstep && checks_on) check_lockstep();
@@ -519,7 +570,8 @@ module ppc_tb;
             trk_req_valid[lane] <= 1'b0;
           end
         end
-        if (shared_rsp_ready) trk_rsp_ready[lane] <= shared_ready_draw;
+        if (rsp_ready_toggle) trk_rsp_ready[lane] <= cycle[0] ^ lane[0];
+        else if (shared_rsp_ready) trk_rsp_ready[lane] <= shared_ready_draw;
         else trk_rsp_ready[lane] <= (cycle >= rsp_hold_until[lane]) && stimulus::chance(rsp_ready_percent[lane]);
       end
     end
@@ -784,11 +836,110 @@ module ppc_tb;
     latency_probe = 0;
   endtask
 
+  // Lone hits, one a lane, each with the lanes otherwise empty. Every other
+  // round starts a cycle later, so each lane meets both phases of a toggling
+  // trk_rsp_ready.
+  task automatic probe_lone_hits(string what, int rounds);
+    latency_probe = 1;
+    probe_latency_worst = 0;
+    probe_latency_best = 1 << 30;
+    probe_offer_worst = 0;
+    probe_offer_best = 1 << 30;
+    for (int lane = 0; lane < LANES; lane++) begin
+      probe_taken_at_offer[lane] = 0;
+      probe_held[lane] = 0;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        send(lane, stimulus::region_hit(210 + round, lane < 3 ? entry_index(0, 0) : entry_index(2, 3),
+                                        4 * lane, 0));
+      wait_quiet(what);
+      wait_clk(round % 2);
+    end
+    latency_probe = 0;
+  endtask
+
+  task automatic count_window(int edges);
+    window_edges = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      window_ready[lane] = 0;
+      window_taken[lane] = 0;
+      window_idle[lane] = 0;
+      window_idle_after_low[lane] = 0;
+    end
+    window_left = edges;
+    while (window_left != 0) @(posedge clk);
+  endtask
+
+  // Hits on six lanes under the current trk_rsp_ready pattern. Once the
+  // return FIFOs have filled, every edge with a lane's ready high must take
+  // a return there. Each lane gets the requests that its ready can drain
+  // before the window closes, plus a margin that keeps it from running dry.
+  task automatic six_lane_ready_throughput(string what, output real quads_per_ready_cycle);
+    localparam int FILL = 200;
+    localparam int WINDOW = 1000;
+    string counts = "";
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int requests;
+      requests = (FILL + WINDOW) * (rsp_ready_toggle ? 50 : rsp_ready_percent[lane]) / 100 + 200;
+      for (int k = 0; k < requests; k++)
+        send(lane, stimulus::region_hit(stimulus::random_range(0, 255), lane < 3 ? entry_index(0, 0) :
+                                        entry_index(2, 3), 4 * lane, 0));
+    end
+    wait_clk(FILL);
+    count_window(WINDOW);
+
+    quads_per_ready_cycle = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      counts = {counts, $sformatf(" %0d/%0d", window_taken[lane], window_ready[lane])};
+      if (request_queue[lane].items.size() == 0)
+        fail($sformatf("%s: lane %0d ran out of requests inside the window", what, lane));
+      if (window_ready[lane] == 0) begin
+        fail($sformatf("%s: lane %0d had trk_rsp_ready low for the whole window", what, lane));
+        continue;
+      end
+      quads_per_ready_cycle += real'(window_taken[lane]) / real'(window_ready[lane]);
+      if (window_idle[lane] != 0)
+        fail($sformatf("%s: lane %0d took no return at %0d of its %0d ready-high edges (%0d right after a low one)",
+                       what, lane, window_idle[lane], window_ready[lane], window_idle_after_low[lane]));
+      if (rsp_ready_toggle && (2 * window_ready[lane] < window_edges - 1 || 2 * window_ready[lane] > window_edges + 1))
+        fail($sformatf("%s: lane %0d had ready high at %0d of %0d edges while toggling", what, lane,
+                       window_ready[lane], window_edges));
+    end
+    $display("BENCH %s: returns/ready-high edges per lane over %0d edges:%s", what, window_edges, counts);
+    if (window_edges < WINDOW)
+      fail($sformatf("%s: window closed after %0d edges", what, window_edges));
+    if (quads_per_ready_cycle < 5.99)
+      fail($sformatf("%s: six-lane hit throughput %0.3f per ready-high cycle, expected 6.000", what,
+                     quads_per_ready_cycle));
+    wait_quiet(what);
+  endtask
+
+  // Offered latency of the last probes against the expected one. A toggling
+  // ready must have met every lane's returns in both phases.
+  function automatic void check_ready_latency(string what);
+    int probes = 0, held = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      probes += probe_taken_at_offer[lane] + probe_held[lane];
+      held += probe_held[lane];
+    end
+    if (probe_offer_worst > 16 || probe_offer_best != HIT_LATENCY || probe_offer_worst != HIT_LATENCY)
+      fail($sformatf("%s: hit latency %0d to %0d cycles to the offered return, expected %0d", what,
+                     probe_offer_best, probe_offer_worst, HIT_LATENCY));
+    for (int lane = 0; lane < LANES; lane++)
+      if (rsp_ready_toggle && (probe_taken_at_offer[lane] == 0 || probe_held[lane] == 0))
+        fail($sformatf("%s: lane %0d probes met only one ready phase (%0d taken when offered, %0d held)",
+                       what, lane, probe_taken_at_offer[lane], probe_held[lane]));
+    $display("BENCH %s: offered after %0d to %0d edges, taken after %0d to %0d, %0d of %0d probes held by ready",
+             what, probe_offer_best, probe_offer_worst, probe_latency_best, probe_latency_worst, held, probes);
+  endfunction
+
   // ------------------------------------------------------------------
   // Runs
 
   task automatic run_workload();
-    real quads_per_cycle, slice_quads_per_cycle;
+    real quads_per_cycle, slice_quads_per_cycle, quads_per_ready_cycle;
     longint start_count, start_cycle;
     int window;
 
@@ -842,6 +993,33 @@ module ppc_tb;
     if (slice_quads_per_cycle < 0.99)
       fail($sformatf("lane 0 hit throughput %0.3f", slice_quads_per_cycle));
     wait_quiet("one lane");
+
+    // Toggling trk_rsp_ready
+    rsp_ready_toggle = 1'b1;
+    subtest("ready_toggle_latency");
+    probe_lone_hits("toggle probes", 8);
+    check_ready_latency("ready_toggle_latency");
+    $display("FIGURE hit_latency_cycles_ready_toggle %0d", probe_offer_worst);
+
+    subtest("ready_toggle_six_lanes");
+    six_lane_ready_throughput("ready_toggle_six_lanes", quads_per_ready_cycle);
+    $display("FIGURE quads_per_ready_cycle_toggle %0.3f", quads_per_ready_cycle);
+    rsp_ready_toggle = 1'b0;
+
+    // Random trk_rsp_ready, one probability a lane
+    for (int lane = 0; lane < LANES; lane++) rsp_ready_percent[lane] = stimulus::random_range(30, 90);
+    subtest("ready_random_latency");
+    $display("BENCH trk_rsp_ready percent per lane %0d %0d %0d %0d %0d %0d", rsp_ready_percent[0],
+             rsp_ready_percent[1], rsp_ready_percent[2], rsp_ready_percent[3], rsp_ready_percent[4],
+             rsp_ready_percent[5]);
+    probe_lone_hits("random probes", 8);
+    check_ready_latency("ready_random_latency");
+    $display("FIGURE hit_latency_cycles_ready_random %0d", probe_offer_worst);
+
+    subtest("ready_random_six_lanes");
+    six_lane_ready_throughput("ready_random_six_lanes", quads_per_ready_cycle);
+    $display("FIGURE quads_per_ready_cycle_random %0.3f", quads_per_ready_cycle);
+    set_rsp_ready(100);
   endtask
 
   // Random traffic with misses, shared lines, backpressure and AXI stalls
