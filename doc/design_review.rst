@@ -155,9 +155,10 @@ their plusargs and cases by the name that the bench prints for them.
        setup passes (+0.0078 ns and +0.0064 ns) once the routed repair reads
        its port reference after extraction and the surplus hold buffers come
        off the tracker pins; bench
-       ``+test=workload`` (6.000 samples a cycle, hit latency 13, ready held
-       high) and the random runs with random ready. No run toggles ready
-       every cycle.
+       ``+test=workload`` (6.000 samples a cycle and hit latency 13 with
+       ready held high; with ready toggling every cycle and random at 30 to
+       90% a lane, hit latency 13 to the offered return and 6.000 returns a
+       ready-high cycle) and the random runs with random ready.
    * - C2
      - The port registers were balanced about their own mean, while the
        budgets count from the mean of all top registers.

@@ -79,6 +79,36 @@ proc ppc_descending {entries} {
     return [concat [lreplace $chain $k $k] [list $last]]
 }
 
+# Placement has buffered each slice scan output toward its old port, which the
+# segment then moves. Those buffers are taken out, or the segment's first flop
+# hangs on the end of their chain: slice 5's output went to the west strip and
+# back across the die, -0.064 ns at placement (top-route-41).
+proc ppc_unbuffer_slice_output {block slice_pin port} {
+    set bterm [$block findBTerm $port]
+    set net [$slice_pin getNet]
+    set chain {}
+    while {$net ne [$bterm getNet]} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : "NULL"}]
+        if {$buffer eq "NULL" || [llength [$net getBTerms]] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "[$net getName] between [[$slice_pin getInst] getName] and $port is not a buffer chain"
+        }
+        lappend chain $buffer
+        set net [[$buffer findITerm Y] getNet]
+    }
+    $bterm disconnect
+    $bterm connect [$slice_pin getNet]
+    foreach buffer $chain {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+    }
+    return [llength $chain]
+}
+
 # clk chains: segment j lies in the j-th sixteenth of the flops from west to
 # east and follows the last slice of its chain, slice 2 (j < 8) or slice 5, in
 # front of scan_out[j]. The slices' scan inputs keep the pins' nets of the RTL,
@@ -91,6 +121,9 @@ puts $report "chain  top flops  slice chains  first  last"
 for {set j 0} {$j < $count} {incr j} {
     set flops [lrange $clk_flops [expr {$j * $total / $count}] [expr {($j + 1) * $total / $count - 1}]]
     set segment [expr {$j < $count / 2 ? [ppc_serpentine $flops] : [ppc_descending $flops]}]
+    set slice [$block findInst [expr {$j < $count / 2 ? "u_slice2" : "u_slice5"}]]
+    set removed [ppc_unbuffer_slice_output $block [$slice findITerm "scan_out\[[expr {$j % 8}]\]"] "scan_out\[$j\]"]
+    puts "Scan: $removed placement buffers taken off [$slice getName]'s output to segment $j"
     set slice_net [[$block findBTerm "scan_out\[$j\]"] getNet]
     if {$slice_net eq "NULL"} { error "scan_out\[$j\] has no net from its slice" }
     set last [ppc_thread $block $segment $slice_net]
