@@ -61,6 +61,9 @@ export OR_SEED = 1
 # after global placement: the scan segments of the strips, stitched by location,
 # and the drivers of the nets that cross a slice
 export POST_GLOBAL_PLACE_TCL = $(PPC_TOP_DIR)/place.tcl
+# placement's buffers taken off the slice scan outputs before the segments are
+# stitched (place.tcl; 1 on top-route-59)
+export PPC_SCAN_UNBUFFER ?= 0
 # a net that reaches the pins of both slices of a row takes one edge driver for both
 export PPC_SHARED_CROSSING ?= 1
 # drivers of slice pins on one edge spread over a band, in um a driver

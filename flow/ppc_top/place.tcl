@@ -80,9 +80,10 @@ proc ppc_descending {entries} {
 }
 
 # Placement has buffered each slice scan output toward its old port, which the
-# segment then moves. Those buffers are taken out, or the segment's first flop
-# hangs on the end of their chain: slice 5's output went to the west strip and
-# back across the die, -0.064 ns at placement (top-route-41).
+# segment then moves, so the segment's first flop hangs on the end of that chain:
+# slice 5's output to segment 12 ran to the west strip and back across the die,
+# -0.064 ns at placement (top-route-41). PPC_SCAN_UNBUFFER takes the chains out.
+# It met placed setup on top-route-59, whose routing then broke the slew limit.
 proc ppc_unbuffer_slice_output {block slice_pin port} {
     set bterm [$block findBTerm $port]
     set net [$slice_pin getNet]
@@ -121,9 +122,11 @@ puts $report "chain  top flops  slice chains  first  last"
 for {set j 0} {$j < $count} {incr j} {
     set flops [lrange $clk_flops [expr {$j * $total / $count}] [expr {($j + 1) * $total / $count - 1}]]
     set segment [expr {$j < $count / 2 ? [ppc_serpentine $flops] : [ppc_descending $flops]}]
-    set slice [$block findInst [expr {$j < $count / 2 ? "u_slice2" : "u_slice5"}]]
-    set removed [ppc_unbuffer_slice_output $block [$slice findITerm "scan_out\[[expr {$j % 8}]\]"] "scan_out\[$j\]"]
-    puts "Scan: $removed placement buffers taken off [$slice getName]'s output to segment $j"
+    if {$::env(PPC_SCAN_UNBUFFER)} {
+        set slice [$block findInst [expr {$j < $count / 2 ? "u_slice2" : "u_slice5"}]]
+        set removed [ppc_unbuffer_slice_output $block [$slice findITerm "scan_out\[[expr {$j % 8}]\]"] "scan_out\[$j\]"]
+        puts "Scan: $removed placement buffers taken off [$slice getName]'s output to segment $j"
+    }
     set slice_net [[$block findBTerm "scan_out\[$j\]"] getNet]
     if {$slice_net eq "NULL"} { error "scan_out\[$j\] has no net from its slice" }
     set last [ppc_thread $block $segment $slice_net]
