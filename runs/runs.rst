@@ -936,3 +936,14 @@ placed design (macros and slices excluded).
      - 0
      - not kept
      - ``top_closure.rst``
+   * - ``top-route-59``
+     - 6461da3
+     - top, as top-route-58 with placement's buffers taken off the slice scan outputs (``PPC_SCAN_UNBUFFER=1``); placed WNS +0.046
+     - GDS
+     - +0.008
+     - 0.000
+     - +0.005
+     - 342
+     - 0
+     - not kept
+     - ``top_closure.rst``

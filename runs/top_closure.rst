@@ -582,6 +582,64 @@ limit at any corner, the worst ``rebuffer6543/A`` at 0.3185 ns against
 0.32 ns at the slow corner; setup +0.0029 ns, hold +0.0053 ns, port skew
 22.7 ps, drop 1.18% and 1.34%, 211.5 mW.
 
+Placed setup and the scan outputs of slice 5 (``top-route-59``)
+---------------------------------------------------------------
+
+The placed top of ``top-route-41``, which ``top-route-58`` keeps, misses
+setup with ideal clocks by 0.064 ns. The worst path runs from slice 5's
+scan output to the first flop of top scan segment 12, which the functional
+mode times at the full period, over two edge drivers::
+
+    u_slice5/scan_out[4] (ppc_slice)          142.9
+    rebuffer1112/Y         (278.4, 207.9)     183.6
+    crossing_101713380/Y   (278.4, 109.1)     256.4
+    rebuffer1113/Y         ( 13.7, 109.3)     482.6
+    crossing_99713360/Y    ( 13.3, 294.8)     623.4
+    u_coalescer.g_entry[44].mshr_q[14]/SI     803.5   slack -64.4
+
+The chain was built by the timing-driven global placement and the port
+buffers, toward the port ``scan_out[12]`` on the south edge. The scan
+segments are stitched after that, and the stitch moved the port to the
+segment's last flop but hung the segment's first flop on the port's old net,
+at the end of the chain. The east strip's first flop of the segment, beside
+slice 5, is then reached through the west strip. Of the 16 segments, the
+chains of slice 5's outputs held 1 to 12 buffers each.
+
+``PPC_SCAN_UNBUFFER`` takes each chain out before the segment is stitched,
+so that the slice's output drives the segment directly and placement buffers
+it again. The placement is byte-identical to ``top-route-41``'s with it off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top-route-58``
+     - ``top-route-59``
+   * - Placed setup, slow corner, ideal clocks (ns)
+     - -0.064
+     - +0.046
+   * - Routed setup and hold in the flow (ns)
+     - +0.004, +0.001
+     - +0.008, +0.005
+   * - Nets over 0.30 ns after the rounds and the split
+     - 5
+     - 14
+   * - Sign-off ``--only electrical,slack``
+     - pass; setup +2.9 ps, hold +5.3 ps
+     - slew: 10 pins over at SS, worst ``u_slice1/scan_in[7]`` 0.557 ns
+       and ``u_slice0/fill_data[22]`` 0.360 ns; capacitance: 1 pin over;
+       setup +12.8 ps, hold +4.2 ps
+
+The new placement changed the routing of the whole top, and the rerouting
+rounds ended on 17 nets over 0.30 ns where ``top-route-58`` left 5. The
+worst pin is new in kind. The hold repair in the route stage put a delay
+cell, ``hold38802`` (HB1xp67), at the south end of the west strip as the
+only driver of slice 0's scan output to slice 1's scan input, 26.7 fF
+across the die, and the rounds swap only buffers for the stronger cell.
+``top-route-59`` was therefore not adopted, and the release flow keeps
+``PPC_SCAN_UNBUFFER`` off. With the slew plan change named below, the
+option can go on.
+
 Open
 ----
 
@@ -597,7 +655,11 @@ The top signs off. What stays open or thin:
   that channel, or the units whose nets cross between the strips moved by
   RTL to the strip that they serve) would remove the cause.
 * The placed top misses setup with ideal clocks by 0.064 ns (pending row
-  ``ppc_top_placed_setup``); the routed top meets it.
+  ``ppc_top_placed_setup``); the routed top meets it. The cause is known
+  and the fix meets it at placement (``top-route-59``), but that layout
+  broke the slew limit after routing.
+* The rerouting rounds give the stronger driver to buffers only. A hold
+  delay cell that drives a long net, as on ``top-route-59``, stays as it is.
 
 The project's own equivalence check of the routed top, which gave no answer
 against the RTL (no relation between the registers, with the trunk's clock
