@@ -82,6 +82,9 @@ export PPC_CROSSING_CELL ?=
 # routing layers kept out of the channels and margins between the strips
 export PPC_CHANNEL_BLOCK_LAYERS ?=
 export POST_DETAIL_PLACE_TCL = $(PPC_TOP_DIR)/detail_place.tcl
+# slice 5's scan output chains each replaced by one buffer after legalization
+# (detail_place.tcl; 1 on top-route-60)
+export PPC_SCAN_REDRIVE ?= 0
 
 # clock tree: our own trunk from the south pin up both strips to a tap at every
 # slice row (clock_trunk.tcl); the tree builder fills in the strips' leaf
