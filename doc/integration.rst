@@ -520,9 +520,9 @@ which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` with
        ``top-route-58`` keeps), two ends: slice 5's scan output through
        the placement's buffers into a top scan segment, and ``axi_arready``
        into the AXI read port's outstanding count (-0.006 ns). The routed
-       top and the sign-off meet setup. A layout with the first end's
-       cause removed met placed setup (``top-route-59``) but broke the
-       slew limit after routing.
+       top and the sign-off meet setup. Two layouts with the first end's
+       cause removed (``top-route-59``, ``-60``) met it at placement but
+       broke the slew limit after routing.
      - ``make report`` on the placed top
 
 The sign-off of ``top-route-58`` passes setup (+0.0029 ns at the slow

@@ -947,3 +947,14 @@ placed design (macros and slices excluded).
      - 0
      - not kept
      - ``top_closure.rst``
+   * - ``top-route-60``
+     - c530511
+     - top, as top-route-58 with slice 5's scan output chains replaced by one buffer each after the placed repair (``PPC_SCAN_REDRIVE=1``); placed WNS -0.006
+     - GDS
+     - +0.005
+     - 0.000
+     - -0.004
+     - 285
+     - 0
+     - not kept
+     - ``top_closure.rst``

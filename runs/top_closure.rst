@@ -582,8 +582,8 @@ limit at any corner, the worst ``rebuffer6543/A`` at 0.3185 ns against
 0.32 ns at the slow corner; setup +0.0029 ns, hold +0.0053 ns, port skew
 22.7 ps, drop 1.18% and 1.34%, 211.5 mW.
 
-Placed setup and the scan outputs of slice 5 (``top-route-59``)
----------------------------------------------------------------
+Placed setup and the scan outputs of slice 5 (``top-route-59``, ``-60``)
+------------------------------------------------------------------------
 
 The placed top of ``top-route-41``, which ``top-route-58`` keeps, misses
 setup with ideal clocks by 0.064 ns. The worst path runs from slice 5's
@@ -605,9 +605,18 @@ at the end of the chain. The east strip's first flop of the segment, beside
 slice 5, is then reached through the west strip. Of the 16 segments, the
 chains of slice 5's outputs held 1 to 12 buffers each.
 
-``PPC_SCAN_UNBUFFER`` takes each chain out before the segment is stitched,
-so that the slice's output drives the segment directly and placement buffers
-it again. The placement is byte-identical to ``top-route-41``'s with it off.
+Two fixes were tried, each behind a flow option that is off in the release
+flow, whose placement stays byte-identical to ``top-route-41``'s:
+
+* ``PPC_SCAN_UNBUFFER`` (``top-route-59``) takes each chain out before the
+  segment is stitched, so that the slice's output drives the segment
+  directly and placement buffers it again.
+* ``PPC_SCAN_REDRIVE`` (``top-route-60``) leaves placement as it was and,
+  after the placement's setup repair, replaces each chain on slice 5's
+  outputs by one BUFx6f at the east strip's edge, level with the pin. Only
+  those 8 buffers are legalized, so 38 buffers go and no other cell moves.
+  The placed repair, run once more there, resized 1,321 cells for the one
+  path left, so it was taken out again.
 
 .. list-table::
    :header-rows: 1
@@ -615,20 +624,27 @@ it again. The placement is byte-identical to ``top-route-41``'s with it off.
    * - Figure
      - ``top-route-58``
      - ``top-route-59``
+     - ``top-route-60``
    * - Placed setup, slow corner, ideal clocks (ns)
      - -0.064
      - +0.046
+     - -0.006 (``axi_arready`` end only)
    * - Routed setup and hold in the flow (ns)
      - +0.004, +0.001
      - +0.008, +0.005
-   * - Nets over 0.30 ns after the rounds and the split
-     - 5
-     - 14
+     - +0.005, -0.004
+   * - Nets over 0.30 ns by rerouting round
+     - 88, 51, 21, 10, 8, 10, 9, 5
+     - 74, 50, 45, 43, 38, 24, 23, 19
+     - 63, 32, 15, 9, 8, 5, 4, 3
    * - Sign-off ``--only electrical,slack``
      - pass; setup +2.9 ps, hold +5.3 ps
      - slew: 10 pins over at SS, worst ``u_slice1/scan_in[7]`` 0.557 ns
        and ``u_slice0/fill_data[22]`` 0.360 ns; capacitance: 1 pin over;
        setup +12.8 ps, hold +4.2 ps
+     - slew: 2 pins over at SS, ``u_slice4/fill_data[251]`` 0.3325 ns and
+       ``rebuffer6543/A`` 0.3226 ns; hold -2.7 ps at FF,
+       ``trk_req_valid[5]`` to ``u_lane5.ready_q``; setup +14.5 ps
 
 The new placement changed the routing of the whole top, and the rerouting
 rounds ended on 17 nets over 0.30 ns where ``top-route-58`` left 5. The
@@ -636,9 +652,19 @@ worst pin is new in kind. The hold repair in the route stage put a delay
 cell, ``hold38802`` (HB1xp67), at the south end of the west strip as the
 only driver of slice 0's scan output to slice 1's scan input, 26.7 fF
 across the die, and the rounds swap only buffers for the stronger cell.
-``top-route-59`` was therefore not adopted, and the release flow keeps
-``PPC_SCAN_UNBUFFER`` off. With the slew plan change named below, the
-option can go on.
+``top-route-59`` was therefore not adopted.
+
+``top-route-60`` changed far less, and its rounds ended on 3 nets over 0.30
+ns, but two pins still came out over the limit at the slow corner, 12.8 ps
+and 2.6 ps, where ``top-route-58`` has 1.5 ps to spare, and
+``trk_req_valid[5]`` came out 2.7 ps short of hold at the fast corner (4 ps
+in the flow's own report after the route repair, which was not traced
+further). Its placed
+setup also keeps the second end, ``axi_arready`` into the AXI read port's
+outstanding count (-0.006 ns), which the one repair at placement leaves on
+every run that keeps ``top-route-41``'s placement. Neither run was adopted,
+and both options stay off. With the slew plan change named below,
+``PPC_SCAN_REDRIVE`` can go on.
 
 Open
 ----
@@ -656,10 +682,12 @@ The top signs off. What stays open or thin:
   RTL to the strip that they serve) would remove the cause.
 * The placed top misses setup with ideal clocks by 0.064 ns (pending row
   ``ppc_top_placed_setup``); the routed top meets it. The cause is known
-  and the fix meets it at placement (``top-route-59``), but that layout
-  broke the slew limit after routing.
+  and two fixes met it at placement (``top-route-59``, and ``-60`` for the
+  scan end), but both layouts broke the slew limit after routing.
 * The rerouting rounds give the stronger driver to buffers only. A hold
   delay cell that drives a long net, as on ``top-route-59``, stays as it is.
+* Hold at the tracker pins is thin as well: on ``top-route-60`` one pin came
+  out 2.7 ps short after the route repair, a cause not traced.
 
 The project's own equivalence check of the routed top, which gave no answer
 against the RTL (no relation between the registers, with the trunk's clock
