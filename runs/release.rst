@@ -1,6 +1,94 @@
 Release run
 ===========
 
+Release 1.4
+-----------
+
+Release 1.4 was rebuilt from a clean clone of commit 7ec7a24 by ``make
+signoff``, run once as one command, in a folder of its own with no
+``build/`` and an empty ``HOME``. The run took 106.5 minutes on 15 cores
+and ended with exit status 0. Its layouts are identical, byte for byte, to
+those that the release's sign-offs were first run on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run it repeats
+     - DEF, sha256
+   * - ``ppc_slice``
+     - ``slice-route-7``
+     - a5a321a4891e785f...
+   * - ``ppc_slice_revb``
+     - ``slice-revb-eco-8``
+     - 4ea928c8338b077a...
+   * - ``ppc_top``
+     - ``top-route-58``
+     - a86febb6b4d34174...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``ppc_slice``
+     - ``SIGNOFF PASS``, 27 passed
+     - setup +0.023141 ns, hold +0.004216 ns, 32.867 mW
+   * - ``ppc_top``
+     - ``SIGNOFF PASS``, 28 passed
+     - setup +0.002872 ns, hold +0.005327 ns, 211.51 mW
+   * - ``ppc_slice_revb``
+     - ``SIGNOFF PASS``, 28 passed
+     - setup +0.023434 ns, hold +0.004207 ns, 185 cells added and moved
+   * - ``ppc_top_revb``
+     - ``SIGNOFF PASS``, 28 passed
+     - as ``ppc_top``
+
+The clean clone has no lock of the limits beside it, so ``lock`` is not
+applicable there; in the working checkout it passes, which makes 29. The
+figures that the four runs recorded are the same as those in
+``runs/signoff.csv``.
+
+The own checks in the same run all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan_check``
+     - slice 8 of 8 chains, top 17 of 17 (59,389 scan flops), revision B
+       slice 8 of 8
+   * - ``xcheck`` (four-state reset)
+     - control outputs known from clock edge 6, at both levels
+   * - ``targets``
+     - every target met; SLVT share 2.8% (slice) and 4.8% (top)
+   * - ``flat_timing``
+     - both modes: setup +0.004 ns (SS), hold +0.001 ns (FF), hold into the
+       slices +0.040 ns, earliest slice input +8.7 ps from the budget
+   * - ``clock_targets``
+     - port registers within -17.3 ps of the mean (limit 36.7 ps),
+       slice-facing registers within +31.2 ps of their slice's leaves
+       (limit 41.7 ps)
+   * - ``flat_ir``
+     - slice 0.82% and 0.78%, top 1.43% and 1.61%, every SRAM within 3.0%
+   * - ``revb_bench``, ``revb_equiv``, ``revb_grid_check``,
+       ``revb_scan_check``
+     - 14 of 14 bench runs, equivalent, grid unchanged, 8 of 8 chains
+   * - ``handoff``
+     - views of both levels written
+
+The run does not contain the project's own equivalence check of the routed
+top (``make equiv LEVEL=ppc_top``), which CI runs. The commits after
+7ec7a24 that went into this release change the testbench (the ``workload``
+run's ready patterns), the equivalence script, flow options that are off in
+the release flow, and documents; CI covered the bench and the equivalence
+check on them.
+
+Release 1.0
+-----------
+
 Release 1.0 rests on one rebuild of everything from a clean clone of commit
 69f2399, in a folder of its own with an empty ``build/``, by ``make
 signoff``. It rebuilt the slice, the revision B ECO and the top, and they came
@@ -24,7 +112,7 @@ run by its own targets in the same clone:
   below).
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +149,7 @@ equivalence, grid and scan checks. ``make handoff`` then built the views of
 both revisions and levels under ``build/handoff/A`` and ``build/handoff/B``.
 
 Afterwards
-----------
+~~~~~~~~~~
 
 ``signoff run signoff/ppc_slice_revb.toml -j 4 --record`` was run again in
 the working checkout on the same ECO (commit e746d22), so that

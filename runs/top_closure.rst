@@ -580,7 +580,9 @@ The whole sign-off of ``top-route-58`` is ``SIGNOFF PASS``, 29 passed
 (record in the README and ``signoff/excerpts.rst``): no pin over the slew
 limit at any corner, the worst ``rebuffer6543/A`` at 0.3185 ns against
 0.32 ns at the slow corner; setup +0.0029 ns, hold +0.0053 ns, port skew
-22.7 ps, drop 1.18% and 1.34%, 211.5 mW.
+22.7 ps, drop 1.18% and 1.34%, 211.5 mW. ``make signoff`` from a clean
+clone of commit 7ec7a24 rebuilt it byte for byte, and all four sign-offs
+and the own checks passed in that run (``runs/release.rst``).
 
 Placed setup and the scan outputs of slice 5 (``top-route-59``, ``-60``)
 ------------------------------------------------------------------------
