@@ -83,8 +83,11 @@ The run does not contain the project's own equivalence check of the routed
 top (``make equiv LEVEL=ppc_top``), which CI runs. The commits after
 7ec7a24 that went into this release change the testbench (the ``workload``
 run's ready patterns), the equivalence script, flow options that are off in
-the release flow, and documents; CI covered the bench and the equivalence
-check on them.
+the release flow, and documents. A dry run of CI from a clean clone of
+commit a386952, with an empty ``HOME``, passed them (``ci: 24 passed, 0
+failed``, 33.7 minutes): the bench with its new figures, mutants, both
+equivalence checks, and routed DEFs of the slice and the top byte-identical
+to those above. The commits after a386952 change documents only.
 
 Release 1.0
 -----------
