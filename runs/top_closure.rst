@@ -169,7 +169,7 @@ from the inputs' hold budget of 0 from the mean arrival, with the derates
 of two clock branches that share only the root.
 
 Port reference, scan order, far-strip buffers and taps
------------------------------------------------------
+------------------------------------------------------
 
 The tracker pins of ``top-route-26`` met setup in the flow (-0.001 ns) and
 missed it by about 20 ps in the sign-off. The port budgets count from the
