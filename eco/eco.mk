@@ -65,7 +65,7 @@ revb_bench: $(REVB_PATCHED)
 	    seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
 	    if $(REVB_SIMULATE) --seed $${seed:-1} $(REVB_BENCH_FILES) -f tb/files.f --top ppc_tb \
 	            $$(echo $$run | sed 's/^/+/; s/,/ +/g') > $(REVB)/bench/$$run.log 2>&1 && \
-	       [ "$$(grep -v '^poppy: ' $(REVB)/bench/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
+	       [ "$$($(REVB_SIM_LOG_FILTER) $(REVB)/bench/$$run.log | tail -n 1)" = "BENCH PASS" ]; then \
 	        echo "pass  $$run"; \
 	    else \
 	        echo "FAIL  $$run, log $(REVB)/bench/$$run.log"; status=1; \
@@ -141,7 +141,7 @@ revb_equiv: $(REVB_DEF) $(REVB_STAGES)/ppc_slice.v
 	    --work $(REVB_EQUIV)/ppc_slice_revb --hints $(REVB_STAGES)/st \
 	    --lib $(SLOW_LIBS) --rtl $(REVB_RTL_FILES) --parameter PFB_DEPTH=$(PFB_DEPTH) \
 	    --clock clk --scan-cells '$(EQUIV_SCAN_CELLS)' --scan-outputs scan_out \
-	    --threads $(THREADS) --budget $(EQUIV_BUDGET) --gatesyn $(GATESYN) --eqcheck $(EQCHECK)
+	    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(REVB_EQUIV_TOOLS)
 
 $(REVB_STAGES)/ppc_slice.v: RTL_FILES := $(REVB_RTL_FILES)
 $(REVB_STAGES)/ppc_slice.v: $(REVB_PATCHED) $(wildcard constraints/ppc_slice_*.sdc) tools/synth.tcl tools/equiv/synth_stages.tcl
