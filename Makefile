@@ -325,6 +325,7 @@ ci:
 model:
 	$(MAKE) -C model/murphi BUILD=$(ROOT)/build/murphi
 include tools/equiv.mk
+include eco/pool.mk
 include eco/eco.mk
 
 # last, for its second expansion of prerequisites

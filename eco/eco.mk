@@ -5,14 +5,29 @@
 include tools/revb.mk
 
 REVB = build/revb
-REVB_SLICE = build/ppc_slice_revb
 REVB_RTL_DIR = $(REVB)/rtl
 REVB_RTL_FILES = $(patsubst rtl/%,$(REVB_RTL_DIR)/%,$(RTL_FILES))
 REVB_PATCHED = $(REVB_RTL_DIR)/.patched
 
-# Start: revision A's routed slice, its DEF and its chain report
+# Form of revision B: release 1.4's all-layer ECO on revision A's routed
+# slice, or REVB_FORM=metal, the metal-only ECO on revision A with its spare
+# pool (eco/pool.mk). Each form has its own folder.
+REVB_FORM ?= all_layer
+ifeq ($(REVB_FORM),metal)
+REVB_SLICE = build/ppc_slice_revb_metal
+REVB_START ?= $(POOL_ODB)
+REVB_START_DEF ?= $(POOL_LAYOUT).def
+REVB_ECO_SCRIPT = flow/eco/revb_metal.tcl
+REVB_ECO_SCRIPTS = flow/eco/eco_route.tcl flow/eco/eco_anchor.tcl
+REVB_TOP_GDS = $(REVB)/ppc_top_revb_metal.gds
+else
+REVB_SLICE = build/ppc_slice_revb
 REVB_START ?= build/ppc_slice/pnr/results/asap7/ppc_slice/base/6_final.odb
 REVB_START_DEF ?= build/ppc_slice/ppc_slice_final.def
+REVB_ECO_SCRIPT = flow/eco/revb.tcl
+REVB_ECO_SCRIPTS =
+REVB_TOP_GDS = $(REVB)/ppc_top_revb.gds
+endif
 REVB_START_CHAINS ?= build/ppc_slice/pnr/reports/asap7/ppc_slice/base/scan_chains.rpt
 
 # A spare further than this (um) from where a gate should sit is passed over,
@@ -31,7 +46,7 @@ REVB_NETLIST = $(REVB_SLICE)/ppc_slice_revb.v
 REVB_VIEWS = $(REVB_SLICE)/views
 REVB_REPORTS = $(REVB_SLICE)/routed_reports
 
-REVB_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PPC_ECO_DIR=$(REVB_SLICE) \
+REVB_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PPC_ECO_DIR=$(REVB_SLICE) PPC_ECO_AT_LOADS="$(POOL_AT_LOADS)" \
     PPC_ECO_START=$(REVB_SLICE)/start/6_final.odb PPC_ECO_SPARE_REACH=$(REVB_SPARE_REACH) PPC_ECO_BATCH=$(REVB_BATCH) \
     PPC_ECO_SDC=constraints/ppc_slice_func.sdc PPC_ECO_SETUP_MARGIN=$(REVB_SETUP_MARGIN) PPC_SCAN_FREE=1 \
     SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
@@ -77,13 +92,13 @@ revb_bench: $(REVB_PATCHED)
 # then the detailed route of the changed nets, the DEF, GDS and netlist
 revb_eco: $(REVB_DEF)
 
-$(REVB_ODB): $(REVB_START) flow/eco/revb.tcl flow/eco/revb_logic.tcl flow/eco/eco_cells.tcl
+$(REVB_ODB): $(REVB_START) $(REVB_ECO_SCRIPT) $(REVB_ECO_SCRIPTS) flow/eco/revb_logic.tcl flow/eco/eco_cells.tcl
 	rm -rf $(REVB_SLICE)/start $(REVB_SLICE)/reports
 	mkdir -p $(REVB_SLICE)/start $(REVB_SLICE)/reports
 	cp $(REVB_START) $(REVB_SLICE)/start/6_final.odb
 	cp $(REVB_START_DEF) $(REVB_SLICE)/start/ppc_slice_final.def
 	if [ -f $(REVB_START_CHAINS) ]; then cp $(REVB_START_CHAINS) $(REVB_SLICE)/start/scan_chains.rpt; fi
-	$(REVB_LAYOUT_ENV) $(call pnr_script,flow/eco/revb.tcl,$(REVB_SLICE)/eco.log)
+	$(REVB_LAYOUT_ENV) $(call pnr_script,$(REVB_ECO_SCRIPT),$(REVB_SLICE)/eco.log)
 	cat $(REVB_SLICE)/reports/eco_summary.txt
 
 $(REVB_DEF): $(REVB_ODB)
@@ -121,11 +136,7 @@ revb_picture: $(REVB_DEF)
 # session of its own
 revb_views: $(REVB_DEF)
 	mkdir -p $(REVB_VIEWS)
-	for corner in slow fast typical; do \
-	    PPC_ODB=$(REVB_ODB) PPC_SDC=constraints/ppc_slice_func.sdc PPC_CORNER=$$corner PPC_VIEWS_DIR=$(REVB_VIEWS) PPC_ROUTED=1 \
-	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" \
-	    $(call pnr_script,flow/common/write_views.tcl,$(REVB_SLICE)/views_$$corner.log) || exit 1; \
-	done
+	$(call slice_views,$(REVB_ODB),$(REVB_VIEWS),$(REVB_SLICE))
 	cp $(REVB_GDS) $(REVB_VIEWS)/ppc_slice.gds
 
 # Equivalence of the ECO netlist with the patched RTL, hinted by the stages of
@@ -138,7 +149,7 @@ revb_synth: $(REVB_STAGES)/ppc_slice.v
 
 revb_equiv: $(REVB_DEF) $(REVB_STAGES)/ppc_slice.v
 	python3 tools/equiv/check.py --top ppc_slice --netlist $(REVB_NETLIST) \
-	    --work $(REVB_EQUIV)/ppc_slice_revb --hints $(REVB_STAGES)/st \
+	    --work $(REVB_EQUIV)/ppc_slice_revb$(if $(filter metal,$(REVB_FORM)),_metal) --hints $(REVB_STAGES)/st \
 	    --lib $(SLOW_LIBS) --rtl $(REVB_RTL_FILES) --parameter PFB_DEPTH=$(PFB_DEPTH) \
 	    --clock clk --scan-cells '$(EQUIV_SCAN_CELLS)' --scan-outputs scan_out \
 	    --threads $(THREADS) --budget $(EQUIV_BUDGET) $(REVB_EQUIV_TOOLS)
@@ -158,12 +169,12 @@ revb_scan_check: $(REVB_DEF)
 	python3 tb/gate/gate_check.py scan --level ppc_slice --netlist $(REVB_ODB) \
 	    --lib $(TYPICAL_LIBS) --lef $(GATE_LEFS) --sram-model model/fakeram7_128x64.sv \
 	    --layout-tool "$(LAYOUT_SCRIPT)" --simulate "$(SIMULATE_TWO_STATE)" \
-	    --work $(REVB)/gate_sim/scan --chain-report $(REVB_SLICE)/start/scan_chains.rpt
+	    --work $(REVB)/gate_sim/scan$(if $(filter metal,$(REVB_FORM)),_metal) --chain-report $(REVB_SLICE)/start/scan_chains.rpt
 
 # Top GDS of revision B: revision A's routed top with the revision B slice in
 # place of its cell ppc_slice. The top's DEF is revision A's, unchanged.
-revb_top_gds: $(REVB)/ppc_top_revb.gds
+revb_top_gds: $(REVB_TOP_GDS)
 
-$(REVB)/ppc_top_revb.gds: build/ppc_top/ppc_top_final.gds $(REVB_GDS)
+$(REVB_TOP_GDS): build/ppc_top/ppc_top_final.gds $(REVB_GDS)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/eco/merge_slice_gds.py --top $< --slice $(REVB_GDS) --out $@

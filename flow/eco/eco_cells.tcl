@@ -332,8 +332,9 @@ proc eco_crowding {x y} {
 # of it: the fill under it is removed, and nothing else moves. Filler
 # placement closes the gaps after routing. Each pin in the 5 um by 5 rows
 # round a place costs as much as crowding um of distance, because the router
-# left violations where new cells sat among many pins.
-proc eco_place {inst anchor crowding {reach 12}} {
+# left violations where new cells sat among many pins. A place with more
+# pins round it than limit, where one is given, is not taken at all.
+proc eco_place {inst anchor crowding {reach 12} {limit 0}} {
     set master [$inst getMaster]
     set width [$master getWidth]
     set height [$master getHeight]
@@ -358,8 +359,14 @@ proc eco_place {inst anchor crowding {reach 12}} {
             if {$run_end - $run_start >= $width} {
                 set place [expr {min(max($want_x, $run_start), $run_end - $width)}]
                 set place [expr {$run_start + (($place - $run_start) / $site) * $site}]
+                set pins [eco_crowding [expr {$place + $width / 2}] $y]
+                if {$limit > 0 && $pins > $limit} {
+                    set run_start $x
+                    set run_end $end
+                    continue
+                }
                 set cost [expr {abs($place - $want_x) + $row_distance
-                    + $crowding * 1000 * [eco_crowding [expr {$place + $width / 2}] $y]}]
+                    + $crowding * 1000 * $pins}]
                 if {![llength $best] || $cost < [lindex $best 0]} {
                     set best [list $cost $place $y]
                 }
