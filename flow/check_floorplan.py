@@ -78,6 +78,11 @@ def read_def(path):
         x, y, _, columns, rows, step_x, step_y = row.groups()
         design["rows"].append((int(x), int(y), int(columns) * int(step_x) if int(columns) > 1 else int(step_x),
                                int(rows) * int(step_y) if int(rows) > 1 else int(step_y)))
+    # A horizontal row (DO n BY 1) has no vertical step, so its height is
+    # taken as the pitch of the rows; otherwise the core ends a row short.
+    ys = sorted({row[1] for row in design["rows"]})
+    pitch = min((upper - lower for lower, upper in zip(ys, ys[1:])), default=0)
+    design["rows"] = [(x, y, width, height or pitch) for x, y, width, height in design["rows"]]
 
     def section(name):
         found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
