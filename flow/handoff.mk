@@ -14,6 +14,15 @@ HANDOFF_SIGNOFF_SLICE ?= signoff/ppc_slice
 HANDOFF_SIGNOFF_TOP ?= signoff/ppc_top
 HANDOFF_SIGNOFF_TOP_IR ?= $(HANDOFF_SIGNOFF_TOP)
 
+# The timing views and SPEF are the sign-off's parasitics of each corner, from the
+# out folder of the run that judged the DEF. The router's own extraction reads a
+# long straight wire up to 0.1 ns faster, so the hand-off never falls back on it.
+HANDOFF_SPEF_slow = SS
+HANDOFF_SPEF_fast = FF
+HANDOFF_SPEF_typical = TT
+handoff_signoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(HANDOFF_SPEF_$(corner)).spef)
+handoff_spef_corners = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SPEF_$(corner)))
+
 # revision B: the slice's ECO, its record, and the sign-off runs made on it
 HANDOFF_REVB_FROM ?= build/ppc_slice_revb
 HANDOFF_REVB_ODB ?= $(HANDOFF_REVB_FROM)/ppc_slice_revb.odb
@@ -52,7 +61,9 @@ HANDOFF_INPUTS = \
     $(HANDOFF_SIGNOFF_SLICE)/ir/V*.log $(HANDOFF_SIGNOFF_SLICE)/power/power.log \
     $(HANDOFF_SIGNOFF_TOP)/report.json $(HANDOFF_SIGNOFF_TOP)/timing/*/*/*.rpt \
     $(HANDOFF_SIGNOFF_TOP_IR)/report.json $(HANDOFF_SIGNOFF_TOP_IR)/ir/V*.log $(HANDOFF_SIGNOFF_TOP_IR)/power/power.log \
-    ir/flat_ir.rst flat/clocks/clock_targets.rpt
+    ir/flat_ir.rst flat/clocks/clock_targets.rpt \
+    $(HANDOFF_SPEF_INPUTS)
+HANDOFF_SPEF_INPUTS = $(call handoff_signoff_spef,$(HANDOFF_SIGNOFF_SLICE)) $(call handoff_signoff_spef,$(HANDOFF_SIGNOFF_TOP))
 HANDOFF_SNAPSHOT = $(HANDOFF_SRC)/snapshot.txt
 
 # Inputs are copied once, before anything is built from them, and again only by
@@ -60,6 +71,9 @@ HANDOFF_SNAPSHOT = $(HANDOFF_SRC)/snapshot.txt
 # everything is copied at once, and a copy that stops halfway leaves the last
 # snapshot in place.
 define handoff_copy
+	@for input in $(HANDOFF_SPEF_INPUTS); do \
+	    if [ ! -s $(HANDOFF_FROM)/$$input ]; then echo "handoff: no sign-off parasitics at $(HANDOFF_FROM)/$$input"; exit 1; fi; \
+	done
 	rm -rf $(HANDOFF_SRC).new && mkdir -p $(HANDOFF_SRC).new
 	cd $(HANDOFF_FROM) && cp -a --parents $(sort $(HANDOFF_INPUTS)) $(abspath $(HANDOFF_SRC)).new
 	rm -rf $(HANDOFF_SRC) && mv $(HANDOFF_SRC).new $(HANDOFF_SRC)
@@ -74,7 +88,8 @@ $(HANDOFF_SNAPSHOT):
 HANDOFF_REVB_INPUTS = $(HANDOFF_REVB_ODB) $(HANDOFF_REVB_DEF) $(HANDOFF_REVB_GDS) $(HANDOFF_REVB_RECORD) \
     $(HANDOFF_REVB_SIGNOFF_SLICE)/report.json $(HANDOFF_REVB_SIGNOFF_SLICE)/timing/*/*/*.rpt \
     $(HANDOFF_REVB_SIGNOFF_SLICE)/ir/V*.log \
-    $(HANDOFF_REVB_SIGNOFF_TOP)/report.json $(HANDOFF_REVB_SIGNOFF_TOP)/timing/*/*/*.rpt
+    $(HANDOFF_REVB_SIGNOFF_TOP)/report.json $(HANDOFF_REVB_SIGNOFF_TOP)/timing/*/*/*.rpt \
+    $(call handoff_signoff_spef,$(HANDOFF_REVB_SIGNOFF_SLICE)) $(call handoff_signoff_spef,$(HANDOFF_REVB_SIGNOFF_TOP))
 HANDOFF_REVB_SNAPSHOT = $(HANDOFF_SRC_REVB)/snapshot.txt
 
 define handoff_revb_copy
@@ -145,6 +160,11 @@ HANDOFF_SLICE_SIGNOFF_A = $(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_SLICE)
 HANDOFF_TOP_SIGNOFF_A = $(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_TOP) $(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_TOP_IR)
 HANDOFF_SLICE_SIGNOFF_B = $(HANDOFF_SRC_REVB)/$(HANDOFF_REVB_SIGNOFF_SLICE)
 HANDOFF_TOP_SIGNOFF_B = $(HANDOFF_SRC_REVB)/$(HANDOFF_REVB_SIGNOFF_TOP)
+# sign-off runs whose parasitics the views take
+HANDOFF_SLICE_TIMING_A = $(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_SLICE)
+HANDOFF_TOP_TIMING_A = $(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_TOP)
+HANDOFF_SLICE_TIMING_B = $(HANDOFF_SLICE_SIGNOFF_B)
+HANDOFF_TOP_TIMING_B = $(HANDOFF_TOP_SIGNOFF_B)
 HANDOFF_ORIGINS = --snapshot $(HANDOFF_SRC)=$(HANDOFF_FROM) --snapshot $(HANDOFF_SRC_REVB)=.
 
 .SECONDEXPANSION:
@@ -179,28 +199,30 @@ $(HANDOFF)/%/ppc_top/ppc_top.gds: $(HANDOFF_TOP_GDS) $(HANDOFF)/%/ppc_slice/ppc_
 	    >> $(HANDOFF)/$*/logs/ppc_top_gds.log 2>&1 || { cat $(HANDOFF)/$*/logs/ppc_top_gds.log; exit 1; }
 	mv $@.new $@
 
-# Abstracts and timing views, a session for each corner. The slice's come from the
-# flow's own script, and the top's read the slice views of the same revision, whose
-# pins must be those that the top was routed to.
+# Abstracts and timing views, a session for each corner on that corner's SPEF. The
+# slice's come from the flow's own script, and the top's read the slice views of the
+# same revision, whose pins must be those that the top was routed to.
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(2)/spef/$(2)_$(corner).spef)
 $(HANDOFF)/%/ppc_slice/views/ppc_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/ppc_slice/views/ppc_slice_$(corner).lib): \
-        $(HANDOFF)/%/ppc_slice/ppc_slice.odb
+        $(HANDOFF)/%/ppc_slice/ppc_slice.odb $(call handoff_spef,%,ppc_slice)
 	mkdir -p $(@D) $(HANDOFF)/$*/logs
 	for corner in $(HANDOFF_CORNERS); do \
 	    PPC_ODB=$< PPC_SDC=constraints/ppc_slice_func.sdc PPC_CORNER=$$corner PPC_VIEWS_DIR=$(@D) PPC_ROUTED=1 \
+	    PPC_SPEF=$(HANDOFF)/$*/ppc_slice/spef/ppc_slice_$$corner.spef \
 	    SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" TYPICAL_LIB_FILES="$(TYPICAL_LIBS)" \
 	    $(call pnr_script,flow/common/write_views.tcl,$(HANDOFF)/$*/logs/ppc_slice_views_$$corner.log) || exit 1; \
 	done
 
 handoff_slice_view = $(HANDOFF)/$(1)/ppc_slice/views/ppc_slice_$(2).lib
 $(HANDOFF)/%/ppc_top/views/ppc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/ppc_top/views/ppc_top_$(corner).lib): \
-        $(HANDOFF)/%/ppc_top/ppc_top.odb $(HANDOFF)/%/ppc_slice/views/ppc_slice.lef \
+        $(HANDOFF)/%/ppc_top/ppc_top.odb $(call handoff_spef,%,ppc_top) $(HANDOFF)/%/ppc_slice/views/ppc_slice.lef \
         $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_slice_view,%,$(corner)))
 	mkdir -p $(@D) $(HANDOFF)/$*/logs
 	python3 flow/common/compare_pins.py --macro ppc_slice $(HANDOFF_SRC)/ppc_slice/views/ppc_slice.lef \
 	    $(HANDOFF)/$*/ppc_slice/views/ppc_slice.lef
 	for corner in $(HANDOFF_CORNERS); do \
 	    PPC_ODB=$< PPC_SDC=constraints/ppc_top_func.sdc PPC_CORNER=$$corner PPC_VIEWS_DIR=$(@D) \
-	    PPC_REPORTS=$(HANDOFF)/$*/ppc_top/reports \
+	    PPC_REPORTS=$(HANDOFF)/$*/ppc_top/reports PPC_SPEF=$(HANDOFF)/$*/ppc_top/spef/ppc_top_$$corner.spef \
 	    SLOW_LIB_FILES="$(SLOW_LIBS) $(call handoff_slice_view,$*,slow)" \
 	    FAST_LIB_FILES="$(FAST_LIBS) $(call handoff_slice_view,$*,fast)" \
 	    TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(call handoff_slice_view,$*,typical)" \
@@ -210,27 +232,27 @@ $(HANDOFF)/%/ppc_top/views/ppc_top.lef $(foreach corner,$(HANDOFF_CORNERS),$(HAN
 # constraints of each mode, netlists and parasitics, for both levels
 handoff_libs = $(SLOW_LIBS) $(if $(filter ppc_top,$(2)),$(call handoff_slice_view,$(1),slow))
 define handoff_level_rules
-$(HANDOFF)/%/$(1)/sdc/$(1)_func.sdc $(HANDOFF)/%/$(1)/sdc/$(1)_shift.sdc: $(HANDOFF)/%/$(1)/$(1).odb $(2)
+$(HANDOFF)/%/$(1)/sdc/$(1)_func.sdc $(HANDOFF)/%/$(1)/sdc/$(1)_shift.sdc: \
+        $(HANDOFF)/%/$(1)/$(1).odb $(HANDOFF)/%/$(1)/spef/$(1)_slow.spef $(2)
 	mkdir -p $$(@D) $(HANDOFF)/$$*/logs
 	for mode in $(HANDOFF_MODES); do \
-	    PPC_ODB=$$< PPC_LEVEL=$(1) PPC_MODE=$$$$mode PPC_SDC_DIR=$$(@D) \
+	    PPC_ODB=$$< PPC_LEVEL=$(1) PPC_MODE=$$$$mode PPC_SDC_DIR=$$(@D) PPC_SPEF=$(HANDOFF)/$$*/$(1)/spef/$(1)_slow.spef \
 	    SLOW_LIB_FILES="$$(call handoff_libs,$$*,$(1))" \
 	    $$(call pnr_script,flow/common/write_mode_views.tcl,$(HANDOFF)/$$*/logs/$(1)_sdc_$$$$mode.log) || exit 1; \
 	done
 
-# ASAP7 has one set of extraction rules, so every corner takes the same parasitics.
-$(HANDOFF)/%/$(1)/netlist/$(1).v $(HANDOFF)/%/$(1)/netlist/$(1)_physical.v \
-        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/%/$(1)/spef/$(1)_$(corner).spef): $(HANDOFF)/%/$(1)/$(1).odb $(2)
+$(HANDOFF)/%/$(1)/netlist/$(1).v $(HANDOFF)/%/$(1)/netlist/$(1)_physical.v: $(HANDOFF)/%/$(1)/$(1).odb $(2)
 	mkdir -p $(HANDOFF)/$$*/logs
 	PPC_ODB=$$< PPC_LEVEL=$(1) PPC_HANDOFF_DIR=$(HANDOFF)/$$*/$(1) SLOW_LIB_FILES="$$(call handoff_libs,$$*,$(1))" \
 	    $$(call pnr_script,flow/common/write_netlist_views.tcl,$(HANDOFF)/$$*/logs/$(1)_netlist.log)
-	for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF)/$$*/$(1)/spef/$(1).spef $(HANDOFF)/$$*/$(1)/spef/$(1)_$$$$corner.spef || exit 1; \
-	done
-	rm $(HANDOFF)/$$*/$(1)/spef/$(1).spef
+
+# ASAP7 has one set of extraction rules, so the three files are the same.
+$$(call handoff_spef,%,$(1)): $$$$(HANDOFF_SNAPSHOTS_$$$$*) $(HANDOFF)/%/$(1)/$(1).def
+	python3 flow/common/handoff_spef.py --signoff $$(HANDOFF_$(3)_TIMING_$$*) --def $(HANDOFF)/$$*/$(1)/$(1).def \
+	    --design $(1) --out $(HANDOFF)/$$*/$(1)/spef $(handoff_spef_corners)
 endef
-$(eval $(call handoff_level_rules,ppc_slice,))
-$(eval $(call handoff_level_rules,ppc_top,$(call handoff_slice_view,%,slow)))
+$(eval $(call handoff_level_rules,ppc_slice,,SLICE))
+$(eval $(call handoff_level_rules,ppc_top,$(call handoff_slice_view,%,slow),TOP))
 
 # Reports, taken only from sign-off runs that judged the DEF handed off
 $(HANDOFF)/%/ppc_slice/reports/ORIGINS.tsv: $$(HANDOFF_SNAPSHOTS_$$*) $(HANDOFF)/%/ppc_slice/ppc_slice.def
@@ -240,3 +262,24 @@ $(HANDOFF)/%/ppc_slice/reports/ORIGINS.tsv: $$(HANDOFF_SNAPSHOTS_$$*) $(HANDOFF)
 $(HANDOFF)/%/ppc_top/reports/ORIGINS.tsv: $$(HANDOFF_SNAPSHOTS_$$*) $(HANDOFF)/%/ppc_top/ppc_top.def
 	python3 flow/common/collect_reports.py --out $(@D) --def $(HANDOFF)/$*/ppc_top/ppc_top.def $(HANDOFF_ORIGINS) \
 	    --signoff $(HANDOFF_TOP_SIGNOFF_$*) -- $(foreach item,$(HANDOFF_TOP_REPORTS_$*),'$(item)')
+
+# Worst port paths of one revision's timing views, each timed alone in a wrapper at
+# every corner, beside the sign-off's and those of the routed level on its SPEF.
+# The sign-off's paths are read from its out folders, which must have judged the
+# DEF handed off.
+HANDOFF_PORTS_REV ?= A
+HANDOFF_PORTS ?= $(HANDOFF)/$(HANDOFF_PORTS_REV)/ports
+HANDOFF_PORTS_SIGNOFF_A = $(HANDOFF_FROM)/$(HANDOFF_SIGNOFF_SLICE) $(HANDOFF_FROM)/$(HANDOFF_SIGNOFF_TOP)
+HANDOFF_PORTS_SIGNOFF_B = $(HANDOFF_REVB_SIGNOFF_SLICE) $(HANDOFF_REVB_SIGNOFF_TOP)
+# kit libraries of each corner, with a revision's slice views for the top
+handoff_ports_libs = SLOW_LIB_FILES="$(SLOW_LIBS) $(if $(1),$(call handoff_slice_view,$(1),slow))" \
+    FAST_LIB_FILES="$(FAST_LIBS) $(if $(1),$(call handoff_slice_view,$(1),fast))" \
+    TYPICAL_LIB_FILES="$(TYPICAL_LIBS) $(if $(1),$(call handoff_slice_view,$(1),typical))"
+.PHONY: handoff_ports
+handoff_ports: $(call handoff_views,$(HANDOFF_PORTS_REV),ppc_slice) $(call handoff_views,$(HANDOFF_PORTS_REV),ppc_top)
+	$(call handoff_ports_libs) python3 flow/common/view_ports.py --level ppc_slice \
+	    --handoff $(HANDOFF)/$(HANDOFF_PORTS_REV)/ppc_slice --signoff $(word 1,$(HANDOFF_PORTS_SIGNOFF_$(HANDOFF_PORTS_REV))) \
+	    --out $(HANDOFF_PORTS) --tool "$(LAYOUT_SCRIPT)"
+	$(call handoff_ports_libs,$(HANDOFF_PORTS_REV)) python3 flow/common/view_ports.py --level ppc_top \
+	    --handoff $(HANDOFF)/$(HANDOFF_PORTS_REV)/ppc_top --signoff $(word 2,$(HANDOFF_PORTS_SIGNOFF_$(HANDOFF_PORTS_REV))) \
+	    --out $(HANDOFF_PORTS) --tool "$(LAYOUT_SCRIPT)"

@@ -958,3 +958,14 @@ placed design (macros and slices excluded).
      - 0
      - not kept
      - ``top_closure.rst``
+   * - ``handoff-views-1``
+     - see its record
+     - both levels and revisions, hand-off views of ``top-route-58``, ``slice-route-7`` and ``slice-revb-eco-8`` on the sign-off's SPEF
+     - hand-off views
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not kept
+     - ``handoff_views.rst``

@@ -1,5 +1,5 @@
-# Constraints of one mode (PPC_MODE) as the routed level reads them
-set platform /opt/orfs/flow/platforms/asap7
+# Constraints of one mode (PPC_MODE) as the routed level reads them, on the
+# sign-off's parasitics of the slow corner (PPC_SPEF)
 set level $::env(PPC_LEVEL)
 set mode $::env(PPC_MODE)
 set out $::env(PPC_SDC_DIR)
@@ -8,8 +8,7 @@ file mkdir $out
 define_corners slow
 foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner slow $lib }
 read_db $::env(PPC_ODB)
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(PPC_SPEF)
 
 # The port budgets are resolved against this layout's tree, so the SDC is read
 # after the wires and written with the reference pins that it chose.

@@ -1,5 +1,5 @@
-# Abstract, timing view and clock insertion of the routed top at one corner (PPC_CORNER)
-set platform /opt/orfs/flow/platforms/asap7
+# Abstract, timing view and clock insertion of the routed top at one corner (PPC_CORNER),
+# on the sign-off's parasitics of that corner (PPC_SPEF)
 set corner $::env(PPC_CORNER)
 set views $::env(PPC_VIEWS_DIR)
 set reports $::env(PPC_REPORTS)
@@ -8,8 +8,7 @@ file mkdir $views $reports
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
 read_db $::env(PPC_ODB)
-source $platform/setRC.tcl
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+read_spef $::env(PPC_SPEF)
 
 # The top's SDC drives every input, the clocks too, from a BUFx4, and a view folds
 # that driver into each of its arcs. Its set_driving_cell lines are skipped while it
