@@ -170,16 +170,16 @@ abstract: $(RESULTS)/$(ABSTRACT_STAGE).odb
 	done
 	if [ $(ABSTRACT_ROUTED) = 1 ]; then cp $(RESULTS)/6_final.gds $(SLICE_VIEWS)/ppc_slice.gds; fi
 
-# Flat timing of the whole block and its clock targets, from the final layouts of
-# both levels. FLAT_STAGE=place takes the placed ones, with estimated wires and
-# ideal clocks. FLAT_TOP, FLAT_SLICE and FLAT_VIEWS point at other copies of the
-# layouts and the slice's timing views.
+# Flat timing of the whole block and its clock targets, from the final layouts
+# of both levels, the slice with its spare pool. FLAT_STAGE=place takes the
+# placed ones, with estimated wires and ideal clocks. FLAT_TOP, FLAT_SLICE and
+# FLAT_VIEWS point at other copies of the layouts and the slice's timing views.
 FLAT ?= build/flat
 FLAT_STAGE ?= final
 FLAT_MODES ?= func shift
 FLAT_TOP ?= build/ppc_top/pnr/results/asap7/ppc_top/base
-FLAT_SLICE ?= build/ppc_slice/pnr/results/asap7/ppc_slice/base
-FLAT_VIEWS ?= build/ppc_slice/views
+FLAT_SLICE ?= $(if $(filter place,$(FLAT_STAGE)),build/ppc_slice/pnr/results/asap7/ppc_slice/base,$(POOL))
+FLAT_VIEWS ?= $(if $(filter place,$(FLAT_STAGE)),build/ppc_slice/views,$(POOL_VIEWS))
 FLAT_CHECK_ARGS ?=
 CLOCK_CHECK_ARGS ?=
 SLICE_VIEW_SLOW = $(abspath $(FLAT_VIEWS)/ppc_slice_slow.lib)
@@ -220,7 +220,8 @@ clock_targets: flat_parts
 
 # Gate-level checks: scan shift through every chain, and control outputs
 # known after reset from an unknown start. NETLIST_FOR_SIM (and at the top
-# SLICE_NETLIST_FOR_SIM) is Verilog, a layout database or DEF.
+# SLICE_NETLIST_FOR_SIM) is Verilog, a layout database or DEF; scan shift
+# takes the slice with its spare pool by default.
 #   make scan_check LEVEL=ppc_slice [NETLIST_FOR_SIM=path]
 #   make xcheck LEVEL=ppc_top
 .PHONY: scan_check xcheck
@@ -235,8 +236,8 @@ GATE_CHECK = python3 tb/gate/gate_check.py --level $(LEVEL) --netlist $(NETLIST_
     --lib $(TYPICAL_LIBS) --lef $(GATE_LEFS) --sram-model model/fakeram7_128x64.sv \
     --layout-tool "$(LAYOUT_SCRIPT)"
 
-scan_check: NETLIST_FOR_SIM ?= $(call layout_stage,$(LEVEL))
-scan_check: SLICE_NETLIST_FOR_SIM ?= $(call layout_stage,ppc_slice)
+scan_check: NETLIST_FOR_SIM ?= $(if $(filter ppc_slice,$(LEVEL)),$(POOL_ODB),$(call layout_stage,$(LEVEL)))
+scan_check: SLICE_NETLIST_FOR_SIM ?= $(POOL_ODB)
 scan_check:
 	$(GATE_CHECK) scan --simulate "$(SIMULATE_TWO_STATE)" --work $(GATE_SIM)/$(LEVEL)_scan \
 	    --chain-report $(call chain_report,$(LEVEL)) --slice-chain-report $(call chain_report,ppc_slice)
@@ -246,23 +247,23 @@ xcheck: SLICE_NETLIST_FOR_SIM ?= build/ppc_slice/synth/ppc_slice.v
 xcheck:
 	$(GATE_CHECK) xcheck --simulate "$(SIMULATE_FOUR_STATE)" --work $(GATE_SIM)/$(LEVEL)_xcheck
 
-# Static drop of slice and top together at every SRAM, from the final layouts
-# where they exist, else the placed ones. IR_ARGS goes to check_ir.py prepare
-# (a workload dump, another activity, the slice's sign-off power, a trial
-# grid's sources) and IR_JUDGE_ARGS to its judge. IR_TOP_LAYOUT and
-# IR_SLICE_LAYOUT point at other layouts.
+# Static drop of slice and top together at every SRAM, from the top's final
+# layout where it exists, else the placed one, and the slice with its pool.
+# IR_ARGS goes to check_ir.py prepare (a workload dump, another activity, the
+# slice's sign-off power, a trial grid's sources) and IR_JUDGE_ARGS to its
+# judge. IR_TOP_LAYOUT and IR_SLICE_LAYOUT point at other layouts.
 IR = build/ir
 IR_ARGS ?=
 IR_JUDGE_ARGS ?=
 ir_layout = $(firstword $(wildcard build/$(1)/$(1)_final.def) build/$(1)/$(1)_placed.def)
 IR_TOP_LAYOUT ?= $(call ir_layout,ppc_top)
-IR_SLICE_LAYOUT ?= $(call ir_layout,ppc_slice)
+IR_SLICE_LAYOUT ?= $(POOL_LAYOUT).def
 IR_LOAD = PPC_ROOT=$(ROOT) PPC_IR_OUT=$(ROOT)/$(IR) PPC_IR_PLATFORM=$(PLATFORM_DIR)
 IR_SLICE = $(IR_LOAD) PPC_IR_DESIGN=$(IR_SLICE_LAYOUT) PPC_IR_SDC=constraints/ppc_slice_func.sdc \
     PPC_IR_LEFS= PPC_IR_LIBS="$(TYPICAL_LIBS)"
 IR_TOP = $(IR_LOAD) PPC_IR_DESIGN=$(IR_TOP_LAYOUT) PPC_IR_SDC=constraints/ppc_top_func.sdc \
     PPC_IR_LEFS=build/ppc_slice/views/ppc_slice.lef \
-    PPC_IR_LIBS="$(TYPICAL_LIBS) build/ppc_slice/views/ppc_slice_typical.lib"
+    PPC_IR_LIBS="$(TYPICAL_LIBS) $(POOL_VIEWS)/ppc_slice_typical.lib"
 
 # The top runs in OpenROAD, whose solver draws a block's current at the middle
 # of its pins, as the sign-off's does. The layout tool's own solver spreads it
@@ -283,13 +284,16 @@ flat_ir:
 # Floorplan targets that the sign-off does not measure, on the final layout where
 # there is one
 targets:
-	python3 flow/report_targets.py --level $(LEVEL) --out build/targets
+	python3 flow/report_targets.py --level $(LEVEL) $(if $(filter ppc_slice,$(LEVEL)),--def $(POOL_LAYOUT).def) --out build/targets
 
-# Both revisions of both levels from the RTL to GDS, revision B by its ECO on
-# revision A's routed slice, then the sign-off of all four, the project's own
-# checks and the hand-off views; outside CI. Each step runs even if an earlier
-# check failed, and the target fails if any did. The slices' sign-off runs
-# beside the top's layout; the tops' runs go one at a time, for their memory.
+# Both revisions of both levels from the RTL to GDS, then the sign-off of all
+# four, the project's own checks and the hand-off views; outside CI. Revision
+# A's slice gets its spare pool after routing, and revision B is the
+# metal-only ECO on it. The top is laid out over the slice's views from
+# before the pool and signed off over those of the pooled slice. Each step
+# runs even if an earlier check failed, and the target fails if any did. The
+# slices' sign-off runs beside the top's layout; the tops' runs go one at a
+# time, for their memory.
 SIGNOFF_CHECKS = scan_check xcheck targets
 SIGNOFF_JOBS ?= 8
 REVB_SIGNOFF = build/revb
@@ -297,11 +301,13 @@ REVB_SIGNOFF = build/revb
 signoff:
 	$(MAKE) synth place finish final routed_report LEVEL=ppc_slice
 	$(MAKE) abstract LEVEL=ppc_slice
+	$(MAKE) spare_pool spare_pool_views spare_pool_report
 	status=0; \
+	$(MAKE) spare_pool_check || status=1; \
 	signoff run signoff/ppc_slice.toml -j 4 --record > build/signoff_ppc_slice.log 2>&1 & slice=$$!; \
 	$(MAKE) revb_rtl revb_synth revb_eco revb_views revb_report || status=1; \
 	$(MAKE) synth place finish final routed_report LEVEL=ppc_top || status=1; \
-	$(MAKE) revb_top_gds || status=1; \
+	$(MAKE) spare_pool_top revb_top_gds || status=1; \
 	wait $$slice || status=1; cat build/signoff_ppc_slice.log; \
 	signoff run signoff/ppc_slice_revb.toml -j 4 --record --out $(REVB_SIGNOFF)/signoff_slice > build/signoff_ppc_slice_revb.log 2>&1 & slice_revb=$$!; \
 	signoff run signoff/ppc_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \

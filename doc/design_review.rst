@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it; only faults shown by a failing
 case were kept. A second review of the plan added cases 11 to 13, and a
-review of the revision at closure added cases C1 to C5. The fixes
+review of the revision at closure added cases C1 to C5, and the review of
+the plan for revision B by metal alone added M1 to M4. The fixes
 are in the specification. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
 their plusargs and cases by the name that the bench prints for them.
@@ -206,3 +207,52 @@ their plusargs and cases by the name that the bench prints for them.
        ``top-route-26``), once the repair judged slew on the sign-off's
        own extraction and gave the far slice pin of the nets still near
        the limit a driver of its own.
+   * - M1
+     - The step masks cannot meet setup by metal alone. The cross step had
+       23 ps in revision A and a fast AND2 mask beside its register costs 18
+       to 21 ps; ``slice-revb-eco-8`` met setup only by giving two FAx1 of
+       the subtractor the fast flavour, which a metal-only change forbids.
+     - high
+     - Revision A's spare stage gives those two FAx1 the fast flavour in
+       place (cross step 38.3 ps in ``slice-pool-2``), and the 19 step mask
+       spares are fast AND2 cells in the fill beside their registers.
+     - The metal-only sign-off (``signoff/ppc_slice_revb.toml``) on
+       ``slice-revb-metal-2``: ``slack`` at SS passes (setup +0.0231 ns,
+       worst step register +17.4 ps on the router's extraction) and
+       ``frozen`` passes with base layers kept and no flavour change.
+   * - M2
+     - Placing a gate at the middle of its register and input nets puts the
+       16 stage R AO22 gates into the south-west SRAM, where routing never
+       opened the knots, and revision B can move no cell to escape.
+     - high
+     - A gate that drives a register input sits in the fill beside that
+       register, others at the middle of their inputs with the crowding
+       cost of ``slice-revb-eco-8``, never outside the fill or in a place
+       more crowded than 99 in 100 cells. The whole metal-only revision B
+       ran on revision A with its pool before revision A was signed off
+       again, and its three violations (``slice-revb-metal-1``) moved the
+       two stage R enables in revision A's stage.
+     - Router violations 0 in ``slice-revb-metal-2`` and its whole
+       sign-off, run before revision A's (``runs/slice_revb_metal.rst``).
+   * - M3
+     - The pool counts were wrong, and the reserve was not stated per kind.
+     - low
+     - The specification's section Revision B gives the pool by kind, group,
+       count and region, the tie cells and a reserve of half again of each
+       kind, most of it in the two clumps of 114 gates, 5 scan flops and a
+       tie cell each.
+     - ``make spare_pool_check`` (the stage's report against the table),
+       seen to fail on a report with one count changed.
+   * - M4
+     - With the pool in revision A, the all-layer ECO would build a layout
+       other than release 1.4's ``slice-revb-eco-8``.
+     - low
+     - The spare stage and the metal-only ECO had targets of their own
+       until the metal-only form signed off. ``make signoff`` now builds
+       the metal-only form, and the all-layer ECO stays buildable by
+       ``make revb_eco REVB_FORM=all_layer`` on the slice without its pool,
+       with its record kept.
+     - ``make revb_eco REVB_FORM=all_layer`` rebuilt ``slice-revb-eco-8``
+       byte for byte (DEF 4ea928c8...) after the change to the ECO's cell
+       placement; the release run's DEF checksums against the run records
+       (``runs/release.rst``).

@@ -523,6 +523,114 @@ when ``fx = 0``, nor one with ``rsel = 1`` when ``fy = 0``. Stage X takes
 the PFB. In revision A the same select changes no sample, because a zero
 weight already removes those pixels.
 
+Revision B may be approved after revision A's base masks are made, so it
+goes in by metal alone: the same cells in the same places, fill and decaps
+included, with no change of flavour or size. Its change is 196 gates at 58
+register inputs and no flop (NAND2 64, AND2 50, XOR2 48, AO22 16, NOR2 16 and
+OR2 2). Revision A therefore holds a spare of the right kind for each gate
+where that gate should sit. A gate that drives a register input sits in the
+fill beside that register, any other at the middle of its input nets. The
+two stage R enables of the right column selects are the exception. They sit
+at the middle of the select registers, because their sixteen-load wires ran
+along an SRAM's pin edge otherwise. No spare stands in a macro, a halo or a
+place with more signal pins round it than 99 in 100 of the placed cells. The
+19 step masks of stage X are AND2 spares of the fast flavour beside the step
+registers. The cross step had 23 ps of setup slack in revision A and such a
+mask costs about 20 ps, so revision A also gives the two FAx1 of the cross
+step's subtractor the fast flavour. Each spare's inputs are tied low through
+a tie cell within 8 um that ties at most six spares.
+
+.. list-table:: Spare pool of revision A
+   :header-rows: 1
+
+   * - Spare
+     - Serves
+     - Count
+     - Region (um)
+   * - AND2x2, LVT
+     - stage C
+     - 30
+     - x 9 to 87, y 48 to 61
+   * - AND2x2, LVT
+     - stages R and X
+     - 1
+     - x 96 to 96, y 51 to 51
+   * - AND2x2, SLVT
+     - stages R and X
+     - 19
+     - x 96 to 101, y 34 to 40
+   * - AO22x1, LVT
+     - stages R and X
+     - 16
+     - x 92 to 99, y 49 to 57
+   * - NAND2x1, LVT
+     - stage C
+     - 54
+     - x 9 to 26, y 50 to 78
+   * - NAND2x1, LVT
+     - stages R and X
+     - 10
+     - x 42 to 100, y 16 to 51
+   * - NOR2x1, LVT
+     - stage C
+     - 12
+     - x 11 to 25, y 51 to 72
+   * - NOR2x1, LVT
+     - stages R and X
+     - 4
+     - x 69 to 99, y 16 to 18
+   * - OR2x2, LVT
+     - stage C
+     - 2
+     - x 18 to 23, y 58 to 60
+   * - XOR2x1, LVT
+     - stage C
+     - 48
+     - x 15 to 28, y 60 to 77
+   * - TIELOx1, LVT
+     - every spare above
+     - 40
+     - beside the spares
+
+.. list-table:: Reserve of the spare pool
+   :header-rows: 1
+
+   * - Kind
+     - Reserve
+     - In the clumps
+     - Added beside them
+   * - XOR2x1
+     - 24
+     - 16
+     - 8
+   * - NAND2x1
+     - 32
+     - 28
+     - 4
+   * - NOR2x1
+     - 8
+     - 28
+     - 0
+   * - AND2x2
+     - 25
+     - 20
+     - 5
+   * - OR2x2
+     - 1
+     - 20
+     - 0
+   * - AO22x1
+     - 8
+     - 20
+     - 0
+
+The reserve serves one later change of unknown form. It is half again of
+each kind's count in revision B, in the slow flavour, rounded up. The two
+clumps that revision A places at the texel channel's south mouth and amid the
+MSHRs hold most of it, with 114 gates, 5 scan flops and a tie cell each. A
+kind that they hold too few of gets spares in the fill beside them. The pool
+does not count against revision B's 300 cells added or moved.
+
 Floorplan
 ---------
 

@@ -6,6 +6,22 @@ Revision B). It is built as a change of revision A's routed slice, so the
 frozen RTL, scripts and layout of revision A stay as they are and ``make``
 still builds revision A.
 
+Revision B goes in by metal alone. After routing, revision A's slice gets a
+spare pool designed from revision B's change (``make spare_pool``): a spare
+of each gate's kind and flavour in the fill where the gate should sit, tied
+low through local tie cells, a reserve beside the two clumps of spares, and
+the fast flavour for the two FAx1 of the cross step's subtractor. Revision B
+(``make revb_eco``) then wires each gate to the nearest free spare of its
+kind and routes only the nets whose pins change, on M2 to M5. It adds,
+removes, moves and resizes no cell, and no fill or decap moves. The run
+record is Slice revision B by metal alone in ``runs/``.
+
+Release 1.4's all-layer ECO, which adds new cells where no spare lies
+within reach and gives late paths the fast flavour, stays buildable on the
+slice without its pool by ``make revb_eco REVB_FORM=all_layer`` (into
+``build/ppc_slice_revb/``), and is described below. Its sign-off is
+``signoff/ppc_slice_revb_all_layer.toml``.
+
 RTL change
 ----------
 
@@ -80,12 +96,27 @@ revision B ECO in ``runs/``.
    * - ``make revb_picture``
      - ``eco/revb_stage_x.png``, the stage X masks and their enable in the
        routed ECO.
+   * - ``make spare_pool``
+     - Revision A's routed slice with its spare pool, in
+       ``build/ppc_slice_pool/``, with the map, the pool by kind and region
+       and the step registers' slack in ``reports/``.
+   * - ``make spare_pool_check``
+     - The pool's report against the specification's table.
+   * - ``make spare_pool_report``, ``make spare_pool_views``,
+       ``make spare_pool_top``
+     - Timing of the pooled slice on extracted wires, its abstract and
+       timing views, and the top's GDS over it.
 
+``REVB_FORM`` (``metal`` or ``all_layer``) chooses the form and its folder.
 ``REVB_START``, ``REVB_START_DEF`` and ``REVB_START_CHAINS`` name the start
-(revision A's routed slice by default). ``REVB_SPARE_REACH`` (15 um) bounds
+(revision A's slice with its pool, or without it for the all-layer form).
+``POOL_TIE_REACH`` (8 um) and ``POOL_TIE_FANOUT`` (6) bound the tie cells,
+``POOL_FAST_CELLS`` names the cells that the pool gives the fast flavour, and
+``POOL_AT_LOADS`` the gates whose spares sit at the middle of the registers
+that their loads feed. ``REVB_SPARE_REACH`` (15 um) bounds
 how far a spare may lie from where its gate should sit, ``REVB_BATCH`` (4)
 how many gates are wired and routed at a time, and ``REVB_SETUP_MARGIN``
-(10 ps) the setup slack that the ECO's paths keep at the slow corner. The
+(10 ps) the setup slack that the all-layer ECO's paths keep at the slow corner. The
 tool lines of these targets, the trials that take a batch back among them,
 are in ``tools/revb.mk``. The sign-off of revision B is
 ``signoff/ppc_slice_revb.toml`` and ``signoff/ppc_top_revb.toml``.

@@ -9,10 +9,10 @@ REVB_RTL_DIR = $(REVB)/rtl
 REVB_RTL_FILES = $(patsubst rtl/%,$(REVB_RTL_DIR)/%,$(RTL_FILES))
 REVB_PATCHED = $(REVB_RTL_DIR)/.patched
 
-# Form of revision B: release 1.4's all-layer ECO on revision A's routed
-# slice, or REVB_FORM=metal, the metal-only ECO on revision A with its spare
-# pool (eco/pool.mk). Each form has its own folder.
-REVB_FORM ?= all_layer
+# Form of revision B: the metal-only ECO on revision A with its spare pool
+# (eco/pool.mk), or REVB_FORM=all_layer, release 1.4's ECO on revision A's
+# routed slice without the pool. Each form has its own folder.
+REVB_FORM ?= metal
 ifeq ($(REVB_FORM),metal)
 REVB_SLICE = build/ppc_slice_revb_metal
 REVB_START ?= $(POOL_ODB)
@@ -20,6 +20,7 @@ REVB_START_DEF ?= $(POOL_LAYOUT).def
 REVB_ECO_SCRIPT = flow/eco/revb_metal.tcl
 REVB_ECO_SCRIPTS = flow/eco/eco_route.tcl flow/eco/eco_anchor.tcl
 REVB_TOP_GDS = $(REVB)/ppc_top_revb_metal.gds
+REVB_PICTURE = eco/revb_metal_stage_x.png
 else
 REVB_SLICE = build/ppc_slice_revb
 REVB_START ?= build/ppc_slice/pnr/results/asap7/ppc_slice/base/6_final.odb
@@ -27,6 +28,7 @@ REVB_START_DEF ?= build/ppc_slice/ppc_slice_final.def
 REVB_ECO_SCRIPT = flow/eco/revb.tcl
 REVB_ECO_SCRIPTS =
 REVB_TOP_GDS = $(REVB)/ppc_top_revb.gds
+REVB_PICTURE = eco/revb_stage_x.png
 endif
 REVB_START_CHAINS ?= build/ppc_slice/pnr/reports/asap7/ppc_slice/base/scan_chains.rpt
 
@@ -126,11 +128,11 @@ revb_congestion: $(REVB_ODB)
 	done
 
 # picture of the stage X masks and their enable in the routed ECO (committed
-# as eco/revb_stage_x.png)
+# as eco/revb_metal_stage_x.png, and eco/revb_stage_x.png for the all-layer form)
 revb_picture: $(REVB_DEF)
 	$(PYTHON_EXE) flow/eco/eco_picture.py --gds $(REVB_GDS) --def $(REVB_DEF) --cells $(REVB_SLICE)/reports/eco_cells.txt \
 	    --labels 'left_step_x*' 'cross_step_x*' 'bottom_used_r*' --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
-	    --margin 1.5 --width 900 --out eco/revb_stage_x.png
+	    --margin 1.5 --width 900 --out $(REVB_PICTURE)
 
 # abstract, GDS and one timing view a corner for the top, each corner in a
 # session of its own

@@ -24,11 +24,11 @@ handoff_signoff_spef = $(foreach corner,$(HANDOFF_CORNERS),$(1)/parasitics/$(HAN
 handoff_spef_corners = $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(HANDOFF_SPEF_$(corner)))
 
 # revision B: the slice's ECO, its record, and the sign-off runs made on it
-HANDOFF_REVB_FROM ?= build/ppc_slice_revb
+HANDOFF_REVB_FROM ?= build/ppc_slice_revb_metal
 HANDOFF_REVB_ODB ?= $(HANDOFF_REVB_FROM)/ppc_slice_revb.odb
 HANDOFF_REVB_DEF ?= $(HANDOFF_REVB_FROM)/ppc_slice_revb.def
 HANDOFF_REVB_GDS ?= $(HANDOFF_REVB_FROM)/ppc_slice_revb.gds
-HANDOFF_REVB_RECORD ?= runs/slice_revb_eco.rst
+HANDOFF_REVB_RECORD ?= runs/slice_revb_metal.rst
 HANDOFF_REVB_SIGNOFF_SLICE ?= build/revb/signoff_slice
 HANDOFF_REVB_SIGNOFF_TOP ?= build/revb/signoff_top
 
@@ -47,14 +47,16 @@ handoff: $(call handoff_views,A,ppc_slice) $(call handoff_views,A,ppc_top) \
 	@$(if $(wildcard $(HANDOFF_REVB_ODB)),,echo "handoff: revision A only, no ECO of revision B at $(HANDOFF_REVB_ODB)")
 handoff_revb: $(call handoff_views,B,ppc_slice) $(call handoff_views,B,ppc_top)
 
-# snapshot of revision A's layouts and reports
-HANDOFF_SLICE_RESULTS = ppc_slice/pnr/results/asap7/ppc_slice/base
+# Snapshot of revision A's layouts and reports. Revision A's slice is the routed
+# slice with its spare pool; the slice flow's congestion reports are those of
+# the layout before the pool, whose routing the pool's tie nets left as it was.
+HANDOFF_SLICE_RESULTS = ppc_slice_pool
 HANDOFF_TOP_RESULTS = ppc_top/pnr/results/asap7/ppc_top/base
 HANDOFF_SLICE_FLOW = ppc_slice/pnr/reports/asap7/ppc_slice/base
 HANDOFF_TOP_FLOW = ppc_top/pnr/reports/asap7/ppc_top/base
 HANDOFF_INPUTS = \
-    $(HANDOFF_SLICE_RESULTS)/6_final.odb ppc_slice/ppc_slice_final.def ppc_slice/ppc_slice_final.gds \
-    ppc_slice/views/ppc_slice.lef ppc_slice/routed_reports/* $(HANDOFF_SLICE_FLOW)/congestion.rpt $(HANDOFF_SLICE_FLOW)/5_global_route.rpt \
+    $(HANDOFF_SLICE_RESULTS)/6_final.odb ppc_slice_pool/ppc_slice_pool.def ppc_slice_pool/ppc_slice_pool.gds \
+    ppc_slice_pool/views/ppc_slice.lef ppc_slice_pool/routed_reports/* $(HANDOFF_SLICE_FLOW)/congestion.rpt $(HANDOFF_SLICE_FLOW)/5_global_route.rpt \
     $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds ppc_top/ppc_top_final.def \
     ppc_top/routed_reports/* $(HANDOFF_TOP_FLOW)/congestion.rpt $(HANDOFF_TOP_FLOW)/5_global_route.rpt \
     $(HANDOFF_SIGNOFF_SLICE)/report.json $(HANDOFF_SIGNOFF_SLICE)/timing/*/*/*.rpt \
@@ -111,8 +113,8 @@ $(HANDOFF_REVB_SNAPSHOT):
 HANDOFF_SNAPSHOTS_A = $(HANDOFF_SNAPSHOT)
 HANDOFF_SNAPSHOTS_B = $(HANDOFF_SNAPSHOT) $(HANDOFF_REVB_SNAPSHOT)
 HANDOFF_SLICE_ODB_A = $(HANDOFF_SRC)/$(HANDOFF_SLICE_RESULTS)/6_final.odb
-HANDOFF_SLICE_DEF_A = $(HANDOFF_SRC)/ppc_slice/ppc_slice_final.def
-HANDOFF_SLICE_GDS_A = $(HANDOFF_SRC)/ppc_slice/ppc_slice_final.gds
+HANDOFF_SLICE_DEF_A = $(HANDOFF_SRC)/ppc_slice_pool/ppc_slice_pool.def
+HANDOFF_SLICE_GDS_A = $(HANDOFF_SRC)/ppc_slice_pool/ppc_slice_pool.gds
 HANDOFF_SLICE_ODB_B = $(HANDOFF_SRC_REVB)/$(HANDOFF_REVB_ODB)
 HANDOFF_SLICE_DEF_B = $(HANDOFF_SRC_REVB)/$(HANDOFF_REVB_DEF)
 HANDOFF_SLICE_GDS_B = $(HANDOFF_SRC_REVB)/$(HANDOFF_REVB_GDS)
@@ -133,7 +135,7 @@ HANDOFF_SLICE_REPORTS_A = \
     $(call handoff_signoff,$(HANDOFF_SRC),$(HANDOFF_SIGNOFF_SLICE),slice) \
     signoff/slice/ir=$(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_SLICE)/ir/V*.log \
     signoff/slice/power.log=$(HANDOFF_SRC)/$(HANDOFF_SIGNOFF_SLICE)/power/power.log \
-    flow/timing=$(HANDOFF_SRC)/ppc_slice/routed_reports/* \
+    flow/timing=$(HANDOFF_SRC)/ppc_slice_pool/routed_reports/* \
     flow/congestion.rpt=$(HANDOFF_SRC)/$(HANDOFF_SLICE_FLOW)/congestion.rpt \
     flow/global_route.rpt=$(HANDOFF_SRC)/$(HANDOFF_SLICE_FLOW)/5_global_route.rpt \
     flat_ir.rst=$(HANDOFF_SRC)/ir/flat_ir.rst

@@ -2,9 +2,10 @@
 include = "signoff/ppc_slice.limits.toml"
 design = "designs/ppc_slice.json"
 
-# The layout judged: the final one by default; CI passes the placed one.
+# The layout judged: revision A's routed slice with its spare pool by default;
+# CI passes the placed one.
 [vars]
-layout = "build/ppc_slice/ppc_slice_final"
+layout = "build/ppc_slice_pool/ppc_slice_pool"
 
 [files]
 synth = "build/ppc_slice/synth/ppc_slice.v"
@@ -52,8 +53,11 @@ input_pct = [4, 75]
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
-[power]
-macro_mw.fakeram7_128x64 = 3.0
+# No power.macro_mw for the SRAMs: the sign-off adds it to the Liberty model's
+# power, which already counts each SRAM at one access a cycle. The model charges
+# 1.345 pJ on every clock edge, enabled or not, so each SRAM draws 3.37 mW at
+# 1.2 GHz with its leakage, although the workload enables it on fewer than half
+# of the cycles.
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,10 +1,11 @@
-# Slice of revision B: the edge-replicate ECO on revision A's routed slice
+# Slice of revision B by metal alone: the edge-replicate ECO on the spares of
+# revision A's pool
 include = "signoff/ppc_slice.limits.toml"
 design = "designs/ppc_slice_revb.json"
 name = "ppc_slice_revb"
 
 [vars]
-layout = "build/ppc_slice_revb/ppc_slice_revb"
+layout = "build/ppc_slice_revb_metal/ppc_slice_revb"
 
 # The reference netlist is a synthesis of the patched RTL (make revb_equiv).
 [files]
@@ -49,8 +50,11 @@ input_pct = [4, 75]
 name = "fakeram7_128x64"
 model = ["model/fakeram7_128x64.sv"]
 
-[power]
-macro_mw.fakeram7_128x64 = 3.0
+# No power.macro_mw for the SRAMs: the sign-off adds it to the Liberty model's
+# power, which already counts each SRAM at one access a cycle. The model charges
+# 1.345 pJ on every clock edge, enabled or not, so each SRAM draws 3.37 mW at
+# 1.2 GHz with its leakage, although the workload enables it on fewer than half
+# of the cycles.
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -58,24 +62,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Everything but the ECO's own cells stays where revision A put it. The ECO
-# adds no flop and moves no cell, so the clock tree and the chains are those
-# of revision A and nothing is excepted. Fill and decap cells, which the ECO
-# takes out under its new gates and puts back in the gaps, are not compared.
+# A metal-only change: every cell of revision A with its pool, fill and decap
+# included, stays as it was, so nothing is added, removed, moved or resized.
 [frozen]
-start = "build/ppc_slice_revb/start/ppc_slice_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+start = "build/ppc_slice_revb_metal/start/ppc_slice_final.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 
-# the ECO's size
 [[goal]]
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
 max = 300
 
 [[goal]]
-figure = "eco_cells_resized"
-value = "cells_resized"
+figure = "eco_cells_added"
+value = "cells_added"
+max = 0
 
 [[goal]]
 figure = "eco_cells_removed"
 value = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "eco_cells_moved"
+value = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_cells_resized"
+value = "cells_resized"
+max = 0

@@ -3,13 +3,18 @@ include = ["signoff/ppc_top.limits.toml", "signoff/ppc_top.sources.toml"]
 design = "design.json"
 
 # The layout judged: the final one by default; CI passes the placed one.
+# The slice is revision A's with its spare pool: its views, and the top's GDS
+# with it in place of the slice that the top was routed over (make
+# spare_pool_top).
 [vars]
 layout = "build/ppc_top/ppc_top_final"
+slice_views = "build/ppc_slice_pool/views"
+top_gds = "build/ppc_slice_pool/ppc_top_pool.gds"
 
 [files]
 synth = "build/ppc_top/synth/ppc_top.v"
 def = "$layout.def"
-gds = "$layout.gds"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"
@@ -57,12 +62,12 @@ model = ["model/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ppc_slice"
-lef = "build/ppc_slice/views/ppc_slice.lef"
-gds = "build/ppc_slice/ppc_slice_final.gds"
-lib = { slow = "build/ppc_slice/views/ppc_slice_slow.lib", fast = "build/ppc_slice/views/ppc_slice_fast.lib", typical = "build/ppc_slice/views/ppc_slice_typical.lib" }
+lef = "$slice_views/ppc_slice.lef"
+gds = "$slice_views/ppc_slice.gds"
+lib = { slow = "$slice_views/ppc_slice_slow.lib", fast = "$slice_views/ppc_slice_fast.lib", typical = "$slice_views/ppc_slice_typical.lib" }
 
-# Each SRAM's 3 mW counts in the slice's own run, whose power the top takes
-# for every slice; the SRAMs are no macros of the top's layout.
+# Each SRAM counts once, by its Liberty model in the slice's own run, whose
+# power the top takes for every slice; the SRAMs are no macros of the top's layout.
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -6,10 +6,16 @@ name = "ppc_top_revb"
 # The top's own layout is revision A's: its DEF as routed, and its GDS with the
 # revision B slice put in place of the old one (make revb_top_gds). The slice
 # keeps its outline, pins and views' names, so nothing of the top changes.
+# Release 1.4's all-layer form is judged with -D slice_views=build/ppc_slice_revb/views
+# -D top_gds=build/revb/ppc_top_revb.gds.
+[vars]
+slice_views = "build/ppc_slice_revb_metal/views"
+top_gds = "build/revb/ppc_top_revb_metal.gds"
+
 [files]
 synth = "build/ppc_top/synth/ppc_top.v"
 def = "build/ppc_top/ppc_top_final.def"
-gds = "build/revb/ppc_top_revb.gds"
+gds = "$top_gds"
 
 [[mode]]
 name = "func"
@@ -57,13 +63,13 @@ model = ["model/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "ppc_slice"
-lef = "build/ppc_slice_revb/views/ppc_slice.lef"
-gds = "build/ppc_slice_revb/views/ppc_slice.gds"
-lib = { slow = "build/ppc_slice_revb/views/ppc_slice_slow.lib", fast = "build/ppc_slice_revb/views/ppc_slice_fast.lib", typical = "build/ppc_slice_revb/views/ppc_slice_typical.lib" }
+lef = "$slice_views/ppc_slice.lef"
+gds = "$slice_views/ppc_slice.gds"
+lib = { slow = "$slice_views/ppc_slice_slow.lib", fast = "$slice_views/ppc_slice_fast.lib", typical = "$slice_views/ppc_slice_typical.lib" }
 report = "build/revb/signoff_slice/report.json"
 
-# Each SRAM's 3 mW counts in the slice's own run, whose power the top takes
-# for every slice; the SRAMs are no macros of the top's layout.
+# Each SRAM counts once, by its Liberty model in the slice's own run, whose
+# power the top takes for every slice; the SRAMs are no macros of the top's layout.
 
 [[inserted]]
 hold = { scan_en = 0 }

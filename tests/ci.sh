@@ -1,7 +1,8 @@
 #!/bin/bash
 # Checks of every landing: function at both levels, layout of both levels
-# through routing with the early sign-off and the floorplan checks, and
-# equivalence of the routed netlists.
+# through routing with the early sign-off and the floorplan checks, revision
+# A's spare pool and revision B by metal alone on it, and equivalence of the
+# routed netlists.
 cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
@@ -46,8 +47,9 @@ step slice_route make finish final LEVEL=ppc_slice
 step slice_routed_report make routed_report LEVEL=ppc_slice
 step slice_routed_slack python3 flow/check_slack.py ppc_slice --stage routed
 
-# top layout on the routed slice's views
+# top layout on the routed slice's views, then revision A's spare pool
 step slice_views make abstract LEVEL=ppc_slice
+step spare_pool make spare_pool spare_pool_views spare_pool_check
 step top_place make place LEVEL=ppc_top
 step top_floorplan make check LEVEL=ppc_top
 step top_slack python3 flow/check_slack.py ppc_top
@@ -62,6 +64,9 @@ step slice_scan make scan_check LEVEL=ppc_slice
 step top_scan make scan_check LEVEL=ppc_top
 step slice_xcheck make xcheck LEVEL=ppc_slice
 step top_xcheck make xcheck LEVEL=ppc_top
+
+# revision B by metal alone on the pool, with the grid unchanged
+step revb_metal make revb_eco revb_grid_check
 
 # equivalence of the last netlists with the RTL
 step slice_equivalence make equiv LEVEL=ppc_slice

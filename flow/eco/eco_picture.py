@@ -23,7 +23,7 @@ def eco_cells(path, patterns):
     for line in Path(path).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
-        label, _function, name, _master = line.split()
+        label, _function, name = line.split()[:3]
         if any(fnmatch.fnmatch(label, pattern) for pattern in patterns):
             names.append(name)
     return names
