@@ -61,21 +61,37 @@ def prepare(args):
         lines = [f"{x}, {y}, {args.bump_size}, {volts}" for _, x, y in points]
         (args.out / f"bumps_{rail}.csv").write_text("\n".join(lines) + "\n")
 
-    settings = {"volts": args.volts, "sram_mw": args.sram_mw, "slice_mw": args.slice_mw, "activity": args.activity,
+    settings = {"volts": args.volts, "sram_mw": args.sram_mw, "sram_mw_given": args.sram_mw is not None,
+                "slice_mw": args.slice_mw, "activity": args.activity,
                 "workload": args.workload or "", "feed_size": args.feed_size,
                 "scope_ppc_top": args.top_scope, "scope_ppc_slice": args.slice_scope}
-    (args.out / "settings.json").write_text(json.dumps(settings, indent=1) + "\n")
-    (args.out / "settings.tcl").write_text(
-        "".join(f"set ir_{name} {{{value}}}\n" for name, value in settings.items()))
+    write_settings(args.out, settings)
     return 0
 
 
+def write_settings(out, settings):
+    # The layout steps need a number for the SRAMs. Without a given figure the
+    # slice power step runs with 0, which only the drop steps would read, and
+    # the power step puts in the Liberty one before them.
+    values = settings | {"sram_mw": settings["sram_mw"] or 0}
+    (out / "settings.json").write_text(json.dumps(settings, indent=1) + "\n")
+    (out / "settings.tcl").write_text(
+        "".join(f"set ir_{name} {{{value}}}\n" for name, value in values.items()))
+
+
 def power(args):
-    """Slice power with every SRAM at its fixed figure in place of its Liberty one,
-    unless a figure for the whole slice was given."""
+    """Slice power with every SRAM at its Liberty figure, as the sign-off counts
+    it, or at a given one in its place; a figure for the whole slice overrides both."""
     settings = json.loads(need(args.out / "settings.json").read_text())
     total = json.loads(need(args.out / "slice_power.json").read_text())["Total"]["total"]
     srams = json.loads(need(args.out / "slice_sram_power.json").read_text())
+    if not srams:
+        raise Missing("the timer gave no SRAM power")
+    liberty_mw = max(entry["total"] for entry in srams) * 1e3
+    print(f"SRAM power {liberty_mw:.2f} mW each from Liberty")
+    if not settings["sram_mw_given"]:
+        settings["sram_mw"] = liberty_mw
+        write_settings(args.out, settings)
     slice_mw = (total - sum(entry["total"] for entry in srams)) * 1e3 + len(srams) * settings["sram_mw"]
     print(f"slice power {slice_mw:.2f} mW from the activity")
     if settings["slice_mw"]:
@@ -165,8 +181,9 @@ def judge(args):
 
     activity = f"the workload {settings['workload']}" if settings["workload"] else \
         f"an input activity of {settings['activity']} a cycle, propagated through the logic"
-    slice_power = f"each slice at {slice_mw:.2f} mW as given" if settings["slice_mw"] else \
-        f"each SRAM at {settings['sram_mw']} mW, so that each slice draws {slice_mw:.2f} mW"
+    sram = f"{settings['sram_mw']:.2f} mW" + ("" if settings["sram_mw_given"] else " from Liberty")
+    slice_power = f"each SRAM at {sram}, each slice at {slice_mw:.2f} mW as given" if settings["slice_mw"] else \
+        f"each SRAM at {sram}, so that each slice draws {slice_mw:.2f} mW"
     notes = (f"Supply {volts} V. Power at the typical corner from {activity}, {slice_power}. "
              "The top draws each slice's current at the middle of its M5 pins and reads its drop there.")
     text = "\n\n".join([macro_table, share_table, notes]) + "\n"
@@ -187,7 +204,8 @@ def main():
                         default=ROOT / "signoff/ppc_top.sources.toml",
                         help="bump points of the top, from its grid script")
     parser.add_argument("--volts", type=float, default=0.7, help="supply at the typical corner")
-    parser.add_argument("--sram-mw", type=float, default=3.0, help="power of each SRAM at one access a cycle")
+    parser.add_argument("--sram-mw", type=float, help="power of each SRAM in place of its Liberty figure, "
+                        "which counts one access a cycle")
     parser.add_argument("--slice-mw", type=float, help="power of a whole slice, such as its sign-off figure, "
                         "in place of the one from the activity")
     parser.add_argument("--activity", type=float, default=0.2, help="input activity without a workload")
