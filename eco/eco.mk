@@ -116,7 +116,7 @@ revb_report: $(REVB_ODB)
 	    $(call pnr_script,flow/common/report_timing.tcl,$(REVB_SLICE)/routed_report.log)
 	echo "router violations $$(grep -c '^violation type' $(REVB_SLICE)/reports/route_drc.rpt)" >> $(REVB_REPORTS)/summary.txt
 	cat $(REVB_REPORTS)/summary.txt
-	python3 flow/check_slack.py ppc_slice_revb --stage routed
+	python3 flow/check_slack.py ppc_slice_revb --stage routed --summary $(REVB_REPORTS)/summary.txt
 
 # congestion of the start and of the ECO, each by a global route from scratch
 revb_congestion: $(REVB_ODB)

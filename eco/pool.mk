@@ -61,6 +61,7 @@ spare_pool_report: $(POOL_ODB)
 	    $(call pnr_script,flow/common/report_timing.tcl,$(POOL)/routed_report.log)
 	echo "router violations $$(grep -c '^violation type' $(POOL)/reports/route_drc.rpt)" >> $(POOL_REPORTS)/summary.txt
 	cat $(POOL_REPORTS)/summary.txt
+	python3 flow/check_slack.py ppc_slice --stage routed --summary $(POOL_REPORTS)/summary.txt
 
 # the pool's report against the table in the specification
 spare_pool_check: $(POOL_ODB)

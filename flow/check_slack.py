@@ -44,10 +44,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level")
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
+    parser.add_argument("--summary", type=Path, help="timing summary; default under build/LEVEL/")
     args = parser.parse_args()
 
     folder = "reports" if args.stage == "placed" else "routed_reports"
-    summary = Path("build") / args.level / folder / "summary.txt"
+    summary = args.summary or Path("build") / args.level / folder / "summary.txt"
     if not summary.exists():
         print(f"FAIL {summary} is missing")
         return 1
