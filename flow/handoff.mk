@@ -48,15 +48,16 @@ handoff: $(call handoff_views,A,ppc_slice) $(call handoff_views,A,ppc_top) \
 handoff_revb: $(call handoff_views,B,ppc_slice) $(call handoff_views,B,ppc_top)
 
 # Snapshot of revision A's layouts and reports. Revision A's slice is the routed
-# slice with its spare pool; the slice flow's congestion reports are those of
-# the layout before the pool, whose routing the pool's tie nets left as it was.
+# slice with its spare pool. The slice flow's congestion reports are those of
+# the layout before the pool, whose routing the pool's tie nets left as it was,
+# and its abstract is the one that the top was routed to.
 HANDOFF_SLICE_RESULTS = ppc_slice_pool
 HANDOFF_TOP_RESULTS = ppc_top/pnr/results/asap7/ppc_top/base
 HANDOFF_SLICE_FLOW = ppc_slice/pnr/reports/asap7/ppc_slice/base
 HANDOFF_TOP_FLOW = ppc_top/pnr/reports/asap7/ppc_top/base
 HANDOFF_INPUTS = \
     $(HANDOFF_SLICE_RESULTS)/6_final.odb ppc_slice_pool/ppc_slice_pool.def ppc_slice_pool/ppc_slice_pool.gds \
-    ppc_slice_pool/views/ppc_slice.lef ppc_slice_pool/routed_reports/* $(HANDOFF_SLICE_FLOW)/congestion.rpt $(HANDOFF_SLICE_FLOW)/5_global_route.rpt \
+    ppc_slice/views/ppc_slice.lef ppc_slice_pool/routed_reports/* $(HANDOFF_SLICE_FLOW)/congestion.rpt $(HANDOFF_SLICE_FLOW)/5_global_route.rpt \
     $(HANDOFF_TOP_RESULTS)/6_final.odb $(HANDOFF_TOP_RESULTS)/6_final.gds ppc_top/ppc_top_final.def \
     ppc_top/routed_reports/* $(HANDOFF_TOP_FLOW)/congestion.rpt $(HANDOFF_TOP_FLOW)/5_global_route.rpt \
     $(HANDOFF_SIGNOFF_SLICE)/report.json $(HANDOFF_SIGNOFF_SLICE)/timing/*/*/*.rpt \
