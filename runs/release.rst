@@ -1,6 +1,109 @@
 Release run
 ===========
 
+Release 1.5
+-----------
+
+Release 1.5 was rebuilt from a clean clone of commit 3df5571 by ``make
+signoff``, run once as one command, in a folder of its own with no
+``build/``, an empty ``HOME`` and the locked limits beside it. The run took 98.9 minutes on 15 cores, the first 37 of them beside a dry
+run of CI, and ended with exit status 0.
+Its layouts are identical, byte for byte, to those that the sign-offs were
+first run on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run it repeats
+     - DEF, sha256
+   * - ``ppc_slice`` before its pool (the top was routed over its views)
+     - ``slice-route-7``
+     - a5a321a4891e785f...
+   * - ``ppc_slice``, revision A with its spare pool
+     - ``slice-pool-2``
+     - 34fb23d0ee9a33fa...
+   * - ``ppc_slice_revb``, by metal alone
+     - ``slice-revb-metal-2``
+     - 6bb609bbe04dff00...
+   * - ``ppc_top``
+     - ``top-route-58``
+     - a86febb6b4d34174...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``ppc_slice``
+     - ``SIGNOFF PASS``, 28 passed
+     - setup +0.023127 ns, hold +0.004216 ns, 19.873 mW, utilization
+       60.64%, drop 0.29% (VDD) and 0.30% (VSS)
+   * - ``ppc_top``
+     - ``SIGNOFF PASS``, 29 passed
+     - setup +0.002872 ns, hold +0.005327 ns, 133.97 mW, drop 0.72% (VDD)
+       and 0.81% (VSS)
+   * - ``ppc_slice_revb``
+     - ``SIGNOFF PASS``, 29 passed
+     - setup +0.023109 ns, hold +0.004216 ns, 19.907 mW; cells added,
+       removed, moved and resized 0, base layers kept
+   * - ``ppc_top_revb``
+     - ``SIGNOFF PASS``, 29 passed
+     - setup +0.002872 ns, hold +0.005327 ns
+
+Each run's ``record`` wrote its figures to ``runs/signoff.csv``, which is
+that file as committed. The own checks in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``spare_pool_check``
+     - 196 mapped spares in 10 kinds and groups, 40 tie cells and a reserve
+       of 6 kinds, as the specification gives them
+   * - ``routed_report`` and ``check_slack.py``
+     - slice, pooled slice and revision B slice: setup +0.017 ns, hold
+       +0.005 ns, no router violation, no open net
+   * - ``scan_check``
+     - slice 8 of 8 chains, top 17 of 17, revision B slice 8 of 8
+   * - ``xcheck`` (four-state reset)
+     - control outputs known from clock edge 6, at both levels
+   * - ``targets``
+     - every target met; slice utilization 60.6% of the 11,199 um2 core;
+       SLVT share 2.8% (slice) and 4.8% (top)
+   * - ``flat_timing``
+     - both modes: setup +0.004 ns (SS), hold +0.001 ns (FF), hold into
+       the slices +0.040 ns, earliest slice input +8.7 ps from the budget
+   * - ``clock_targets``
+     - port registers within -17.3 ps of the mean (limit 36.7 ps),
+       slice-facing registers within +31.2 ps of their slice's leaves
+       (limit 41.7 ps)
+   * - ``flat_ir``
+     - at an activity of 0.2 a cycle, each SRAM at its Liberty 3.39 mW and
+       each slice at 40.90 mW: slice 0.82% and 0.78%, top 1.49% and 1.67%,
+       worst SRAM 1.94%, every SRAM within 3.0%
+   * - ``revb_bench``, ``revb_equiv``, ``revb_grid_check``,
+       ``revb_scan_check``
+     - 14 of 14 bench runs, equivalent, grid unchanged, 8 of 8 chains
+   * - ``handoff``
+     - views of both levels and both revisions written
+
+A first run of the same command, from commit 41b3c9c, built the same
+layouts and gave the same verdicts and figures, but stopped in the last
+step: the hand-off looked for the slice abstract that the top was routed to
+among the pooled slice's files. Commit 3df5571 fixed that, and ``make
+handoff`` then passed in that folder before the run above.
+
+The run does not contain the project's own equivalence check of the
+routed top (``make equiv LEVEL=ppc_top``), which CI runs. A dry run of CI from a clean clone of
+commit 3df5571, with an empty ``HOME``, passed it and the rest (``ci: 26
+passed, 0 failed``, 37.1 minutes), the spare pool with its check and the
+metal-only revision B with the grid check among its steps. Its routed DEFs
+of the slice, the pooled slice, the revision B slice and the top were the
+four above, byte for byte.
+
 Release 1.4
 -----------
 

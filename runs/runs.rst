@@ -969,3 +969,47 @@ placed design (macros and slices excluded).
      - not run
      - not kept
      - ``handoff_views.rst``
+   * - ``slice-pool-1``
+     - working tree before 0aecb7e
+     - slice, spare pool on ``slice-route-7``
+     - routed (incremental)
+     - +0.017
+     - 0.000
+     - +0.005
+     - not run
+     - 0
+     - not kept
+     - ``slice_revb_metal.rst``
+   * - ``slice-revb-metal-1``
+     - working tree before 0aecb7e
+     - slice revision B by metal alone on ``slice-pool-1``
+     - routed (incremental)
+     - +0.017
+     - 0.000
+     - +0.005
+     - not run
+     - 3
+     - not kept
+     - ``slice_revb_metal.rst``
+   * - ``slice-pool-2``
+     - 0aecb7e
+     - slice, spare pool with the stage R enables at their loads
+     - routed (incremental)
+     - +0.017
+     - 0.000
+     - +0.005
+     - not run
+     - 0
+     - 5,300
+     - ``slice_revb_metal.rst``
+   * - ``slice-revb-metal-2``
+     - 0aecb7e
+     - slice revision B by metal alone on ``slice-pool-2``
+     - routed (incremental)
+     - +0.017
+     - 0.000
+     - +0.005
+     - not run
+     - 0
+     - 5,300
+     - ``slice_revb_metal.rst``

@@ -90,16 +90,31 @@ input nets. The ECO measures each gate from the same places.
 Sign-off
 --------
 
-``signoff run signoff/ppc_slice_revb.toml`` on ``slice-revb-metal-2``
-(working tree of this commit's parent with the pool and ECO scripts, out
-folder of its own) passed every group but ``record``, which fails until
-``--record`` writes the new configuration's figures::
+The metal-only sign-off configuration, then named ``ppc_slice_revb_metal``
+and now ``signoff/ppc_slice_revb.toml``, first ran on ``slice-revb-metal-2``
+in the working tree of commit 0aecb7e, with an out folder of its own. It
+passed every group but ``record``, which fails until ``--record`` writes a
+new configuration's figures::
 
     PASS  frozen       7 of 7 items passed
     PASS  equiv        6 of 6 items passed
     PASS  slack        36 of 36 items passed
     PASS  goals        7 of 7 items passed
     SIGNOFF FAIL ppc_slice_revb_metal (not signed off): 29 passed; failed: record
+
+The release run (``runs/release.rst``) rebuilt the same layout, byte for
+byte, and its sign-off with ``--record`` passed::
+
+    SIGNOFF PASS ppc_slice_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Before the release run, the top's sign-off over the pooled slice, with
+that slice's own run in another folder, passed every group but ``levels``
+(no run of the slice under ``build/signoff`` had judged its GDS) and
+``record``. The top's power then left the slices out (14.73 mW).
+
+The top over the metal-only slice, revision A's ``top-route-58`` with that
+slice in its GDS, passed in the release run (``SIGNOFF PASS ppc_top_revb: 29 passed``), as did
+revision A's slice with its pool and the top over it (28 and 29 passed).
 
 .. list-table::
    :header-rows: 1
