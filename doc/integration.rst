@@ -13,9 +13,10 @@ memory port. What the ports do is given in the interface document
 specification.
 
 Every figure below was measured on the routed top of ``top-route-58`` with the
-slices of ``slice-route-7`` (revision A), unless its row names another run.
-Revision B is the slice of ``slice-revb-eco-8`` in the same top (see
-Revisions). Where a figure comes from a sign-off run, the run is named with
+slices of ``slice-route-7``, unless its row names another run. Revision A's
+slice is that layout with its spare pool (``slice-pool-2``), whose timing
+views differ from it by at most 0.32 ps in any port arc. Revision B is the
+slice of ``slice-revb-metal-2`` in the same top (see Revisions). Where a figure comes from a sign-off run, the run is named with
 the layout that it judged.
 
 The top of revision A signs off: the sign-off of ``top-route-58`` is
@@ -173,7 +174,9 @@ drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
 the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
-that ``make handoff`` wrote for ``top-route-58``. Each register counts with
+that ``make handoff`` wrote for ``top-route-58`` in the release run of
+release 1.5, on the sign-off's parasitics, which read the tree 8 to 16 ps
+later than the router's own extraction did. Each register counts with
 the middle of its early and late arrival for the mean; the latest register
 and the slice pins are given with their late arrival, the slice pins from
 early to late.
@@ -188,19 +191,19 @@ early to late.
      - Slice clock pins
    * - ``clk``
      - slow
-     - 405 ps
-     - 457 ps
-     - 136 to 171 ps
+     - 414 ps
+     - 470 ps
+     - 141 to 187 ps
    * - ``clk``
      - typical
-     - 303 ps
-     - 344 ps
-     - 105 to 138 ps
+     - 311 ps
+     - 357 ps
+     - 110 to 153 ps
    * - ``clk``
      - fast
-     - 244 ps
-     - 280 ps
-     - 88 to 119 ps
+     - 252 ps
+     - 292 ps
+     - 93 to 133 ps
    * - ``clk_cfg``
      - slow
      - 76 ps
@@ -317,68 +320,81 @@ pad at the south west corner. The first pad's centre is at (20.36, 18.36) um.
 The pads are a plan for the chip. They are not drawn in the block's GDS, and
 the pad layer above M9 is left to the chip.
 
+The power and drop figures below come from the release run of release 1.5
+(``make signoff`` from a clean clone of commit 3df5571, ``runs/release.rst``),
+on the layouts of ``top-route-58`` and the slice with its spare pool
+(``slice-pool-2``). Each counts every SRAM once, by its Liberty model, which
+charges every clock edge and so gives one access a cycle (3.37 mW).
+
 .. list-table::
    :header-rows: 1
 
-   * - Load
+   * - Part
      - Power
      - Current at 0.7 V
      - Run
    * - Whole block
-     - 211.5 mW
-     - 302.2 mA, 7.4 mA for each VDD pad
-     - sign-off of ``top-route-58``
+     - 133.97 mW
+     - 191.4 mA, 4.7 mA for each VDD pad
+     - sign-off of ``ppc_top``
    * - One slice
-     - 32.87 mW
-     - 47.0 mA
-     - the slice's sign-off on ``slice-route-7``
+     - 19.87 mW, of which 13.47 mW in its four SRAMs
+     - 28.4 mA
+     - sign-off of ``ppc_slice``
    * - Top logic without the slices
-     - 14.31 mW
-     - 20.4 mA
-     - sign-off of ``top-route-58``
+     - 14.73 mW
+     - 21.0 mA
+     - sign-off of ``ppc_top``
    * - One slice at an activity of 0.2 a cycle
-     - 39.34 mW
-     - 56.2 mA
-     - ``make flat_ir`` on ``slice-route-7``
+     - 40.90 mW
+     - 58.4 mA
+     - ``make flat_ir``
 
 The sign-off's power follows the activity of the bench's workload test, and
-the top counts each slice with the power of the slice's own run.
+the top counts each slice with the power of the slice's own run. Revision B
+draws 19.91 mW a slice. Release 1.4's sign-off gave 211.5 mW for the block
+and 32.87 mW a slice, because it counted every SRAM twice (12.0 mW of a
+slice, 72.0 mW of the block). The rest of the difference comes from the
+bench's workload, which has since grown to 7,684 cycles with the tracker
+returns also held by a toggling and a random ``trk_rsp_ready``.
+
 The static drop is limited to 3% of the supply on each rail, of which the
 slice takes 1.0% and the top 2.0%.
 
 .. list-table::
    :header-rows: 1
 
-   * - Share
+   * - Level
      - Limit
-     - Measured
+     - Drop
      - Run
    * - Slice
      - 1.0%
-     - 0.438%, with ideal supplies on the slice's M5 pins
-     - the slice's sign-off on ``slice-route-7``
+     - 0.29% VDD, 0.30% VSS, with ideal supplies on the slice's M5 pins
+     - sign-off of ``ppc_slice``
    * - Slice, the project's own check
      - 1.0%
      - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
-       slice's M5 pins
-     - ``make flat_ir`` on ``top-route-58`` and ``slice-route-7``
+       slice's M5 pins, at an activity of 0.2 a cycle
+     - ``make flat_ir``
    * - Top
      - 2.0%
-     - 1.18% VDD (at ``u_slice5``), 1.34% VSS (at ``u_slice3``)
-     - sign-off of ``top-route-58``
+     - 0.72% VDD, 0.81% VSS
+     - sign-off of ``ppc_top``
    * - Top, the project's own check
      - 2.0%
-     - 1.43% VDD, 1.61% VSS
-     - ``make flat_ir`` on ``top-route-58``
+     - 1.49% VDD, 1.67% VSS, with each slice at 40.90 mW
+     - ``make flat_ir``
    * - Sum at the worst SRAM
      - 3.0%
-     - 1.84% (VSS) in the own check
-     - ``make flat_ir`` on ``top-route-58`` and ``slice-route-7``
+     - 1.94% (VSS) in the own check
+     - ``make flat_ir``
 
-The sum at each SRAM was not measured with the sign-off's top figure. Adding
-the worst figures of the two levels gives at most 2.12% (VSS, 1.34% and
-0.78%). The own check reads the top higher than the sign-off. It counts every
-slice at 39.34 mW against the sign-off's 32.87 mW, and it takes M8 and M9 at
+Revision B reads the same drops in its slice and at its top. The sum at
+each SRAM was not measured with the sign-off's top figure. Adding the worst
+figures of the two levels gives at most 1.59% (VSS, 0.81% and 0.78%). The
+own check reads the top higher than the sign-off, because it draws each
+slice at 40.90 mW against the sign-off's 19.87 mW and takes M8 and M9 at
 M7's resistance, since the flow gives them none of their own, where the
 sign-off takes the kit's. The sign-off's figure is the one that counts.
 
@@ -432,13 +448,15 @@ pins.
 Revisions
 ---------
 
-Revision A is frozen. Revision B applies the edge-replicate rule of the
-interface document as an ECO on revision A's routed slice (``slice-revb-eco-8``
-on ``slice-route-7``, the run record *Slice revision B ECO*). The ECO adds 196
-gates at 58 existing register inputs, with no flop, and moves no cell of
-revision A. The hand-off keeps revision A's top layout for both revisions and
-replaces only the slice inside it, which holds because the slice's pins are
-unchanged.
+Revision A is frozen. Its routed slice (``slice-route-7``) carries a spare
+pool designed from revision B's change (``slice-pool-2``), and revision B
+applies the edge-replicate rule of the interface document by metal alone on
+those spares (``slice-revb-metal-2``, the run record *Slice revision B by
+metal alone*). Revision B wires 196 gates at 58 existing register inputs to
+spares, with no flop, and adds, removes, moves or resizes no cell of
+revision A, fill and decaps included. The hand-off keeps revision A's top
+layout for both revisions and replaces only the slice inside it, which holds
+because the slice's pins are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +468,10 @@ unchanged.
      - as above
      - the same. The slice abstract of revision B is identical to revision
        A's, byte for byte.
+   * - Base layers
+     - as above
+     - the same cells in the same places (the sign-off's ``frozen`` with
+       ``base_layers``)
    * - Registers
      - as in the interface document
      - the same, with ``ID`` at 0x50504331 in both, so software cannot tell
@@ -457,31 +479,26 @@ unchanged.
    * - Scan chains and clock tree
      - as above
      - the same flops and chains (8 chains of 7,353 scan flops in each
-       slice). The insertion in the slice's timing views differs by at most
-       0.1 ps.
+       slice)
    * - Samples where ``x0+1 = width`` or ``y0+1 = height``
      - read the padded memory
      - the edge is replicated
    * - AXI reads
      - every corner line of a quad, the padded tiles too
      - no line outside the image
-   * - Slice sign-off groups ``slack`` and ``ir``
-     - +0.023 ns setup, +0.004 ns hold, 0.438% drop (the slice's sign-off
-       on ``slice-route-7``, which passes)
-     - +0.023 ns setup, +0.004 ns hold, 0.438% drop (sign-off groups on
-       ``slice-revb-eco-8``, ``build/revb/so_timing`` and
-       ``build/revb/so_ir``)
-   * - Timing, power and drop of the top
+   * - Slice sign-off
+     - +0.023 ns setup, +0.004 ns hold, 19.87 mW, drop 0.29% and 0.30%
+     - +0.023 ns setup, +0.004 ns hold, 19.91 mW, drop 0.29% and 0.30%
+   * - Timing of the top
      - as in this document
-     - setup +0.0029 ns, hold +0.0053 ns, 211.8 mW, drop 1.18% (VDD) and
-       1.34% (VSS), worst slew 0.3185 ns as for revision A (the sign-off of
-       ``ppc_top_revb`` on ``top-route-58``, ``SIGNOFF PASS``, 29 passed)
+     - setup +0.0029 ns, hold +0.0053 ns, worst slew 0.3185 ns, as for
+       revision A
 
-The sign-off groups that ran on revision B are listed in its run record.
-The hand-off of revision B (``make handoff_revb``) reads the sign-off folders
-that ``make signoff`` writes (``build/revb/signoff_slice`` and
-``build/revb/signoff_top``), and stops with a list of what is missing until
-they exist.
+The figures are those of the release run (``runs/release.rst``), in which
+all four sign-offs passed. The hand-off of revision B (``make
+handoff_revb``) reads the sign-off folders that ``make signoff`` writes
+(``build/revb/signoff_slice`` and ``build/revb/signoff_top``), and stops
+with a list of what is missing until they exist.
 
 Estimates
 ---------
@@ -492,10 +509,16 @@ and a LEF, and nothing else. These figures rest on it and are estimates:
 * The slices' setup and hold, at every corner, on paths through the SRAMs.
   The slow and fast corners take the typical model with 10% of derate either
   way.
-* Every power figure, and so the supply currents. The sign-off counts each
-  SRAM with the power of its Liberty model (about 3.4 mW) and another 3 mW
-  that the slice's sign-off configuration adds, so the SRAMs make 25.5 mW of
-  a slice's 32.87 mW. The project's own check counts 3 mW for each.
+* Every power figure, and so the supply currents. Each SRAM counts once,
+  with the power of its Liberty model. The model charges 1.345 pJ on every
+  clock edge, whether the SRAM is enabled or not, so each SRAM draws 3.37 mW
+  at 1.2 GHz with its leakage, the power of one access a cycle, although the
+  workload enables it on about 30% of the cycles. That is above the
+  specification's 3 mW, and the four SRAMs make 13.47 mW of a slice's
+  19.87 mW. The project's own check takes the same Liberty figure (3.39 mW
+  at its activity of 0.2). Up to release 1.4 the slice's sign-off
+  configuration also added 3 mW for each SRAM through ``power.macro_mw``,
+  which counted every SRAM twice.
 * Every drop figure, which follows from those currents.
 
 The timing views of both levels do not rest on the SRAM, because every port
@@ -506,8 +529,8 @@ Open items
 ----------
 
 This stands in ``signoff/pending``. It is not a group of the sign-off,
-which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` with
-``slice-route-7``).
+which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` over
+``slice-pool-2``).
 
 .. list-table::
    :header-rows: 1
@@ -535,6 +558,12 @@ targets, open on ``top-route-28``, pass on ``top-route-41``,
 Hand-off views
 --------------
 
+The views, the SPEF and the resolved constraints of each level are written
+from the sign-off's own parasitics: the SPEF that its run extracted from the
+DEF that it judged, copied from its out folder. The hand-off stops when that
+file is missing or the run judged another DEF. Each corner's view is written
+in a session of its own on that corner's SPEF.
+
 .. list-table::
    :header-rows: 1
 
@@ -552,8 +581,8 @@ Hand-off views
    * - ``netlist/LEVEL.v``, ``netlist/LEVEL_physical.v``
      - The netlist without and with supplies and physical cells.
    * - ``spef/LEVEL_CORNER.spef``
-     - Extracted parasitics. ASAP7 has one set of extraction rules, so the
-       three files are the same.
+     - The sign-off's SPEF of each corner, byte for byte. ASAP7 has one set
+       of extraction rules, so the three files are the same.
    * - ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
      - The constraints of each mode, with the port budgets resolved against
        the routed tree.
@@ -561,3 +590,11 @@ Hand-off views
      - Timing, drop, power and congestion reports, with the folder that each
        came from in ``ORIGINS.tsv``. The top's also holds the clock insertion
        of each corner.
+
+``make handoff_ports`` times each view alone against the port budgets,
+beside the sign-off (``handoff-views-1``). The views' clock-to-output arcs
+carry no on-chip-variation derate, so an output path reads up to 23 ps
+better than in the sign-off at the slow corner. With a ``BUFx4`` on ``clk``,
+the top's view reads input setup about 13 ps better and input hold about
+10 ps worse (-6.0 ps at ``trk_rsp_ready[4]``, fast corner) than the
+sign-off.

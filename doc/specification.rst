@@ -833,17 +833,22 @@ west half).
 The static drop is limited to 3% of the supply on each rail. The slice takes
 1.0% and the top 2.0%, because the two drops add. The slice's own analysis is
 fed only where the top's M6 straps cross its M5 straps, so its share includes
-the drop along M5 between them. Each SRAM counts 3 mW at one access a cycle.
-A flat analysis of top and slice together gives the sum at every macro.
+the drop along M5 between them. Each SRAM counts at least 3 mW, one access a
+cycle. Its Liberty model charges every clock edge and so gives that case
+(3.37 mW with leakage), and it is counted once. A flat analysis of top and
+slice together gives the sum at every macro.
 
 The top's drop is read at the middle of each slice's M5 pins, because the
-analysis draws a block's whole current there. Each slice draws 32.9 mW (its
-own sign-off run), 47 mA on each rail at 0.7 V, through 22 M5 straps of
-0.12 um at 0.46 ohm a square. On the old grid the nearest M6 crossing lay
-2.1 um from the middle, so the M5 between them had 8 ohm and about 2 mA,
-which made 16 of the 21.4 mV that the sign-off read at slice 3 on
-``top-route-10``. The middle pair shortens that stretch to 0.19 um. M8 and M9
-take M7's 0.40 ohm a square, as the platform gives them no value of their own.
+analysis draws a block's whole current there. Each slice draws 19.9 mW in
+its own sign-off run of release 1.5, 28.4 mA on each rail at 0.7 V. The
+grid was sized when the sign-off counted each SRAM twice, at 32.9 mW (47 mA)
+a slice, and the figures of this section are from then. That current flows
+through 22 M5 straps of 0.12 um at 0.46 ohm a square. On the old grid the
+nearest M6 crossing lay 2.1 um from the middle, so the M5 between them had 8
+ohm and about 2 mA, which made 16 of the 21.4 mV that the sign-off read at
+slice 3 on ``top-route-10``. The middle pair shortens that stretch to 0.19
+um. M8 and M9 take M7's 0.40 ohm a square, as the platform gives them no
+value of their own.
 
 The top's share is budgeted by layer as below, on VSS at slice 3 of
 ``top-grid-2``, with the slices at 32.9 mW (``make flat_ir`` on
