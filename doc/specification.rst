@@ -144,28 +144,34 @@ reads the four sets of its request's corners and compares their tags, which
 gives for each corner a hit and a way. Because corners with different lines
 differ in ``tile_x[1:0]`` or ``tile_y[1:0]``, their sets differ.
 
-The tags change in only two ways:
+The tags change in three ways:
 
 * A fill writes its line's tag and sets valid in its first stage A cycle.
-* MSHR allocation in stage D clears the victim way's valid bit.
-* ``ctl_invalidate`` clears every valid bit. It is only given while the slice
-  is idle.
+* MSHR allocation in stage D clears the valid bit of each victim way.
+* ``ctl_invalidate`` clears every valid bit.
 
 Tag updates forward. A lookup in T sees the tag array at the start of its
-cycle. At the edge that moves it into D, or keeps it in T, the result is
-corrected for the tag write and the victim invalidation made in that same
-cycle. A request held in T repeats its lookup every cycle, and the corner
-state of a request held in D is corrected in the same way every cycle. So a
-request never acts on a tag that has changed since its lookup. Only the tag
-write's forwarding changes anything at the edge from T into D: D allocates a
-victim only in a cycle in which it keeps its request, so T cannot move into D
-in that cycle.
+cycle. At the edge that moves it into D, the result is corrected for the tag
+write and the victims cleared in that same cycle: a corner on the filled
+line hits, and a corner that hit on a victim way misses. A request held in T
+repeats its lookup every cycle, and the corner state of a request held in D
+is corrected for the tag write every cycle. D's own victims never touch its
+hits, because its corners lie in different sets. So a request never acts on a
+tag that a fill or a victim has changed since its lookup.
+
+``IDLE`` follows the block up to 5 cycles late, so ``ctl_invalidate`` can
+arrive while a request is in T or D. That request keeps the hits of its
+lookup. Its ways cannot be written before it reads them: it issues from D
+straight into stage A, or its PFB entry pins them, and no other request
+allocates while it holds D. Its sample is therefore right, and the
+assertion that a hit in D names a valid way applies only to a lookup made
+after the last invalidation.
 
 Miss unit
 ~~~~~~~~~
 
 Stage D holds one request and, for each needed corner, knows whether it hits
-(with its way) or misses. It takes one of four actions each cycle:
+(with its way) or misses. It takes one of three actions each cycle:
 
 .. list-table::
    :header-rows: 1
@@ -175,14 +181,12 @@ Stage D holds one request and, for each needed corner, knows whether it hits
    * - issue
      - Every needed corner hits, the PFB holds no entry of the request's
        track, stage A is free this cycle, and a return credit is held.
-   * - allocate
-     - Some needed corner misses on a line that no MSHR holds. D allocates
-       one MSHR for the lowest such corner, if an MSHR is free and its set
-       has a way that is not pinned. It stays in D.
    * - enqueue
-     - Every missing line has an MSHR, and either some needed corner misses
-       or the PFB holds an older entry of the track. The request enters the
-       PFB, if an entry is free.
+     - Some needed corner misses, or the PFB holds an older entry of the
+       track. The request enters the PFB, if an entry is free and each
+       missing line that no MSHR holds gets one in the same cycle, which
+       needs a free MSHR for every such line and a way that is not pinned in
+       each of their sets.
    * - hold
      - None of the above can be done this cycle.
 
@@ -192,23 +196,26 @@ entry of its track, like a hit.
 MSHRs. Each of the eight MSHRs holds its line ID and its target line index
 ``{set, way}``. A missing corner merges into an MSHR whose line ID equals its
 own. The comparison is made every cycle against every valid MSHR, so an MSHR
-allocated in the previous cycle is seen, and back-to-back misses to one line
-make one fetch. At most one MSHR is allocated a cycle, so a request that
-misses on two new lines stays in D for two cycles and merges its first line in
-the second.
+allocated in the previous cycle is seen. A request allocates the MSHRs of
+all its new lines in the cycle in which it enters the PFB, the lowest free
+MSHRs in corner order, or none while any of them lacks an MSHR or a way. The
+request that moves from T into D in that cycle merges a corner on one of
+those lines into its new MSHR, so back-to-back misses to one line make one
+fetch. A miss whose MSHRs, ways and PFB entry are free therefore leaves D in
+one cycle, and the request behind it is not delayed.
 
-Victim choice. In the set of the missing corner, D takes the lowest invalid
-way that is not pinned, else the lowest valid way that is not pinned. A way
-is pinned while any PFB entry or MSHR refers to it. Allocation clears the
-victim's valid bit at the same edge at which the MSHR becomes valid, and the
-miss is queued for the miss port.
+Victim choice. In the set of each new line, D takes the lowest invalid way
+that is not pinned, else the lowest valid way that is not pinned. A way is
+pinned while any PFB entry or MSHR refers to it. Allocation clears the
+victims' valid bits at the same edge at which the MSHRs become valid, and the
+misses are queued for the miss port in corner order.
 
 Pending-fetch buffer. A PFB entry keeps the request's sideband, its bank
 addresses, the line index of each needed corner, a wait mask of MSHRs, a link
 to the previous entry of its track and a tail bit. On enqueue:
 
-* The wait mask has a bit for each MSHR that a needed corner merged into,
-  except an MSHR whose waiters are woken in this cycle.
+* The wait mask has a bit for each MSHR that a needed corner merged into or
+  allocated, except an MSHR whose waiters are woken in this cycle.
 * If an entry of the same track has its tail bit set, the new entry links to
   it, unless that entry replays in this cycle. The new entry becomes the
   track's tail.
@@ -240,7 +247,7 @@ it holds one. Each ``miss_credit`` pulse returns one.
 Implementation of the rules. Stage T does the long compares for D: it
 matches its four lines against the eight MSHRs and finds the PFB tail of its
 track, and D corrects those results every cycle from the same cycle's tag
-write, victim choice, MSHR release and enqueue. This gives the same answer as
+write, victims, MSHR allocation and release, and enqueue. This gives the same answer as
 comparing in D every cycle, and assertions check it. A PFB entry stores its
 bank addresses and enables, which name exactly the lines of its needed
 corners, so pinning reads them and no separate line indices are kept. The
@@ -264,9 +271,11 @@ corrected one. They also showed that 48 coalescer entries are needed and not
 only enough: with one fewer, a miss that allocates beside a closing entry can
 find none free.
 
-Deadlock. A request held in D waits only for an MSHR, a free way, a PFB entry,
-stage A or a return credit. MSHRs and ways are freed by fills, which the top
-completes whatever the slice does. PFB entries are freed by replays, which
+Deadlock. A request held in D waits only for MSHRs, a way in each set of its
+new lines, a PFB entry, stage A or a return credit. MSHRs and ways are freed
+by fills, which the top completes whatever the slice does, and nothing else
+allocates while the request holds D, so a request that needs four MSHRs gets
+them once the older fetches are done. PFB entries are freed by replays, which
 need only return credits, which the tracker returns. So every hold ends.
 
 Data path
@@ -462,7 +471,9 @@ Counted in ``clk`` edges from the edge that takes the request at the pins:
    * - 13
      - the tracker takes the sample
 
-A hit therefore takes 13 cycles against the limit of 16. The return repeater
+A hit therefore takes 13 cycles against the limit of 16. A hit or outside
+quad keeps this latency behind misses of other tracks in its lane, as long as
+each of those misses finds its MSHRs, ways and PFB entry free. The return repeater
 is the one repeater register of the return direction. Placement showed the
 return of an east-column slice, which crosses the west-column slice of its
 row, 73 ps too long when it had to reach the return FIFO's count in the same

@@ -1,6 +1,6 @@
 // Queue of allocated misses and the miss port with its four credits.
 //
-// Every allocation pushes its MSHR number, and the oldest queued miss is sent
+// Every allocation pushes its MSHR numbers in corner order, and the oldest queued miss is sent
 // from the boundary register while a miss credit is held. The line ID is read
 // from the MSHR when the miss is sent. Eight MSHRs bound the queue.
 
@@ -10,7 +10,8 @@ module ppc_miss_port (
   input  logic         scan_en,
 
   input  logic         push_valid,
-  input  logic [2:0]   push_mshr,
+  input  logic [3:0]   push_corners,
+  input  logic [11:0]  push_mshr,
   input  logic [183:0] mshr_line,
 
   input  logic         miss_credit,
@@ -51,7 +52,14 @@ module ppc_miss_port (
   logic [2:0] read_pointer;
   logic [2:0] write_pointer;
   logic [3:0] count;
+  logic [2:0] pushes;
   logic       send;
+
+  always_comb begin
+    pushes = '0;
+    for (int c = 0; c < 4; c++)
+      pushes = pushes + {2'b0, push_corners[c]};
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,14 +70,21 @@ module ppc_miss_port (
       if (send)
         read_pointer <= read_pointer + 3'd1;
       if (push_valid)
-        write_pointer <= write_pointer + 3'd1;
-      count <= count + {3'b0, push_valid} - {3'b0, send};
+        write_pointer <= write_pointer + pushes;
+      count <= count + (push_valid ? {1'b0, pushes} : 4'd0) - {3'b0, send};
     end
   end
 
+  // Each pushing corner writes the entry of its rank among them
   always_ff @(posedge clk) begin
-    if (push_valid)
-      entry[write_pointer] <= push_mshr;
+    logic [2:0] slot;
+
+    slot = write_pointer;
+    for (int c = 0; c < 4; c++) begin
+      if (push_valid && push_corners[c])
+        entry[slot] <= push_mshr[3*c +: 3];
+      slot = slot + {2'b0, push_corners[c]};
+    end
   end
 
   // Credits
@@ -113,7 +128,7 @@ module ppc_miss_port (
 
   // Checks
   a_miss_queue_overflow: assert property (
-    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(push_valid && !send && count == 4'(DEPTH))
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !push_valid || 5'(count) + 5'(pushes) <= 5'(DEPTH) + 5'(send)
   );
 
   a_miss_credit_range: assert property (

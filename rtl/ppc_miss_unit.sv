@@ -1,10 +1,11 @@
 // Stage D: hit or miss per corner, MSHR merge and allocation, and the PFB.
 //
 // The D register holds one request, and each cycle it issues into stage A,
-// allocates one MSHR and stays, enters the PFB, or holds. Its tag hits, MSHR
-// matches and PFB tail are found while the request is in T, and are then
-// corrected every cycle, held or not, for the fill, allocation and replay of
-// that same cycle. So D decides from registers and never from a stale lookup.
+// enters the PFB with an MSHR allocated for each of its new lines, or holds.
+// Its tag hits, MSHR matches and PFB tail are found while the request is in
+// T, and are then corrected every cycle, held or not, for the fill,
+// allocation and replay of that same cycle. So D decides from registers and
+// never from a stale lookup.
 
 module ppc_miss_unit #(
   parameter int PFB_DEPTH = 32
@@ -26,9 +27,10 @@ module ppc_miss_unit #(
   output logic        tag_write_valid,
   output logic [22:0] tag_write_line,
   output logic [1:0]  tag_write_way,
-  output logic        victim_valid,
-  output logic [3:0]  victim_set,
-  output logic [1:0]  victim_way,
+  output logic [3:0]  victim_valid,
+  output logic [15:0] victim_set,
+  output logic [7:0]  victim_way,
+  input  logic        invalidate,
 
   input  logic        fill_valid,
   input  logic [2:0]  fill_mshr,
@@ -133,22 +135,36 @@ module ppc_miss_unit #(
   assign tag_write_way   = fill_index[1:0];
 
   // Corner correction
-  // Only the fill's tag write needs it. A victim is never a way that a corner
-  // of D hits, since D's other corners lie in other sets, and stage T cannot
-  // move while D allocates, so it looks up the cleared valid bit itself.
+  // A request entering D from T is corrected for the fill's tag write and for
+  // the victims that D's allocation clears in the same cycle. A request held
+  // in D needs only the fill: a victim is never a way that a corner of D hits,
+  // since D's other corners lie in other sets.
   logic [3:0] next_hit;
   logic [7:0] next_way;
+  logic [3:0] victim_clear;
 
   for (genvar c = 0; c < 4; c++) begin : g_correct
-    logic in_filled;
-    logic d_filled;
+    logic [22:0] in_corner;
+    logic        in_filled;
+    logic        in_evicted;
+    logic        d_filled;
 
-    assign in_filled = fill_valid && !in_hit[c] && corner_line(in_tiles, 2'(c)) == fill_line;
+    assign in_corner = corner_line(in_tiles, 2'(c));
+    assign in_filled = fill_valid && !in_hit[c] && in_corner == fill_line;
     assign d_filled  = fill_valid && !d_hit[c] && corner_line(d_tiles, 2'(c)) == fill_line;
 
     always_comb begin
+      in_evicted = 1'b0;
+      for (int v = 0; v < 4; v++) begin
+        if (victim_clear[v] && victim_set[4*v +: 4] == {in_corner[1:0], in_corner[11:10]}
+            && victim_way[2*v +: 2] == in_way[2*c +: 2])
+          in_evicted = 1'b1;
+      end
+    end
+
+    always_comb begin
       if (d_ready) begin
-        next_hit[c]        = in_hit[c] || in_filled;
+        next_hit[c]        = (in_hit[c] && !in_evicted) || in_filled;
         next_way[2*c +: 2] = in_filled ? fill_index[1:0] : in_way[2*c +: 2];
       end else begin
         next_hit[c]        = d_hit[c] || d_filled;
@@ -164,36 +180,24 @@ module ppc_miss_unit #(
 
   // MSHR compare
   // The compare is made for the lines in stage T. The MSHR that a fill frees
-  // in this cycle drops out, and D's own allocation joins its corner. T does
-  // not move while D allocates, so its next compare sees the new MSHR.
+  // in this cycle drops out, and a line that D allocates in this cycle joins
+  // the T corner on that line, so back-to-back misses to one line make one
+  // fetch.
   logic [91:0]  in_line;
   logic [31:0]  in_match;
   logic [31:0]  d_match;
-  logic [1:0]   allocate_corner;
   logic         allocate;
-  logic [7:0]   free_onehot;
+  logic [31:0]  allocate_onehot;
   logic [7:0]   release_mask;
-  logic [2:0]   free_mshr;
+  logic [11:0]  allocate_mshr;
   logic         fill_second;
   logic [2:0]   fill_second_mshr;
 
-  assign free_onehot  = 8'(1) << free_mshr;
   assign release_mask = fill_second ? 8'(1) << fill_second_mshr : 8'd0;
 
   always_comb begin
     for (int c = 0; c < 4; c++)
       in_line[23*c +: 23] = corner_line(in_tiles, 2'(c));
-  end
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 4; c++) begin
-      if (d_ready)
-        d_match[8*c +: 8] <= in_match[8*c +: 8] & ~release_mask;
-      else if (allocate && allocate_corner == 2'(c))
-        d_match[8*c +: 8] <= free_onehot;
-      else
-        d_match[8*c +: 8] <= d_match[8*c +: 8] & ~release_mask;
-    end
   end
 
   // Corner state
@@ -220,13 +224,36 @@ module ppc_miss_unit #(
           merged_way[c] = merged_way[c] | mshr_index[6*m +: 2];
       end
       if (miss[c])
-        wait_mask = wait_mask | d_match[8*c +: 8];
+        wait_mask = wait_mask | d_match[8*c +: 8] | allocate_onehot[8*c +: 8];
+    end
+  end
+
+  // Next MSHR match
+  logic [31:0] joined;
+
+  always_comb begin
+    joined = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int a = 0; a < 4; a++) begin
+        if (in_line[23*c +: 23] == line[23*a +: 23])
+          joined[8*c +: 8] = joined[8*c +: 8] | allocate_onehot[8*a +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (d_ready)
+        d_match[8*c +: 8] <= (in_match[8*c +: 8] & ~release_mask)
+                             | (allocate ? joined[8*c +: 8] : 8'd0);
+      else
+        d_match[8*c +: 8] <= d_match[8*c +: 8] & ~release_mask;
     end
   end
 
   // Victim choice
-  // Every corner's set gets a victim straight from registers, and the corner
-  // that allocates only selects its own. A read that left D has latched its
+  // Every corner's set gets a victim straight from registers, and each corner
+  // that allocates clears its own. A read that left D has latched its
   // SRAM address before any victim can be cleared, so only the PFB, the
   // staged replay and the MSHRs pin ways.
   logic [15:0] pin_set;
@@ -253,22 +280,36 @@ module ppc_miss_unit #(
     end
   end
 
-  // Lowest new miss
+  // MSHR of each new miss
+  // The new lines take the lowest free MSHRs in corner order. Every one needs
+  // its MSHR and a way of its set, or none is allocated.
+  logic [3:0]  free_found;
+  logic [11:0] free_mshr;
   logic        allocate_open;
-  logic [22:0] allocate_line;
 
   always_comb begin
-    allocate_corner = new_miss[0] ? 2'd0 : new_miss[1] ? 2'd1 : new_miss[2] ? 2'd2 : 2'd3;
+    logic [1:0] rank;
+
+    rank          = '0;
+    allocate_open = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      allocate_mshr[3*c +: 3] = free_mshr[3*rank +: 3];
+      allocate_onehot[8*c +: 8] = new_miss[c] ? 8'(1) << free_mshr[3*rank +: 3] : 8'd0;
+      if (new_miss[c] && !(free_found[rank] && victim_any[c]))
+        allocate_open = 1'b0;
+      rank = rank + 2'(new_miss[c]);
+    end
   end
 
-  assign allocate_open = victim_any[allocate_corner];
-  assign allocate_line = line[23*allocate_corner +: 23];
-  assign victim_set    = set[allocate_corner];
-  assign victim_way    = victim_of[allocate_corner];
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      victim_set[4*c +: 4] = set[c];
+      victim_way[2*c +: 2] = victim_of[c];
+    end
+  end
 
   // Action
   logic                 pfb_free;
-  logic                 mshr_free;
   logic                 issue_free;
   logic                 issue;
   logic                 enqueue;
@@ -281,10 +322,11 @@ module ppc_miss_unit #(
   assign any_miss     = |miss;
   assign any_new      = |new_miss;
   assign issue        = d_valid && !any_miss && !track_found && issue_free;
-  assign allocate     = d_valid && any_new && mshr_free && allocate_open;
-  assign enqueue      = d_valid && !any_new && (any_miss || track_found) && pfb_free;
+  assign enqueue      = d_valid && (any_miss || track_found) && pfb_free && allocate_open;
+  assign allocate     = enqueue && any_new;
   assign d_leave      = issue || enqueue;
-  assign victim_valid = allocate;
+  assign victim_clear = allocate ? new_miss : 4'd0;
+  assign victim_valid = victim_clear;
 
   // Tail of the track in the PFB
   // An enqueue of the same track makes the new entry the tail, and an entry
@@ -317,24 +359,34 @@ module ppc_miss_unit #(
     assign corner      = d_bank[4*b +: 2];
     assign row         = d_bank[4*b + 2];
     assign d_ce[b]     = d_bank[4*b + 3];
-    assign enqueue_way = d_hit[corner] ? d_way[2*corner +: 2] : merged_way[corner];
+    assign enqueue_way = d_hit[corner] ? d_way[2*corner +: 2]
+                       : new_miss[corner] ? victim_of[corner] : merged_way[corner];
 
     assign issue_addr[7*b +: 7]   = {set[corner], d_way[2*corner +: 2], row};
     assign enqueue_addr[7*b +: 7] = {set[corner], enqueue_way, row};
   end
 
   // MSHRs
+  logic [23:0] allocate_index;
+
+  always_comb begin
+    for (int c = 0; c < 4; c++)
+      allocate_index[6*c +: 6] = {set[c], victim_of[c]};
+  end
+
   ppc_mshr_file u_mshr_file (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .lookup_line    (in_line),
     .lookup_match   (in_match),
-    .allocate_valid (allocate),
-    .allocate_line  (allocate_line),
-    .allocate_index ({victim_set, victim_way}),
-    .free_any       (mshr_free),
-    .free_mshr      (free_mshr),
+    .allocate_valid   (allocate),
+    .allocate_corners (new_miss),
+    .allocate_mshr    (allocate_mshr),
+    .allocate_line    (line),
+    .allocate_index   (allocate_index),
+    .free_found       (free_found),
+    .free_mshr        (free_mshr),
     .fill_mshr      (fill_mshr),
     .fill_line      (fill_line),
     .fill_index     (fill_index),
@@ -352,8 +404,9 @@ module ppc_miss_unit #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .push_valid  (allocate),
-    .push_mshr   (free_mshr),
+    .push_valid   (allocate),
+    .push_corners (new_miss),
+    .push_mshr    (allocate_mshr),
     .mshr_line   (mshr_line),
     .miss_credit (miss_credit),
     .miss_valid  (miss_valid),
@@ -435,15 +488,32 @@ module ppc_miss_unit #(
   assign empty = !d_valid && pfb_empty && !(|mshr_valid) && miss_empty && !fill_valid && !fill_second;
 
   // Checks
+  // An invalidation can reach the slice while a request is in T or D, because
+  // IDLE lags the block. Such a request keeps the hits of its lookup and still
+  // reads its ways before any fill can write them, so the valid bits are only
+  // checked for a lookup made after the last invalidation.
+  logic lookup_before_invalidate;
+
+  always_ff @(posedge clk) begin
+    if (d_ready)
+      lookup_before_invalidate <= invalidate;
+    else if (invalidate)
+      lookup_before_invalidate <= 1'b1;
+  end
+
   for (genvar c = 0; c < 4; c++) begin : g_check
     a_hit_way_valid: assert property (
       @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
-      d_valid && d_needed[c] && d_hit[c] |-> tag_valid[{set[c], d_way[2*c +: 2]}]
+      d_valid && d_needed[c] && d_hit[c] && !lookup_before_invalidate
+      |-> tag_valid[{set[c], d_way[2*c +: 2]}]
     );
 
     a_victim_not_hit: assert property (
       @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
-      allocate && d_needed[c] && d_hit[c] |-> !(set[c] == victim_set && d_way[2*c +: 2] == victim_way)
+      allocate && d_needed[c] && d_hit[c] |->
+        !(|(victim_clear & {set[3] == set[c], set[2] == set[c], set[1] == set[c], set[0] == set[c]}
+            & {victim_of[3] == d_way[2*c +: 2], victim_of[2] == d_way[2*c +: 2],
+               victim_of[1] == d_way[2*c +: 2], victim_of[0] == d_way[2*c +: 2]}))
     );
   end
 
@@ -459,8 +529,8 @@ module ppc_miss_unit #(
     );
   end
 
-  a_one_action: assert property (
-    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(allocate && d_leave)
+  a_allocate_enqueues: assert property (
+    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) allocate |-> enqueue && !issue
   );
 
 endmodule

@@ -9,10 +9,12 @@ module ppc_mshr_file (
   output logic [31:0]  lookup_match,
 
   input  logic         allocate_valid,
-  input  logic [22:0]  allocate_line,
-  input  logic [5:0]   allocate_index,
-  output logic         free_any,
-  output logic [2:0]   free_mshr,
+  input  logic [3:0]   allocate_corners,
+  input  logic [11:0]  allocate_mshr,
+  input  logic [91:0]  allocate_line,
+  input  logic [23:0]  allocate_index,
+  output logic [3:0]   free_found,
+  output logic [11:0]  free_mshr,
 
   input  logic [2:0]   fill_mshr,
   output logic [22:0]  fill_line,
@@ -53,19 +55,45 @@ module ppc_mshr_file (
   logic [22:0] line  [MSHRS];
   logic [5:0]  index [MSHRS];
 
-  // Lowest free MSHR
-  logic [7:0] free_onehot;
-
-  assign free_onehot = ~mshr_valid & (mshr_valid + 8'd1);
-  assign free_any    = !(&mshr_valid);
-
+  // Four lowest free MSHRs
+  // Slot k is the k-th free MSHR from the bottom, and the miss unit gives each
+  // corner that allocates the slot of its rank among those corners.
   always_comb begin
-    free_mshr = '0;
-    for (int m = 0; m < MSHRS; m++) begin
-      if (free_onehot[m])
-        free_mshr = 3'(m);
+    logic [7:0] left;
+
+    left = ~mshr_valid;
+    for (int k = 0; k < 4; k++) begin
+      free_found[k]      = |left;
+      free_mshr[3*k +: 3] = '0;
+      for (int m = MSHRS - 1; m >= 0; m--) begin
+        if (left[m])
+          free_mshr[3*k +: 3] = 3'(m);
+      end
+      left = left & (left - 8'd1);
     end
   end
+
+  // Allocation of each MSHR
+  // The corner that each MSHR would take is known before the allocation is
+  // decided, so the line and target muxes stay off the late enable.
+  logic [7:0] target_onehot;
+  logic [7:0] allocate_onehot;
+  logic [1:0] allocate_corner [MSHRS];
+
+  always_comb begin
+    for (int m = 0; m < MSHRS; m++) begin
+      target_onehot[m]   = 1'b0;
+      allocate_corner[m] = '0;
+      for (int c = 0; c < 4; c++) begin
+        if (allocate_corners[c] && allocate_mshr[3*c +: 3] == 3'(m)) begin
+          target_onehot[m]   = 1'b1;
+          allocate_corner[m] = 2'(c);
+        end
+      end
+    end
+  end
+
+  assign allocate_onehot = allocate_valid ? target_onehot : 8'd0;
 
   // Valid bits
   always_ff @(posedge clk) begin
@@ -74,8 +102,10 @@ module ppc_mshr_file (
     end else begin
       if (release_valid)
         mshr_valid[release_mshr] <= 1'b0;
-      if (allocate_valid)
-        mshr_valid[free_mshr] <= 1'b1;
+      for (int m = 0; m < MSHRS; m++) begin
+        if (allocate_onehot[m])
+          mshr_valid[m] <= 1'b1;
+      end
     end
   end
 
@@ -87,14 +117,14 @@ module ppc_mshr_file (
 
     ppc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (allocate_valid && free_onehot[m]),
+      .enable      (allocate_onehot[m]),
       .test_enable (scan_en),
       .gated_clk   (mshr_clk)
     );
 
     always_ff @(posedge mshr_clk) begin
-      mshr_line_id <= allocate_line;
-      mshr_target  <= allocate_index;
+      mshr_line_id <= allocate_line[23*allocate_corner[m] +: 23];
+      mshr_target  <= allocate_index[6*allocate_corner[m] +: 6];
     end
 
     assign line[m]  = mshr_line_id;
@@ -124,9 +154,20 @@ module ppc_mshr_file (
     end
   end
 
-  a_mshr_allocate_free: assert property (
-    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) allocate_valid |-> free_any
-  );
+  for (genvar c = 0; c < 4; c++) begin : g_check_allocate
+    a_mshr_allocate_free: assert property (
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      allocate_valid && allocate_corners[c] |-> !mshr_valid[allocate_mshr[3*c +: 3]]
+    );
+
+    for (genvar d = c + 1; d < 4; d++) begin : g_other
+      a_mshr_allocate_apart: assert property (
+        @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+        !(allocate_valid && allocate_corners[c] && allocate_corners[d]
+          && allocate_mshr[3*c +: 3] == allocate_mshr[3*d +: 3])
+      );
+    end
+  end
 
   a_mshr_release_valid: assert property (
     @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) release_valid |-> mshr_valid[release_mshr]

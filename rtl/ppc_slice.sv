@@ -190,9 +190,9 @@ module ppc_slice #(
   logic        tag_write_valid;
   logic [22:0] tag_write_line;
   logic [1:0]  tag_write_way;
-  logic        victim_valid;
-  logic [3:0]  victim_set;
-  logic [1:0]  victim_way;
+  logic [3:0]  victim_valid;
+  logic [15:0] victim_set;
+  logic [7:0]  victim_way;
 
   ppc_tag_array u_tag_array (
     .clk              (clk),
@@ -257,6 +257,7 @@ module ppc_slice #(
     .victim_valid    (victim_valid),
     .victim_set      (victim_set),
     .victim_way      (victim_way),
+    .invalidate      (ctl_invalidate_q),
     .fill_valid      (fill_valid_q),
     .fill_mshr       (fill_mshr_q),
     .rsp_credit      (rsp_credit_q),

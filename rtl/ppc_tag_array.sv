@@ -2,9 +2,10 @@
 //
 // Every cycle a request is in T we read the sets of its four corners and
 // compare their tags, so a held request repeats its lookup against the
-// current tags. The miss unit corrects the result for the tag written in the
-// same cycle as it loads it into stage D. Tags are written only by a fill,
-// and valid bits are cleared by a victim or by invalidate_all.
+// current tags. The miss unit corrects the result for the tag written and the
+// victims cleared in the same cycle as it loads it into stage D. Tags are
+// written only by a fill, and valid bits are cleared by a victim or by
+// invalidate_all.
 
 module ppc_tag_array (
   input  logic        clk,
@@ -31,9 +32,9 @@ module ppc_tag_array (
   input  logic [22:0] write_line,
   input  logic [1:0]  write_way,
 
-  input  logic        victim_valid,
-  input  logic [3:0]  victim_set,
-  input  logic [1:0]  victim_way,
+  input  logic [3:0]  victim_valid,
+  input  logic [15:0] victim_set,
+  input  logic [7:0]  victim_way,
 
   input  logic        invalidate_all,
 
@@ -137,8 +138,10 @@ module ppc_tag_array (
     end else begin
       if (write_valid)
         tag_valid[{write_set, write_way}] <= 1'b1;
-      if (victim_valid)
-        tag_valid[{victim_set, victim_way}] <= 1'b0;
+      for (int c = 0; c < 4; c++) begin
+        if (victim_valid[c])
+          tag_valid[{victim_set[4*c +: 4], victim_way[2*c +: 2]}] <= 1'b0;
+      end
     end
   end
 
@@ -183,9 +186,12 @@ module ppc_tag_array (
     end
   end
 
-  a_tag_write_victim_apart: assert property (
-    @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
-    !(write_valid && victim_valid && write_set == victim_set && write_way == victim_way)
-  );
+  for (genvar c = 0; c < 4; c++) begin : g_check_victim
+    a_tag_write_victim_apart: assert property (
+      @(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+      !(write_valid && victim_valid[c] && write_set == victim_set[4*c +: 4]
+        && write_way == victim_way[2*c +: 2])
+    );
+  end
 
 endmodule
