@@ -9,6 +9,7 @@ package ppc_bench_pkg;
     logic [19:0] x;
     logic [19:0] y;
     int          gap;
+    int          latency;  // exact cycles to the return, or 0 for no check
   } request_t;
 
   typedef struct {
@@ -17,6 +18,7 @@ package ppc_bench_pkg;
     logic        outside;
     longint      taken;
     longint      serial;
+    int          latency;
   } expected_t;
 
   // Per-lane queues are objects changed only through their methods. Verilator
@@ -95,6 +97,7 @@ package ppc_bench_pkg;
       request.x = {12'(x0), 8'(fx)};
       request.y = {12'(y0), 8'(fy)};
       request.gap = gap;
+      request.latency = 0;
       return request;
     endfunction
 

@@ -371,6 +371,7 @@ module ppc_tb;
     item.outside = result.outside;
     item.taken = cycle;
     item.serial = serial++;
+    item.latency = request.latency;
     expected[lane].push(item);
     accepted_total++;
   endfunction
@@ -408,6 +409,9 @@ module ppc_tb;
 
     latency = int'(cycle - expected[lane].items[index].taken);
     if (latency > latency_worst) latency_worst = latency;
+    if (expected[lane].items[index].latency != 0 && latency != expected[lane].items[index].latency)
+      fail($sformatf("lane %0d track %0d taken at cycle %0d returned after %0d cycles, expected %0d", lane,
+                     track, expected[lane].items[index].taken, latency, expected[lane].items[index].latency));
     if (latency_probe) begin
       int offered;
       offered = int'(offered_at[lane] - expected[lane].items[index].taken);
@@ -1327,6 +1331,7 @@ module ppc_tb;
     case_wait_masks(entry);
     case_coalescer_entries(entry);
     case_miss_fifo_full(entry);
+    case_hit_behind_misses();
   endtask
 
   task automatic run_backpressure();
@@ -1617,6 +1622,80 @@ module ppc_tb;
       for (int k = 0; k < 8; k++) send(lane, stimulus::tile(k, entry, stimulus::spread_tile_x(k, 0), stimulus::spread_tile_y(k, 0)));
     wait_quiet("after refused invalidate");
     for (int k = 0; k < 8; k++) expect_reads("lines kept after refused INVALIDATE", lines[k], 0);
+
+    case_invalidate_race();
+  endtask
+
+  // INVALIDATE written after the block has been idle for at least 14 cycles,
+  // and a hit on the one held line taken in lane 0 at clk edge 8, 9, ... 26
+  // after cfg_req rises, one trial each. IDLE lags the block, so around the
+  // edge at which the write is performed the lookup meets the clearing of the
+  // valid bits. The request may hit or read the line again, so we count the
+  // reads over it and one later request: exactly one when the write was
+  // performed, none when it was refused with BUSY_ERR.
+  task automatic case_invalidate_race();
+    int entry;
+    logic [39:0] line;
+    string outcomes = "";
+    entry = entry_index(2, 5);
+    program_level(entry, 40'h0C_4440_0000, 512, 64, 33);
+    line = tile_line(entry, 2, 1);
+    set_memory(10, 20, 100, 100);
+    set_rsp_ready(100);
+    subtest("invalidate_race");
+
+    for (int offset = 8; offset <= 26; offset++) begin
+      longint raised;
+      logic [31:0] status;
+      int race_reads;
+      failure_context = $sformatf("invalidate_race, request at clk %0d after cfg_req", offset);
+
+      send(0, stimulus::quad_request(1, entry, 35, 5, 90, 160));
+      wait_quiet("invalidate race load");
+      wait_clk(12);
+      clear_read_counts();
+
+      // The request is sent between edges, so that it is presented at the
+      // next edge and taken at the one after
+      fork
+        cfg_write_raw(ADDR_COMMAND, 32'h1);
+        begin
+          wait (cfg_request_raised);
+          raised = cycle;
+          repeat (offset - 2) @(posedge clk);
+          @(negedge clk);
+          send(0, stimulus::quad_request(2, entry, 35, 5, 200, 30));
+          repeat (2) @(posedge clk);
+          @(negedge clk);
+          if (expected[0].items.size() != 1 || expected[0].items[0].taken != raised + offset)
+            fail($sformatf("request not taken at clk %0d after cfg_req (%0d pending)", offset,
+                           expected[0].items.size()));
+        end
+      join
+      wait_quiet("invalidate race");
+      race_reads = reads_of(line);
+
+      register_read(ADDR_STATUS, status);
+      if ((status & ~STATUS_BUSY_ERR) !== STATUS_IDLE)
+        fail($sformatf("STATUS reads 0x%08h after the race", status));
+      if (status & STATUS_BUSY_ERR) register_write(ADDR_STATUS, STATUS_BUSY_ERR);
+
+      send(0, stimulus::quad_request(3, entry, 35, 5, 17, 240));
+      wait_quiet("invalidate race, later request");
+      if (status & STATUS_BUSY_ERR) begin
+        expect_reads("refused INVALIDATE", line, 0);
+        outcomes = {outcomes, "B"};
+      end else begin
+        expect_reads("performed INVALIDATE", line, 1);
+        outcomes = {outcomes, race_reads == 0 ? "H" : "M"};
+      end
+    end
+    failure_context = "";
+    $display("  request at clk 8 to 26 after cfg_req: %s (B refused, H hit, M read again)", outcomes);
+
+    // The sweep must straddle the edge at which the write is performed
+    if (outcomes[0] != "B" || outcomes[outcomes.len() - 1] == "B")
+      fail($sformatf("invalidate_race: outcomes %s do not run from refused to performed", outcomes));
   endtask
 
   task automatic cfg_write_raw(logic [11:0] address, logic [31:0] data);
@@ -2569,6 +2648,106 @@ module ppc_tb;
       send_all_lanes(block_quad(1, entry, 8, 100));
       wait_quiet("miss FIFOs full", QUICK_DRAIN);
     end
+  endtask
+
+  // Hits and outside quads of other tracks right behind misses on new lines
+  // in lane 0. The memory takes every read but returns no data until the
+  // end of a trial, so no fill or replay comes near them, and each must
+  // return after exactly HIT_LATENCY cycles. No two miss quads share a line,
+  // and none touches tile (1, 0), which holds the line of the hit.
+  task automatic case_hit_behind_misses();
+    int entry;
+    int miss_x[6] = '{806, 655, 335, 495, 196, 146};
+    int miss_y[6] = '{188, 169, 83, 123, 203, 133};
+    int miss_lines[6] = '{1, 2, 4, 4, 2, 1};
+    int patterns[6][3] = '{'{0, -1, -1}, '{1, -1, -1}, '{2, -1, -1}, '{2, 3, -1}, '{5, 4, 2},
+                           '{2, 1, 0}};
+    entry = entry_index(0, 4);
+    program_level(entry, 40'h1E_0000_0000, 1024, 256, 65);
+    set_rsp_ready(100);
+    subtest("hit_behind_misses");
+
+    for (int pattern = 0; pattern < 6; pattern++)
+      for (int order = 0; order < 2; order++) begin
+        request_t hit, outside;
+        longint first_serial, first_taken;
+        int count, waited;
+        string lines = "";
+        string first = "hit";
+
+        for (int k = 0; k < 3; k++)
+          if (patterns[pattern][k] >= 0) begin
+            if (lines.len() != 0) lines = {lines, "+"};
+            lines = {lines, $sformatf("%0d", miss_lines[patterns[pattern][k]])};
+          end
+        if (order != 0) first = "outside";
+        failure_context = $sformatf("hit_behind_misses, %s lines, %s first", lines, first);
+
+        // Only the line of the hit is held
+        set_memory(10, 20, 100, 100);
+        invalidate_all();
+        send(0, stimulus::quad_request(1, entry, 18, 1, 40, 200));
+        wait_quiet("hit_behind_misses load", QUICK_DRAIN);
+        clear_read_counts();
+
+        // Reads are taken from here on, and their data held back (rvalid 0%)
+        set_memory(10, 20, 100, 0);
+        first_serial = serial;
+        count = 0;
+        for (int k = 0; k < 3; k++)
+          if (patterns[pattern][k] >= 0) begin
+            int m = patterns[pattern][k];
+            send(0, stimulus::quad_request(2 + 3 * k, entry, miss_x[m], miss_y[m], 9, 9));
+            count++;
+          end
+        hit = stimulus::quad_request(3, entry, 20, 1, 7, 7);
+        hit.latency = HIT_LATENCY;
+        outside = stimulus::quad_request(4, entry, 1030, 5, 7, 7);
+        outside.latency = HIT_LATENCY;
+        if (order == 0) begin
+          send(0, hit);
+          send(0, outside);
+        end else begin
+          send(0, outside);
+          send(0, hit);
+        end
+        count += 2;
+
+        // Taken back to back, or the misses are not right in front
+        waited = 0;
+        while (serial < first_serial + count && waited < 40) begin
+          @(posedge clk);
+          waited++;
+        end
+        @(negedge clk);
+        first_taken = -1;
+        for (int k = 0; k < expected[0].items.size(); k++)
+          if (expected[0].items[k].serial == first_serial) first_taken = expected[0].items[k].taken;
+        for (int k = 0; k < expected[0].items.size(); k++)
+          if (expected[0].items[k].serial >= first_serial &&
+              expected[0].items[k].taken != first_taken + (expected[0].items[k].serial - first_serial))
+            fail($sformatf("request %0d of the trial taken at cycle %0d, the first at %0d: not back to back",
+                           expected[0].items[k].serial - first_serial, expected[0].items[k].taken, first_taken));
+        if (serial != first_serial + count)
+          fail($sformatf("%0d of %0d requests taken", serial - first_serial, count));
+
+        wait_clk(30);
+        set_memory(10, 20, 100, 100);
+        wait_quiet("hit_behind_misses", QUICK_DRAIN);
+        expect_tile_reads("line of the hit", entry, 1, 0, 0);
+        for (int k = 0; k < 3; k++)
+          if (patterns[pattern][k] >= 0) begin
+            int m = patterns[pattern][k];
+            int tiles = 0;
+            for (int tile_y = miss_y[m] >> 2; tile_y <= (miss_y[m] + 1) >> 2; tile_y++)
+              for (int tile_x = miss_x[m] >> 4; tile_x <= (miss_x[m] + 1) >> 4; tile_x++) begin
+                expect_tile_reads($sformatf("miss %0d", k), entry, tile_x, tile_y, 1);
+                tiles++;
+              end
+            if (tiles != miss_lines[m]) fail($sformatf("miss %0d covers %0d lines", k, tiles));
+          end
+      end
+    failure_context = "";
   endtask
 
   task automatic run_lanes();
