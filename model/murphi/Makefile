@@ -22,16 +22,17 @@ $(BUILD):
 	mkdir -p $@
 
 # One set of two ways with three lines, so that victim choice sees both an
-# invalid and a valid way. A request then has a single line, and the cover
-# for a two-line miss cannot be reached. This run is small enough for the
-# drain check.
+# invalid and a valid way. A request then has a single line, and the covers
+# for two allocations in one cycle cannot be reached. This run is small
+# enough for the drain check.
 $(BUILD)/ppc_pipeline_one_set.m: ppc_pipeline.m | $(BUILD)
 	sed -e 's/^  SETS: 2;/  SETS: 1;/' \
 	    -e 's/^  WAYS: 1;/  WAYS: 2;/' \
 	    -e 's/^  SET0_LINES: 2;/  SET0_LINES: 3;/' \
 	    -e 's/^  SET1_LINES: 1;/  SET1_LINES: 0;/' \
 	    -e 's/^  DRAIN_CYCLES: 0;/  DRAIN_CYCLES: 40;/' \
-	    -e '/cover "a request misses on two lines"/d' $< > $@
+	    -e '/cover "two MSHRs are allocated in one cycle"/d' \
+	    -e '/cover "a two-line miss holds with one MSHR free"/d' $< > $@
 	grep -q '^  SETS: 1;' $@ && grep -q '^  DRAIN_CYCLES: 40;' $@
 
 $(BUILD)/%.m: %.m | $(BUILD)

@@ -50,11 +50,14 @@ type
     way: way_t;
   end;
 
+  -- Hit and way from the tag array, and the MSHR that the line merges into
   lookup_rec: record
     needed: boolean;
     line: line_t;
     hit: boolean;
     way: way_t;
+    merged: boolean;
+    mshr: mshr_t;
   end;
 
   -- rank: number of older requests of the same track still before stage A
@@ -175,22 +178,23 @@ var
   ready: boolean;
   track_in_pfb: boolean;
   all_hit: boolean;
-  unmerged: boolean;
-  alloc_corner: corner_t;
   issue: boolean;
   allocate: boolean;
   enqueue: boolean;
   free_entry: boolean;
   new_entry: pfb_t;
-  free_mshr: boolean;
-  new_mshr: mshr_t;
-  victim_found: boolean;
-  victim: way_t;
-  victim_set: set_t;
+  alloc: array[corner_t] of boolean;
+  new_mshr: array[corner_t] of mshr_t;
+  victim: array[corner_t] of way_t;
+  taken: array[mshr_t] of boolean;
+  found: boolean;
+  mshr_short: boolean;
+  way_short: boolean;
+  allocations: 0..SETS;
   read_enters_a: boolean;
   read: request_rec;
   d_leaves: boolean;
-  merged: boolean;
+  merge_mshr: mshr_t;
   count: 0..IN_FLIGHT;
 begin
   nx := st;
@@ -256,11 +260,15 @@ begin
     end;
   end;
 
-  -- Stage D: issue, allocate, enqueue or hold
+  -- Stage D: issue, enqueue with any allocations, or hold
   issue := false;
   allocate := false;
   enqueue := false;
-  undefine alloc_corner;
+  for c: corner_t do
+    alloc[c] := false;
+    undefine new_mshr[c];
+    undefine victim[c];
+  end;
   if st.stage_d.valid then
     track_in_pfb := exists p: pfb_t do
       st.pfb[p].valid & st.pfb[p].track = st.stage_d.track
@@ -268,14 +276,11 @@ begin
     all_hit := forall c: corner_t do
       !st.stage_d.corner[c].needed | st.stage_d.corner[c].hit
     end;
-    unmerged := false;
     for c: corner_t do
-      if !unmerged & st.stage_d.corner[c].needed & !st.stage_d.corner[c].hit
-         & !mshr_holds(st, st.stage_d.corner[c].line) then
-        unmerged := true;
-        alloc_corner := c;
-      end;
+      alloc[c] := st.stage_d.corner[c].needed & !st.stage_d.corner[c].hit
+                  & !st.stage_d.corner[c].merged;
     end;
+    allocate := exists c: corner_t do alloc[c] end;
 
     if all_hit then
       if track_in_pfb then
@@ -283,8 +288,6 @@ begin
       elsif !fill_takes_a & !replay & st.credits > 0 then
         issue := true;
       end;
-    elsif unmerged then
-      allocate := true;
     else
       enqueue := true;
     end;
@@ -299,69 +302,95 @@ begin
       new_entry := p;
     end;
   end;
-  if enqueue & !free_entry then
-    cover "request holds in D for a PFB entry" true;
-    enqueue := false;
-  end;
 
-  -- Allocate needs a free MSHR and a way that is not pinned
-  undefine victim;
-  undefine victim_set;
-  undefine new_mshr;
-  if allocate then
-    free_mshr := false;
-    for m: mshr_t do
-      if !free_mshr & st.mshr[m].state = MSHR_FREE then
-        free_mshr := true;
-        new_mshr := m;
-      end;
-    end;
-    victim_set := alloc_corner;
-    victim_found := false;
-    for w: way_t do
-      if !victim_found & !st.tag[victim_set][w].valid
-         & !pinned(st, victim_set, w) then
-        victim_found := true;
-        victim := w;
-      end;
-    end;
-    for w: way_t do
-      if !victim_found & st.tag[victim_set][w].valid
-         & !pinned(st, victim_set, w) then
-        victim_found := true;
-        victim := w;
-        if free_mshr then
-          cover "a valid line is evicted" true;
+  -- Each new line needs its own MSHR and a way that is not pinned
+  mshr_short := false;
+  way_short := false;
+  allocations := 0;
+  for m: mshr_t do
+    taken[m] := false;
+  end;
+  for c: corner_t do
+    if alloc[c] then
+      allocations := allocations + 1;
+      found := false;
+      for m: mshr_t do
+        if !found & st.mshr[m].state = MSHR_FREE & !taken[m] then
+          found := true;
+          new_mshr[c] := m;
+          taken[m] := true;
         end;
       end;
-    end;
-    if !free_mshr then
-      cover "allocation holds for an MSHR" true;
-      allocate := false;
-    elsif !victim_found then
-      cover "allocation holds because every way is pinned" true;
-      allocate := false;
+      if !found then
+        mshr_short := true;
+      end;
+
+      found := false;
+      for w: way_t do
+        if !found & !st.tag[c][w].valid & !pinned(st, c, w) then
+          found := true;
+          victim[c] := w;
+        end;
+      end;
+      for w: way_t do
+        if !found & st.tag[c][w].valid & !pinned(st, c, w) then
+          found := true;
+          victim[c] := w;
+        end;
+      end;
+      if !found then
+        way_short := true;
+      end;
     end;
   end;
 
   if allocate then
-    if line_valid(st, st.stage_d.corner[alloc_corner].line)
-       | mshr_holds(st, st.stage_d.corner[alloc_corner].line) then
-      error "fetch of a line that is valid or already has an MSHR";
+    if mshr_short then
+      cover "allocation holds for an MSHR" true;
+      if exists m: mshr_t do st.mshr[m].state = MSHR_FREE end then
+        cover "a two-line miss holds with one MSHR free" true;
+      end;
+    elsif way_short then
+      cover "allocation holds because every way is pinned" true;
+    elsif !free_entry then
+      cover "allocation holds for a PFB entry" true;
     end;
-    nx.mshr[new_mshr].state := MSHR_WAITING;
-    nx.mshr[new_mshr].line := st.stage_d.corner[alloc_corner].line;
-    nx.mshr[new_mshr].way := victim;
-    -- The victim's data is lost from here on, so clobber it now to catch
-    -- any later read of the old line.
-    nx.tag[victim_set][victim].valid := false;
-    undefine nx.tag[victim_set][victim].line;
-    undefine nx.bank[victim_set][victim];
-    if exists c: corner_t do
-         c != alloc_corner & st.stage_d.corner[c].needed
-         & !st.stage_d.corner[c].hit
-       end then
-      cover "a request misses on two lines" true;
+  elsif enqueue & !free_entry then
+    cover "request holds in D for a PFB entry" true;
+  end;
+  if !free_entry | mshr_short | way_short then
+    enqueue := false;
+  end;
+  if !enqueue then
+    allocate := false;
+    for c: corner_t do
+      alloc[c] := false;
+    end;
+  end;
+
+  -- Allocate every new line at once
+  if allocate then
+    for c: corner_t do
+      if alloc[c] then
+        if line_valid(st, st.stage_d.corner[c].line)
+           | mshr_holds(st, st.stage_d.corner[c].line) then
+          error "fetch of a line that is valid or already has an MSHR";
+        end;
+        if st.tag[c][victim[c]].valid then
+          cover "a valid line is evicted" true;
+        end;
+        nx.mshr[new_mshr[c]].state := MSHR_WAITING;
+        nx.mshr[new_mshr[c]].line := st.stage_d.corner[c].line;
+        nx.mshr[new_mshr[c]].way := victim[c];
+        -- The victim's data is lost from here on, so clobber it now to catch
+        -- any later read of the old line.
+        nx.tag[c][victim[c]].valid := false;
+        undefine nx.tag[c][victim[c]].line;
+        undefine nx.bank[c][victim[c]];
+      end;
+    end;
+    if allocations > 1 then
+      cover "two MSHRs are allocated in one cycle" true;
     end;
   end;
 
@@ -395,21 +424,17 @@ begin
         nx.pfb[new_entry].corner[c].line := st.stage_d.corner[c].line;
         if st.stage_d.corner[c].hit then
           nx.pfb[new_entry].corner[c].way := st.stage_d.corner[c].way;
+        elsif alloc[c] then
+          nx.pfb[new_entry].corner[c].way := victim[c];
+          nx.pfb[new_entry].wait[new_mshr[c]] := true;
+        elsif st.stage_d.corner[c].merged then
+          merge_mshr := st.stage_d.corner[c].mshr;
+          nx.pfb[new_entry].corner[c].way := st.mshr[merge_mshr].way;
+          if !(woken & woken_mshr = merge_mshr) then
+            nx.pfb[new_entry].wait[merge_mshr] := true;
+          end;
         else
-          merged := false;
-          for m: mshr_t do
-            if st.mshr[m].state != MSHR_FREE
-               & st.mshr[m].line = st.stage_d.corner[c].line then
-              merged := true;
-              nx.pfb[new_entry].corner[c].way := st.mshr[m].way;
-              if !(woken & woken_mshr = m) then
-                nx.pfb[new_entry].wait[m] := true;
-              end;
-            end;
-          end;
-          if !merged then
-            error "enqueue of a missing corner that has no MSHR";
-          end;
+          error "enqueue of a missing corner that has no MSHR";
         end;
       else
         undefine nx.pfb[new_entry].corner[c];
@@ -491,26 +516,28 @@ begin
     cover "a hit waits for a return credit" true;
   end;
 
-  -- Stage D's lookup follows this edge's tag write and victim invalidation
+  -- A request held in D allocates nothing, so only the tag write and the
+  -- MSHR release change its lookup
   d_leaves := issue | enqueue;
   if st.stage_d.valid & !d_leaves then
     for c: corner_t do
       if st.stage_d.corner[c].needed then
-        if allocate & c = victim_set & st.stage_d.corner[c].hit
-           & st.stage_d.corner[c].way = victim then
-          nx.stage_d.corner[c].hit := false;
-          undefine nx.stage_d.corner[c].way;
-        end;
         if tag_write & c = write_set & !st.stage_d.corner[c].hit
            & st.stage_d.corner[c].line = write_line then
           nx.stage_d.corner[c].hit := true;
           nx.stage_d.corner[c].way := write_way;
         end;
+        if woken & st.stage_d.corner[c].merged
+           & st.stage_d.corner[c].mshr = woken_mshr then
+          nx.stage_d.corner[c].merged := false;
+          undefine nx.stage_d.corner[c].mshr;
+        end;
       end;
     end;
   end;
 
-  -- Stage T moves into D with its lookup, corrected the same way
+  -- Stage T moves into D with its lookup, corrected for this edge's tag
+  -- write, victims, MSHR release and allocations
   if st.stage_t.valid & (!st.stage_d.valid | d_leaves) then
     nx.stage_d := st.stage_t;
     for c: corner_t do
@@ -524,8 +551,9 @@ begin
             nx.stage_d.corner[c].way := w;
           end;
         end;
-        if allocate & c = victim_set & nx.stage_d.corner[c].hit
-           & nx.stage_d.corner[c].way = victim then
+        if alloc[c] & nx.stage_d.corner[c].hit
+           & nx.stage_d.corner[c].way = victim[c] then
+          cover "a lookup in T loses its hit to a victim" true;
           nx.stage_d.corner[c].hit := false;
           undefine nx.stage_d.corner[c].way;
         end;
@@ -534,6 +562,23 @@ begin
           cover "a lookup in T gains the hit of a fill" true;
           nx.stage_d.corner[c].hit := true;
           nx.stage_d.corner[c].way := write_way;
+        end;
+
+        nx.stage_d.corner[c].merged := false;
+        undefine nx.stage_d.corner[c].mshr;
+        for m: mshr_t do
+          if st.mshr[m].state != MSHR_FREE
+             & st.mshr[m].line = st.stage_t.corner[c].line
+             & !(woken & woken_mshr = m) then
+            nx.stage_d.corner[c].merged := true;
+            nx.stage_d.corner[c].mshr := m;
+          end;
+        end;
+        if alloc[c] & st.stage_d.corner[c].line = st.stage_t.corner[c].line
+        then
+          cover "a lookup in T merges into an MSHR allocated in its cycle" true;
+          nx.stage_d.corner[c].merged := true;
+          nx.stage_d.corner[c].mshr := new_mshr[c];
         end;
       end;
     end;
@@ -750,6 +795,18 @@ invariant "stage D agrees with the tag array"
         & (slice.stage_d.corner[c].hit ->
              (slice.tag[c][slice.stage_d.corner[c].way].valid
               & slice.tag[c][slice.stage_d.corner[c].way].line
+                = slice.stage_d.corner[c].line))
+    end;
+
+invariant "stage D agrees with the MSHRs"
+  slice.stage_d.valid ->
+    forall c: corner_t do
+      slice.stage_d.corner[c].needed ->
+        (slice.stage_d.corner[c].merged
+           = mshr_holds(slice, slice.stage_d.corner[c].line))
+        & (slice.stage_d.corner[c].merged ->
+             (slice.mshr[slice.stage_d.corner[c].mshr].state != MSHR_FREE
+              & slice.mshr[slice.stage_d.corner[c].mshr].line
                 = slice.stage_d.corner[c].line))
     end;
 
