@@ -5,7 +5,8 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it; only faults shown by a failing
 case were kept. A second review of the plan added cases 11 to 13, and a
 review of the revision at closure added cases C1 to C5, and the review of
-the plan for revision B by metal alone added M1 to M4. The fixes
+the plan for revision B by metal alone added M1 to M4, and the review of the
+change to stage D's allocation added D1 to D8. The fixes
 are in the specification. Each row gives the failing case, its
 severity, the fix and the test or run that covers it. Bench runs are named by
 their plusargs and cases by the name that the bench prints for them.
@@ -256,3 +257,69 @@ their plusargs and cases by the name that the bench prints for them.
        byte for byte (DEF 4ea928c8...) after the change to the ECO's cell
        placement; the release run's DEF checksums against the run records
        (``runs/release.rst``).
+   * - D1
+     - The specification's list of the corrections that D makes to T's
+       results left out the PFB entry that moves to replay staging. A
+       same-track hit in T that found that entry as its track's tail would
+       then link to a freed entry and never replay.
+     - high
+     - The specification now lists it. The RTL already cleared a tail that
+       moves to staging, in T and in D.
+     - Not covered by a dedicated bench case.
+   * - D2
+     - The hit latency section says the three spare cycles allow one more
+       repeater register in each direction, but the return credit loop is
+       12 cycles for 12 credits, so a register there costs a lane one quad
+       in 13.
+     - medium
+     - None in this change, which adds no register. Left as written.
+     - Not covered.
+   * - D3
+     - A hit was said to keep 13 cycles behind any miss of another track
+       that finds its MSHRs, ways and PFB entry. Ten requests woken by one
+       fill replay through staging and stage A for ten cycles, and a hit in
+       D waits for them.
+     - medium
+     - The hit latency section adds that no fill or replay takes stage A or
+       staging while the hit is in D, as the interface's Latency section
+       states.
+     - ``directed`` (``hit_behind_misses``) for the 13 cycles with fills
+       held back. The wait behind replays is not measured.
+   * - D4
+     - An ``INVALIDATE`` performed within the 5 cycles by which ``IDLE``
+       lags leaves a miss in flight, whose fill makes its line valid again,
+       so a request after the command can hit on it.
+     - medium
+     - The interface's Registers section states it: a request taken in
+       that window may hit on a line that the command clears, and a line
+       that it fetches stays valid.
+     - ``registers`` (``invalidate_race``) for the hit in the window.
+   * - D5
+     - The AXI reads of one lane running alone depend on when fills land,
+       because a way is protected only while a PFB entry, staging or an MSHR
+       pins it.
+     - medium
+     - The interface's Caching section says the reads follow from the
+       requests and the times of their fills, and that only older waiting
+       requests protect their lines.
+     - Documents only.
+   * - D6
+     - The Caching section said lines outstanding for several slices are
+       read once, and the same-resource table allows a second read after the
+       data has begun to arrive.
+     - low
+     - The Caching section gives the exception.
+     - Documents only.
+   * - D7
+     - The PFB entry is said to keep a line index for each corner, and later
+       to keep none beside its bank addresses.
+     - low
+     - None. The bank addresses are the line indices. Left as written.
+     - Not covered.
+   * - D8
+     - The deadlock argument had ways freed by fills only and left out the
+       replay staging register.
+     - low
+     - The Deadlock paragraph names staging and the replays that free PFB
+       entries and their ways.
+     - Documents only.

@@ -247,7 +247,8 @@ it holds one. Each ``miss_credit`` pulse returns one.
 Implementation of the rules. Stage T does the long compares for D: it
 matches its four lines against the eight MSHRs and finds the PFB tail of its
 track, and D corrects those results every cycle from the same cycle's tag
-write, victims, MSHR allocation and release, and enqueue. This gives the same answer as
+write, victims, MSHR allocation and release, enqueue, and the entry that
+leaves for the replay staging register. This gives the same answer as
 comparing in D every cycle, and assertions check it. A PFB entry stores its
 bank addresses and enables, which name exactly the lines of its needed
 corners, so pinning reads them and no separate line indices are kept. The
@@ -272,11 +273,14 @@ only enough: with one fewer, a miss that allocates beside a closing entry can
 find none free.
 
 Deadlock. A request held in D waits only for MSHRs, a way in each set of its
-new lines, a PFB entry, stage A or a return credit. MSHRs and ways are freed
-by fills, which the top completes whatever the slice does, and nothing else
-allocates while the request holds D, so a request that needs four MSHRs gets
-them once the older fetches are done. PFB entries are freed by replays, which
-need only return credits, which the tracker returns. So every hold ends.
+new lines, a PFB entry, an empty staging register, stage A or a return
+credit. MSHRs, and the ways that they pin, are freed by fills, which the top
+completes whatever the slice does. Nothing else allocates while the request
+holds D, so a request that needs four MSHRs gets them once the older
+fetches are done. PFB entries, and the ways that they and staging pin, are
+freed by replays. An entry becomes ready once its fetches are filled and the
+older entry of its track has replayed, and it then needs only stage A free of
+fills and a return credit, which the tracker returns. So every hold ends.
 
 Data path
 ~~~~~~~~~
@@ -473,7 +477,8 @@ Counted in ``clk`` edges from the edge that takes the request at the pins:
 
 A hit therefore takes 13 cycles against the limit of 16. A hit or outside
 quad keeps this latency behind misses of other tracks in its lane, as long as
-each of those misses finds its MSHRs, ways and PFB entry free. The return repeater
+each of those misses finds its MSHRs, ways and PFB entry free and no fill or
+replay takes stage A or staging while the hit is in D. The return repeater
 is the one repeater register of the return direction. Placement showed the
 return of an east-column slice, which crosses the west-column slice of its
 row, 73 ps too long when it had to reach the return FIFO's count in the same
@@ -561,46 +566,46 @@ a tie cell within 8 um that ties at most six spares.
    * - AND2x2, LVT
      - stage C
      - 30
-     - x 9 to 87, y 48 to 61
+     - x 21 to 62, y 31 to 58
    * - AND2x2, LVT
      - stages R and X
      - 1
-     - x 96 to 96, y 51 to 51
+     - x 96 to 96, y 60 to 60
    * - AND2x2, SLVT
      - stages R and X
      - 19
-     - x 96 to 101, y 34 to 40
+     - x 107 to 111, y 27 to 33
    * - AO22x1, LVT
      - stages R and X
      - 16
-     - x 92 to 99, y 49 to 57
+     - x 91 to 99, y 58 to 67
    * - NAND2x1, LVT
      - stage C
      - 54
-     - x 9 to 26, y 50 to 78
+     - x 15 to 25, y 47 to 71
    * - NAND2x1, LVT
      - stages R and X
      - 10
-     - x 42 to 100, y 16 to 51
+     - x 51 to 107, y 17 to 60
    * - NOR2x1, LVT
      - stage C
      - 12
-     - x 11 to 25, y 51 to 72
+     - x 16 to 24, y 47 to 69
    * - NOR2x1, LVT
      - stages R and X
      - 4
-     - x 69 to 99, y 16 to 18
+     - x 53 to 88, y 17 to 27
    * - OR2x2, LVT
      - stage C
      - 2
-     - x 18 to 23, y 58 to 60
+     - x 22 to 24, y 54 to 56
    * - XOR2x1, LVT
      - stage C
      - 48
-     - x 15 to 28, y 60 to 77
+     - x 18 to 26, y 56 to 71
    * - TIELOx1, LVT
      - every spare above
-     - 40
+     - 41
      - beside the spares
 
 .. list-table:: Reserve of the spare pool
