@@ -61,7 +61,8 @@ Tracker request (west edge)
 
 Lane ``i`` uses bit ``i`` of each one-bit port and bits ``[w*i +: w]`` of each
 ``w``-bit field. A request is taken at a rising edge of ``clk`` where
-``trk_req_valid[i]`` and ``trk_req_ready[i]`` are both high.
+``trk_req_valid[i]`` and ``trk_req_ready[i]`` are both high. An offered
+request may change or be withdrawn while ``trk_req_ready`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,9 @@ Order of returns
 * Within one lane, samples of one track ID return in the order of their
   requests, outside quads included.
 * Samples of different track IDs in one lane may return in any order. A hit
-  usually passes an older miss of another track.
+  or outside quad passes an older miss of another track, unless that miss
+  waits in its slice for an MSHR, a way of its set or a PFB entry. Every
+  later request of the lane then waits behind it.
 * Lanes are independent.
 
 Caching
@@ -206,15 +209,18 @@ Caching
 The slice of each lane keeps 64 lines of its own, in 16 sets of 4 ways. A
 line's set is ``{tile_y[1:0], tile_x[1:0]}``. A line stays until a miss in
 its set replaces it or ``INVALIDATE`` clears it, so the AXI reads of one lane
-running alone follow from its requests:
+running alone follow from its requests and the times of their fills:
 
 * A request reads a line over AXI only if the line is neither held by its
   slice nor already being fetched for it. Each slice fetches a line at most
   once while it is outstanding, and lines outstanding for several slices are
-  read once.
+  read once, unless a slice misses after the read's data has begun to
+  arrive.
 * A miss replaces the lowest way of the set that is empty and not waited
-  for, else the lowest way that no waiting request or outstanding fetch
-  needs. While every way of the set is needed, the request waits.
+  for, else the lowest way that no older waiting request and no outstanding
+  fetch needs (a request taken after the miss has not been looked up yet
+  and protects nothing). While every way of the set is needed, the request
+  waits.
 * In revision A a quad needs the lines of all four corners that differ, the
   padded tiles included. In revision B it needs no line of the right column
   when ``fx`` is 0 after the border rule, and none of the bottom row when
@@ -348,7 +354,9 @@ The handshake has four phases, each seen at rising edges of ``clk_cfg``:
 4. The block lowers ``cfg_ack``. The host may start the next access once it
    sees ``cfg_ack`` low.
 
-An access takes about 6 ``clk_cfg`` cycles from ``cfg_req`` to ``cfg_ack``.
+Away from resets, the host first sees ``cfg_ack`` high at the fifth rising
+edge of ``clk_cfg`` after the edge at which it raised ``cfg_req``, at any
+phase of the two clocks.
 The ``clk_cfg`` side reacts to ``rst_cfg_n`` through its synchronizer, so an
 acknowledge may still rise at the first two ``clk_cfg`` edges after
 ``rst_cfg_n`` falls. From the third edge on, ``cfg_ack`` is low until the
@@ -361,7 +369,9 @@ to the reset. An access that is pending when ``rst_n`` falls and is not
 acknowledged in that window is performed after the ``clk`` domain leaves
 reset, so a read then returns the value after reset. An access in flight when
 ``rst_cfg_n`` falls is abandoned on the ``clk_cfg`` side. Its write may or may
-not have taken effect.
+not have taken effect. A host that keeps ``cfg_req`` high through
+``rst_cfg_n`` has its access performed after the reset, a write perhaps
+twice.
 
 Registers
 ~~~~~~~~~
@@ -393,6 +403,7 @@ entries, indexed by ``e = {image[1:0], level[2:0]}``.
      - WO
      - 0
      - [0] ``INVALIDATE``: writing 1 invalidates every line of every slice.
+       Reads 0.
    * - 0x00C
      - ``AXI_ERR_ADDR_LO``
      - RO
@@ -425,6 +436,8 @@ entries, indexed by ``e = {image[1:0], level[2:0]}``.
      - 0
      - [8:0] tiles a row, from 1 to 256.
 
+Bits outside the fields are ignored, by the range checks too, and read 0.
+
 ``IDLE`` is high when no tracker request is held anywhere between the request
 pins and the return pins, no line is outstanding and no fill is pending.
 
@@ -438,7 +451,9 @@ tile column and the 10-bit tile row of a line.
 Software must keep the tracker lanes quiet while it writes the tables.
 ``IDLE`` follows the block up to 5 ``clk`` cycles late, so a request taken in
 the 5 cycles before a write is performed, or between then and the rise of the
-write's ``cfg_ack``, may use the old or the new entry.
+write's ``cfg_ack``, may use the old or the new entry. The same holds for
+``INVALIDATE``: such a request may still hit on a line that it clears, and a
+line that it fetches stays valid.
 
 Same address and same resource
 ------------------------------
@@ -462,7 +477,7 @@ Same address and same resource
    * - A fill and a lookup of its line in one cycle
      - The lookup is repeated until the line is valid, then hits. The line is
        never fetched twice by one slice.
-   * - A table write or ``INVALIDATE`` while not idle
+   * - A table write or ``INVALIDATE`` while ``IDLE`` is low
      - Ignored, ``BUSY_ERR`` set.
    * - ``INVALIDATE`` while idle
      - Every later request misses on its first access to each line.
