@@ -551,9 +551,8 @@ at the middle of the select registers, because their sixteen-load wires ran
 along an SRAM's pin edge otherwise. No spare stands in a macro, a halo or a
 place with more signal pins round it than 99 in 100 of the placed cells. The
 19 step masks of stage X are AND2 spares of the fast flavour beside the step
-registers. The cross step had 23 ps of setup slack in revision A and such a
-mask costs about 20 ps, so revision A also gives the two FAx1 of the cross
-step's subtractor the fast flavour. Each spare's inputs are tied low through
+registers. Such a mask costs about 25 ps, and the cross step has 51 ps of
+setup slack in revision A, so no other cell needs the fast flavour. Each spare's inputs are tied low through
 a tie cell within 8 um that ties at most six spares.
 
 .. list-table:: Spare pool of revision A

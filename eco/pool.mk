@@ -12,9 +12,11 @@ POOL_REPORTS = $(POOL)/routed_reports
 POOL_TIE_REACH ?= 8
 POOL_TIE_FANOUT ?= 6
 
-# The two FAx1 of the cross step's subtractor that the released all-layer ECO
-# (slice-revb-eco-8) gave the fast flavour, so that its mask met setup
-POOL_FAST_CELLS ?= _36068_ _36069_
+# Cells of the step paths that the pool gives the fast flavour, by instance
+# name, so that a step mask meets setup. None is needed: the cross step has
+# about 50 ps in revision A and its mask costs about 25. Names come from one
+# synthesis and must be found again after any change of the netlist.
+POOL_FAST_CELLS ?=
 
 # Gates whose spares sit at the middle of the registers that their loads
 # feed, and not amid their inputs: the two stage R enables of the sixteen
@@ -41,7 +43,7 @@ slice_views = for corner in slow fast typical; do \
 
 spare_pool: $(POOL_LAYOUT).def
 
-$(POOL_ODB): $(POOL_START) flow/eco/spare_pool.tcl flow/eco/eco_route.tcl flow/eco/eco_anchor.tcl flow/eco/revb_logic.tcl flow/eco/eco_cells.tcl
+$(POOL_ODB): $(POOL_START) eco/pool.mk flow/eco/spare_pool.tcl flow/eco/eco_route.tcl flow/eco/eco_anchor.tcl flow/eco/revb_logic.tcl flow/eco/eco_cells.tcl
 	rm -rf $(POOL)/start $(POOL)/reports
 	mkdir -p $(POOL)/start $(POOL)/reports
 	cp $(POOL_START) $(POOL)/start/6_final.odb
