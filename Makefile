@@ -251,19 +251,23 @@ xcheck:
 # layout where it exists, else the placed one, and the slice with its pool.
 # IR_ARGS goes to check_ir.py prepare (a workload dump, another activity, the
 # slice's sign-off power, a trial grid's sources) and IR_JUDGE_ARGS to its
-# judge. IR_TOP_LAYOUT and IR_SLICE_LAYOUT point at other layouts.
+# judge. IR_TOP_LAYOUT and IR_SLICE_LAYOUT point at other layouts, and
+# IR_SLICE_ABSTRACT and IR_SLICE_VIEWS at the slice's abstract and views that
+# the top reads.
 IR = build/ir
 IR_ARGS ?=
 IR_JUDGE_ARGS ?=
 ir_layout = $(firstword $(wildcard build/$(1)/$(1)_final.def) build/$(1)/$(1)_placed.def)
 IR_TOP_LAYOUT ?= $(call ir_layout,ppc_top)
 IR_SLICE_LAYOUT ?= $(POOL_LAYOUT).def
+IR_SLICE_ABSTRACT ?= build/ppc_slice/views/ppc_slice.lef
+IR_SLICE_VIEWS ?= $(POOL_VIEWS)
 IR_LOAD = PPC_ROOT=$(ROOT) PPC_IR_OUT=$(ROOT)/$(IR) PPC_IR_PLATFORM=$(PLATFORM_DIR)
 IR_SLICE = $(IR_LOAD) PPC_IR_DESIGN=$(IR_SLICE_LAYOUT) PPC_IR_SDC=constraints/ppc_slice_func.sdc \
     PPC_IR_LEFS= PPC_IR_LIBS="$(TYPICAL_LIBS)"
 IR_TOP = $(IR_LOAD) PPC_IR_DESIGN=$(IR_TOP_LAYOUT) PPC_IR_SDC=constraints/ppc_top_func.sdc \
-    PPC_IR_LEFS=build/ppc_slice/views/ppc_slice.lef \
-    PPC_IR_LIBS="$(TYPICAL_LIBS) $(POOL_VIEWS)/ppc_slice_typical.lib"
+    PPC_IR_LEFS=$(IR_SLICE_ABSTRACT) \
+    PPC_IR_LIBS="$(TYPICAL_LIBS) $(IR_SLICE_VIEWS)/ppc_slice_typical.lib"
 
 # The top runs in OpenROAD, whose solver draws a block's current at the middle
 # of its pins, as the sign-off's does. The layout tool's own solver spreads it
@@ -282,19 +286,26 @@ flat_ir:
 	python3 flow/check_ir.py judge --out $(IR) $(IR_JUDGE_ARGS)
 
 # Floorplan targets that the sign-off does not measure, on the final layout where
-# there is one
+# there is one. TARGETS_SLICE_LAYOUT and TARGETS_SLICE_ABSTRACT point at another
+# slice.
+TARGETS_OUT ?= build/targets
+TARGETS_SLICE_LAYOUT ?= $(POOL_LAYOUT).def
+TARGETS_SLICE_ABSTRACT ?= build/ppc_slice/views/ppc_slice.lef
 targets:
-	python3 flow/report_targets.py --level $(LEVEL) $(if $(filter ppc_slice,$(LEVEL)),--def $(POOL_LAYOUT).def) --out build/targets
+	python3 flow/report_targets.py --level $(LEVEL) --out $(TARGETS_OUT) \
+	    $(if $(filter ppc_slice,$(LEVEL)),--def $(TARGETS_SLICE_LAYOUT),--slice-lef $(TARGETS_SLICE_ABSTRACT))
 
 # Both revisions of both levels from the RTL to GDS, then the sign-off of all
-# four, the project's own checks and the hand-off views; outside CI. Revision
-# A's slice gets its spare pool after routing, and revision B is the
-# metal-only ECO on it. The top is laid out over the slice's views from
-# before the pool and signed off over those of the pooled slice. Each step
+# four, the project's own checks of both revisions and the hand-off views;
+# outside CI. Revision A's slice gets its spare pool after routing, and
+# revision B is the metal-only ECO on it. The top is laid out over the slice's
+# views from before the pool and signed off over those of the pooled slice.
+# Revision B's top is the same routed top over the revision B slice, and its
+# own checks are revision A's recipes on that slice (eco/eco.mk). Each step
 # runs even if an earlier check failed, and the target fails if any did. The
-# slices' sign-off runs beside the top's layout; the tops' runs go one at a
-# time, for their memory.
-SIGNOFF_CHECKS = scan_check xcheck targets
+# slices' sign-off runs beside the top's layout; the tops' runs, and the own
+# checks after them, go one at a time, for their memory.
+SIGNOFF_CHECKS = scan_check xcheck targets revb_xcheck revb_targets
 SIGNOFF_JOBS ?= 8
 REVB_SIGNOFF = build/revb
 .PHONY: signoff
@@ -316,7 +327,8 @@ signoff:
 	for level in ppc_slice ppc_top; do \
 	    for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check LEVEL=$$level || status=1; done; \
 	done; \
-	for check in flat_timing clock_targets flat_ir revb_bench revb_equiv revb_grid_check revb_scan_check handoff; do \
+	for check in flat_timing clock_targets flat_ir revb_flat_timing revb_clock_targets revb_flat_ir \
+	        revb_bench revb_equiv revb_grid_check revb_scan_check handoff; do \
 	    $(MAKE) $$check || status=1; \
 	done; \
 	exit $$status

@@ -56,6 +56,7 @@ REVB_LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PPC_ECO_DIR=$(REVB_SLICE) PPC_ECO
     FILL_CELLS="$(foreach vt,L SL,$(addsuffix _ASAP7_75t_$(vt),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))"
 
 .PHONY: revb_rtl revb_synth revb_bench revb_eco revb_report revb_congestion revb_views revb_equiv revb_grid_check revb_scan_check revb_top_gds revb_picture
+.PHONY: revb_xcheck revb_targets revb_flat_timing revb_clock_targets revb_flat_ir
 
 # patched copy of the RTL
 revb_rtl: $(REVB_PATCHED)
@@ -180,3 +181,39 @@ revb_top_gds: $(REVB_TOP_GDS)
 $(REVB_TOP_GDS): build/ppc_top/ppc_top_final.gds $(REVB_GDS)
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/eco/merge_slice_gds.py --top $< --slice $(REVB_GDS) --out $@
+
+# Own checks of revision B: revision A's recipes with the revision B slice in
+# place of the pooled one, and at the top revision A's routed top over it.
+# The all-layer form keeps its results in a folder of its own.
+REVB_CHECKS = $(REVB)$(if $(filter metal,$(REVB_FORM)),,/all_layer)
+REVB_TOP_ODB = build/ppc_top/pnr/results/asap7/ppc_top/base/6_final.odb
+
+# four-state reset on the netlists that the layouts hold
+revb_xcheck: $(REVB_DEF)
+	$(MAKE) --no-print-directory xcheck LEVEL=$(LEVEL) GATE_SIM=$(REVB_CHECKS)/gate_sim \
+	    NETLIST_FOR_SIM=$(if $(filter ppc_slice,$(LEVEL)),$(REVB_ODB),$(REVB_TOP_ODB)) SLICE_NETLIST_FOR_SIM=$(REVB_ODB)
+
+revb_targets: $(REVB_DEF)
+	$(MAKE) --no-print-directory targets LEVEL=$(LEVEL) TARGETS_OUT=$(REVB_CHECKS)/targets \
+	    TARGETS_SLICE_LAYOUT=$(REVB_DEF) TARGETS_SLICE_ABSTRACT=$(REVB_VIEWS)/ppc_slice.lef
+
+# Flat timing and clock targets. The flat parts take a results folder's
+# 6_final.odb, so the ECO's database is linked into one under that name.
+REVB_FLAT_SLICE = $(REVB_CHECKS)/flat/slice
+REVB_FLAT = FLAT=$(REVB_CHECKS)/flat FLAT_STAGE=final FLAT_SLICE=$(REVB_FLAT_SLICE) FLAT_VIEWS=$(REVB_VIEWS) \
+    CLOCK_CHECK_ARGS="--config signoff/ppc_top_revb.toml"
+
+$(REVB_FLAT_SLICE)/6_final.odb: $(REVB_ODB)
+	mkdir -p $(@D)
+	ln -sfn $(abspath $<) $@
+
+revb_flat_timing: $(REVB_FLAT_SLICE)/6_final.odb
+	$(MAKE) --no-print-directory flat_timing $(REVB_FLAT)
+
+revb_clock_targets: $(REVB_FLAT_SLICE)/6_final.odb
+	$(MAKE) --no-print-directory clock_targets $(REVB_FLAT)
+
+# static drop of the revision B slice and of the top over it
+revb_flat_ir: $(REVB_DEF)
+	$(MAKE) --no-print-directory flat_ir IR=$(REVB_CHECKS)/ir IR_SLICE_LAYOUT=$(REVB_DEF) \
+	    IR_SLICE_ABSTRACT=$(REVB_VIEWS)/ppc_slice.lef IR_SLICE_VIEWS=$(REVB_VIEWS)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Judges the flat timing and the clock targets of the whole block from the reports in build/flat."""
+"""Judges the flat timing and the clock targets of the whole block from its reports (build/flat by default)."""
 
 import argparse
 import fnmatch

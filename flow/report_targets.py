@@ -152,6 +152,9 @@ def main():
     if not design.exists():
         print(f"FAIL  no layout at {design}")
         return 1
+    if args.level == "ppc_top" and not pathlib.Path(args.slice_lef).exists():
+        print(f"FAIL  no slice abstract at {args.slice_lef}")
+        return 1
     checked, removed = without_fill(design, args.out / f"{args.level}_without_fill.def")
     rows, output = own_check(args.level, checked, args)
     rows += added_rows(args.level, checked, output, args)
