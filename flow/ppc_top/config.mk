@@ -129,6 +129,12 @@ export PPC_SLEW_REROUTE_SPACING ?=
 # nets from an edge driver to two slices' pins that are still over the limit
 # less the margin after the rounds: the far pin takes a driver of its own
 export PPC_SLEW_SPLIT ?= 1
+# nets still over the limit less the margin after the rounds and the split:
+# widths and spacings of their rule (create_ndr); empty leaves them
+export PPC_SLEW_WIDE ?= M4:M7 *2
+# last setup misses after the rounds: cells on paths with less slack than
+# this (ns) at the slow corner take the fast flavour; empty leaves them
+export PPC_SETUP_SWAP_SLACK ?= 0.005
 # slew after routing is judged on OpenROAD's extraction, which the sign-off
 # runs; empty judges it on the router's own (route_eco.tcl)
 export PPC_OPEN_RC_EXE ?= openroad

@@ -170,7 +170,8 @@ ppc_route_changed
 # first one's input, so that neither net carries the other's branch. Returns
 # the new buffer. On the routed design of top-route-57 this took three such
 # pins from 0.3175, 0.3202 and 0.3154 ns to 0.3106, 0.3033 and 0.3164 ns.
-proc ppc_split_far_pin {name} {
+# With any_load set, the pins may be those of cells as well as of slices.
+proc ppc_split_far_pin {name {any_load 0}} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
     set driver NULL
@@ -178,7 +179,7 @@ proc ppc_split_far_pin {name} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+        } elseif {$any_load || [[[$iterm getInst] getMaster] isBlock]} {
             lappend pins $iterm
         }
     }
@@ -200,6 +201,9 @@ proc ppc_split_far_pin {name} {
     }
     set master [[ord::get_db] findMaster $::env(PPC_SLEW_ECO_CELL)]
     set base "slew_split_[$first getName]"
+    for {set copy 2} {[$block findInst $base] ne "NULL"} {incr copy} {
+        set base "slew_split_[$first getName]_$copy"
+    }
     set inst [odb::dbInst_create $block $master $base]
     set far_net [odb::dbNet_create $block ${base}_net]
     # the edge drivers' nets are kept from the repair; the new ones are too
@@ -273,17 +277,30 @@ if {[info exists ::env(PPC_SLEW_REROUTE_ROUNDS)] && $::env(PPC_SLEW_REROUTE_ROUN
             puts "slew after the rounds: [llength $nets] nets over [format %.0f $slew_limit] ps"
             if {[info exists ::env(PPC_SLEW_SPLIT)] && $::env(PPC_SLEW_SPLIT) && [llength $nets]} {
                 global_route -start_incremental
+                # A strip-to-strip net gives each of its loads a driver of its
+                # own: crossing_1798_net14034 of top-route-62 ran 410 um on M6
+                # and M7 to three cells of the west strip, 88 um apart, and
+                # stayed at 0.338 ns in the sign-off even when drawn wide.
                 set split {}
+                set strip_split {}
                 foreach name $nets {
-                    set inst [ppc_split_far_pin $name]
-                    if {$inst eq ""} continue
-                    set wire [[$block findNet $name] getWire]
-                    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-                    lappend split $name [$inst getName]_net
+                    set strip [ppc_both_strips [$block findNet $name] $middle]
+                    while {[set inst [ppc_split_far_pin $name $strip]] ne ""} {
+                        set wire [[$block findNet $name] getWire]
+                        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                        if {$strip} {
+                            lappend strip_split $name [$inst getName]_net
+                        } else {
+                            lappend split $name [$inst getName]_net
+                            break
+                        }
+                    }
                 }
                 global_connect
                 if {[llength $split]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $split }
-                puts "slew: [expr {[llength $split] / 2}] nets split at their far slice pin"
+                if {[llength $strip_split]} { set_net_routing -layers $::env(PPC_STRIP_LAYERS) $strip_split }
+                set split [concat $split $strip_split]
+                puts "slew: [expr {[llength $split] / 2}] nets split at their far pins"
                 ppc_route_changed
                 ppc_slew_parasitics
                 puts "slew after the split: [llength [ppc_nets_of [ppc_slew_pins $slew_limit]]] nets over [format %.0f $slew_limit] ps"
@@ -317,4 +334,81 @@ if {[info exists ::env(PPC_SLEW_REROUTE_ROUNDS)] && $::env(PPC_SLEW_REROUTE_ROUN
         puts "slew round $round: [llength $strip] of them between the strips, $resized drivers changed"
         ppc_route_changed
     }
+}
+
+# Nets still over the threshold after the rounds and the split are drawn with
+# PPC_SLEW_WIDE, widths and spacings as create_ndr takes them, and routed
+# again on their layers of the rounds. Their slew is mostly the wire's own
+# resistance: on top-route-61 five nets stayed over 0.30 ns, among them
+# crossing_1798_net14034, 410 um on M6 and M7 to three buffers in the west
+# strip, which the sign-off read at 0.3375 ns (5.75 kOhm, 50 fF), and three
+# split nets to slice 2's fill pins with 90 um on M4, up to 0.3257 ns.
+if {[info exists ::env(PPC_SLEW_WIDE)] && $::env(PPC_SLEW_WIDE) ne ""} {
+    set slew_limit [expr {(0.32 - $::env(PPC_SLEW_REROUTE_MARGIN)) * 1000}]
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+    ppc_slew_parasitics
+    set nets [ppc_nets_of [ppc_slew_pins $slew_limit]]
+    if {[llength $nets]} {
+        global_route -start_incremental
+        create_ndr -name ppc_slew_wide -width $::env(PPC_SLEW_WIDE) -spacing $::env(PPC_SLEW_WIDE)
+        set wide_rule [$block findNonDefaultRule ppc_slew_wide]
+        set strip {}
+        set other {}
+        foreach name $nets {
+            set net [$block findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            $net setNonDefaultRule $wide_rule
+            if {[ppc_both_strips $net $middle]} { lappend strip $name } else { lappend other $name }
+        }
+        if {[llength $strip]} { set_net_routing -layers $::env(PPC_STRIP_LAYERS) $strip }
+        if {[llength $other]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $other }
+        puts "slew: [llength $nets] nets drawn wide: [join $nets {, }]"
+        ppc_route_changed
+        ppc_slew_parasitics
+    }
+    puts "slew after the wide rule: [llength [ppc_nets_of [ppc_slew_pins $slew_limit]]] nets over [format %.0f $slew_limit] ps"
+}
+
+# Last setup misses. The slew rounds route nets again after the setup repair,
+# and on top-route-61 they left trk_rsp_ready[5] 0.7 ps short of u_lane5's
+# return head. A cell on a path with less than PPC_SETUP_SWAP_SLACK at the
+# slow corner takes the fast flavour of its size, which keeps its footprint
+# and pins, so no wire changes. Hold buffers and flops keep their flavour.
+# The paths are judged on the router's extraction, which the flow's routed
+# report reads: judged on OpenROAD's, the swap on top-route-62 took one cell
+# and read +5.9 ps, and the routed report still read -0.7 ps.
+if {[info exists ::env(PPC_SETUP_SWAP_SLACK)] && $::env(PPC_SETUP_SWAP_SLACK) ne ""} {
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set swap_slack [expr {$::env(PPC_SETUP_SWAP_SLACK) * 1000}]
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set swapped {}
+    for {set round 1} {$round <= 3} {incr round} {
+        set count [llength $swapped]
+        set paths [find_timing_paths -path_delay max -corner slow -slack_max $swap_slack \
+            -group_path_count 100 -endpoint_path_count 1]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set inst [[get_property $point pin] instance]
+                if {$inst eq "NULL"} continue
+                set name [get_full_name $inst]
+                if {[string match hold* $name]} continue
+                set cell [$block findInst $name]
+                if {$cell eq "NULL"} continue
+                set master [$cell getMaster]
+                if {[$master isSequential] || ![regexp {_L$} [$master getName]]} continue
+                set fast [$db findMaster [regsub {_L$} [$master getName] _SL]]
+                if {$fast eq "NULL"} continue
+                $cell swapMaster $fast
+                lappend swapped "$name [$master getName]"
+            }
+        }
+        if {[llength $swapped] == $count} break
+    }
+    puts "setup swap: [llength $swapped] cells to the fast flavour: [join $swapped {, }]"
+    puts [format "setup swap: worst setup %.1f ps (slow), worst hold %.1f ps (fast)" \
+        [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
 }
