@@ -1325,6 +1325,7 @@ module ppc_tb;
                      probe_latency_worst, HIT_LATENCY));
 
     case_victim_corners(entry);
+    case_victim_into_lookup(entry);
     case_tag_sets(entry);
     case_tag_stale_mshr(entry);
     case_link_order(entry);
@@ -2441,6 +2442,71 @@ module ppc_tb;
     for (int c = 0; c < 4; c++)
       if (c != corner) send_all_lanes(stimulus::tile(4 + c, entry, block_x + c % 2, block_y + c / 2));
     wait_quiet("victim set load", QUICK_DRAIN);
+  endtask
+
+  // A victim cleared in D while the next request moves from T into D. Way 0
+  // of a full set holds L0. A misses on L1 of that set and takes way 0, and
+  // B, taken in the next cycle, has L0 at corner `corner` and three new lines
+  // at the others. B's lookup saw L0 resident, so the move into D must turn
+  // that corner into a miss that reads L0 again. A hit kept there would
+  // replay after L1 has landed in way 0, because B's own lines are read
+  // after L1 and return in order, and it would read L1.
+  task automatic case_victim_into_lookup(int entry);
+    for (int corner = 0; corner < 4; corner++) begin
+      int line_x = 9, line_y = 93;
+      longint first_serial;
+      int waited;
+      request_t lookup;
+      subtest($sformatf("victim_into_lookup_corner_%0d", corner));
+      failure_context = $sformatf("victim_into_lookup, corner %0d", corner);
+      set_rsp_ready(100);
+      set_memory(10, 20, 100, 100);
+
+      // L0 first into the empty set, so it sits in way 0
+      invalidate_all();
+      for (int way = 0; way < 4; way++)
+        send_all_lanes(stimulus::tile(10 + way, entry, line_x, line_y + 4 * way));
+      wait_quiet("victim_into_lookup load", QUICK_DRAIN);
+      clear_read_counts();
+
+      // A and B back to back
+      first_serial = serial;
+      send_all_lanes(stimulus::tile(1, entry, line_x, line_y + 16));
+      lookup = stimulus::quad_request(2, entry, 16 * (line_x - corner % 2) + 15,
+                                      4 * (line_y - corner / 2) + 3, 128, 128);
+      send_all_lanes(lookup);
+      waited = 0;
+      while (serial < first_serial + 2 * LANES && waited < 40) begin
+        @(posedge clk);
+        waited++;
+      end
+      @(negedge clk);
+      if (serial != first_serial + 2 * LANES)
+        fail($sformatf("%0d of %0d requests taken", serial - first_serial, 2 * LANES));
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint taken[2];
+        taken = '{-1, -1};
+        for (int k = 0; k < expected[lane].items.size(); k++)
+          if (expected[lane].items[k].serial >= first_serial)
+            taken[expected[lane].items[k].track - 1] = expected[lane].items[k].taken;
+        if (taken[0] < 0 || taken[1] != taken[0] + 1)
+          fail($sformatf("lane %0d: A taken at cycle %0d and B at %0d, not back to back", lane,
+                         taken[0], taken[1]));
+      end
+      wait_quiet("victim_into_lookup", QUICK_DRAIN);
+
+      // L0 read again, L1 and the other lines of B once
+      for (int lane = 0; lane < LANES; lane++) begin
+        int column = lane_column(lane) + line_x;
+        expect_tile_reads($sformatf("lane %0d, L0 replaced", lane), entry, column, line_y, 1);
+        expect_tile_reads($sformatf("lane %0d, L1", lane), entry, column, line_y + 16, 1);
+        for (int c = 0; c < 4; c++)
+          if (c != corner)
+            expect_tile_reads($sformatf("lane %0d, line of B's corner %0d", lane, c), entry,
+                              column - corner % 2 + c % 2, line_y - corner / 2 + c / 2, 1);
+      end
+    end
+    failure_context = "";
   endtask
 
   // Way w of set s holds the tile at x block w and y block s, so no two
