@@ -1333,6 +1333,7 @@ module ppc_tb;
     case_coalescer_entries(entry);
     case_miss_fifo_full(entry);
     case_hit_behind_misses();
+    case_stale_fill_forward(entry);
   endtask
 
   task automatic run_backpressure();
@@ -1952,6 +1953,17 @@ module ppc_tb;
   // The same request in every lane's own columns
   task automatic send_all_lanes(request_t request);
     for (int lane = 0; lane < LANES; lane++) begin
+      request_t moved;
+      moved = request;
+      moved.x = request.x + 20'(4096 * lane_column(lane));
+      send(lane, moved);
+    end
+  endtask
+
+  // The same request in lanes first_lane, first_lane + 2 and first_lane + 4,
+  // one slice of each row
+  task automatic send_alternate_lanes(int first_lane, request_t request);
+    for (int lane = first_lane; lane < LANES; lane += 2) begin
       request_t moved;
       moved = request;
       moved.x = request.x + 20'(4096 * lane_column(lane));
@@ -2813,6 +2825,86 @@ module ppc_tb;
             if (tiles != miss_lines[m]) fail($sformatf("miss %0d covers %0d lines", k, tiles));
           end
       end
+    failure_context = "";
+  endtask
+
+  // A fill's tag write is forwarded to a lookup only in the fill's first
+  // stage A cycle. Way 0 of set S holds L, which replaced the oldest of four
+  // lines there, and L's fill through MSHR 1, behind X in MSHR 0, is the
+  // last of the slice's row. With the read data held back, E misses in S,
+  // takes MSHR 0 and replaces L, and R of another track, taken a few cycles
+  // later, has L at corner `corner` and three new lines at the others. No
+  // fill reaches the row before R's lookup, so R must miss on L and read it
+  // again. A lookup corrected by the last fill without one would hit on way
+  // 0 and read E's line once it has landed there.
+  //
+  // One slice of each row takes part at a time. A slice registers the MSHR
+  // number of every fill of its row, and a fill of the other slice would
+  // leave it a stale number instead of L's.
+  task automatic case_stale_fill_forward(int entry);
+    int line_x = 9, line_y = 97;
+    set_rsp_ready(100);
+    for (int corner = 0; corner < 4; corner++) begin
+      subtest($sformatf("stale_fill_forward_corner_%0d", corner));
+      for (int first_lane = 0; first_lane < 2; first_lane++) begin
+        longint first_serial;
+        int waited;
+        int requests = 2 * ((LANES - first_lane + 1) / 2);
+        request_t lookup;
+        failure_context = $sformatf("stale_fill_forward, corner %0d, lanes from %0d", corner, first_lane);
+        set_memory(10, 20, 100, 100);
+
+        // Four lines of S, then X and L
+        invalidate_all();
+        for (int k = 1; k <= 4; k++)
+          send_alternate_lanes(first_lane, stimulus::tile(10 + k, entry, line_x, line_y + 4 * k));
+        wait_quiet("stale_fill_forward load", QUICK_DRAIN);
+        send_alternate_lanes(first_lane, stimulus::tile(1, entry, line_x + 2, line_y));
+        send_alternate_lanes(first_lane, stimulus::tile(2, entry, line_x, line_y));
+        wait_quiet("stale_fill_forward, X and L", QUICK_DRAIN);
+        clear_read_counts();
+
+        // E, and R four idle cycles behind it, with the read data held
+        set_memory(10, 20, 100, 0);
+        first_serial = serial;
+        send_alternate_lanes(first_lane, stimulus::tile(3, entry, line_x, line_y + 20));
+        lookup = stimulus::quad_request(4, entry, 16 * (line_x - corner % 2) + 15,
+                                        4 * (line_y - corner / 2) + 3, 128, 128, 4);
+        send_alternate_lanes(first_lane, lookup);
+        waited = 0;
+        while (serial < first_serial + requests && waited < 40) begin
+          @(posedge clk);
+          waited++;
+        end
+        @(negedge clk);
+        if (serial != first_serial + requests)
+          fail($sformatf("%0d of %0d requests taken", serial - first_serial, requests));
+        for (int lane = first_lane; lane < LANES; lane += 2) begin
+          longint taken[2];
+          taken = '{-1, -1};
+          for (int k = 0; k < expected[lane].items.size(); k++)
+            if (expected[lane].items[k].serial >= first_serial)
+              taken[expected[lane].items[k].track - 3] = expected[lane].items[k].taken;
+          if (taken[0] < 0 || taken[1] < taken[0] + 3)
+            fail($sformatf("lane %0d: E taken at cycle %0d and R at %0d, expected 3 or more cycles apart",
+                           lane, taken[0], taken[1]));
+        end
+        wait_clk(40);
+        set_memory(10, 20, 100, 100);
+        wait_quiet("stale_fill_forward", QUICK_DRAIN);
+
+        // L read again, E and the other lines of R once
+        for (int lane = first_lane; lane < LANES; lane += 2) begin
+          int column = lane_column(lane) + line_x;
+          expect_tile_reads($sformatf("lane %0d, L replaced", lane), entry, column, line_y, 1);
+          expect_tile_reads($sformatf("lane %0d, E", lane), entry, column, line_y + 20, 1);
+          for (int c = 0; c < 4; c++)
+            if (c != corner)
+              expect_tile_reads($sformatf("lane %0d, line of R's corner %0d", lane, c), entry,
+                                column - corner % 2 + c % 2, line_y - corner / 2 + c / 2, 1);
+        end
+      end
+    end
     failure_context = "";
   endtask
 
