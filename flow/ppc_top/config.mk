@@ -130,8 +130,10 @@ export PPC_SLEW_REROUTE_SPACING ?=
 # less the margin after the rounds: the far pin takes a driver of its own
 export PPC_SLEW_SPLIT ?= 1
 # nets still over the limit less the margin after the rounds and the split:
-# widths and spacings of their rule (create_ndr); empty leaves them
+# widths and spacings of their rule (create_ndr), and the layers of those that
+# end at slice pins; empty leaves them
 export PPC_SLEW_WIDE ?= M4:M7 *2
+export PPC_SLEW_WIDE_LAYERS ?= M5-M7
 # last setup misses after the rounds: cells on paths with less slack than
 # this (ns) at the slow corner take the fast flavour; empty leaves them
 export PPC_SETUP_SWAP_SLACK ?= 0.005

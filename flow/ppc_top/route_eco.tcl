@@ -338,11 +338,12 @@ if {[info exists ::env(PPC_SLEW_REROUTE_ROUNDS)] && $::env(PPC_SLEW_REROUTE_ROUN
 
 # Nets still over the threshold after the rounds and the split are drawn with
 # PPC_SLEW_WIDE, widths and spacings as create_ndr takes them, and routed
-# again on their layers of the rounds. Their slew is mostly the wire's own
-# resistance: on top-route-61 five nets stayed over 0.30 ns, among them
-# crossing_1798_net14034, 410 um on M6 and M7 to three buffers in the west
-# strip, which the sign-off read at 0.3375 ns (5.75 kOhm, 50 fF), and three
-# split nets to slice 2's fill pins with 90 um on M4, up to 0.3257 ns.
+# again: strip-to-strip nets on PPC_STRIP_LAYERS, the others on
+# PPC_SLEW_WIDE_LAYERS. Their slew is mostly the wire's own resistance: on
+# top-route-61 three split nets to slice 2's fill pins with 90 um on M4 read
+# up to 0.3257 ns in the sign-off. Drawn wide on M4 to M7 (top-route-63), one
+# of them took 117 um of M4 and read 0.3231 ns against its pin's 0.3199; on
+# M5 to M7, in a trial on that routed database, 0.2859 ns.
 if {[info exists ::env(PPC_SLEW_WIDE)] && $::env(PPC_SLEW_WIDE) ne ""} {
     set slew_limit [expr {(0.32 - $::env(PPC_SLEW_REROUTE_MARGIN)) * 1000}]
     set block [ord::get_db_block]
@@ -364,7 +365,7 @@ if {[info exists ::env(PPC_SLEW_WIDE)] && $::env(PPC_SLEW_WIDE) ne ""} {
             if {[ppc_both_strips $net $middle]} { lappend strip $name } else { lappend other $name }
         }
         if {[llength $strip]} { set_net_routing -layers $::env(PPC_STRIP_LAYERS) $strip }
-        if {[llength $other]} { set_net_routing -layers $::env(PPC_SLEW_REROUTE_LAYERS) $other }
+        if {[llength $other]} { set_net_routing -layers $::env(PPC_SLEW_WIDE_LAYERS) $other }
         puts "slew: [llength $nets] nets drawn wide: [join $nets {, }]"
         ppc_route_changed
         ppc_slew_parasitics
