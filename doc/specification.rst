@@ -795,6 +795,12 @@ frozen design measures as follows on its first full layout pass
      - 6 slices, 69,988 um2
      - 321.62 x 313.20 um, aspect ratio 0.974 (height over width)
 
+Stage D's allocation of every new line in one cycle made the slice larger.
+It synthesizes to 28,437 cells (5,720 um2), and the routed slice with its
+spare pool holds 5,542 um2 of standard cells. The sign-off reads 62.8%
+utilization of the locked outline's core, against the 60% for which the
+outline was sized (``slice-route-8`` and ``slice-pool-4``).
+
 Routing adds cells mainly as hold buffers (about 10,000 at the top, most on
 scan paths) and clock buffers; fill and decap cells are not counted.
 
