@@ -2457,20 +2457,26 @@ module ppc_tb;
   endtask
 
   // A victim cleared in D while the next request moves from T into D. Way 0
-  // of a full set holds L0. A misses on L1 of that set and takes way 0, and
-  // B, taken in the next cycle, has L0 at corner `corner` and three new lines
-  // at the others. B's lookup saw L0 resident, so the move into D must turn
-  // that corner into a miss that reads L0 again. A hit kept there would
-  // replay after L1 has landed in way 0, because B's own lines are read
-  // after L1 and return in order, and it would read L1.
+  // of a full set S holds L0. A misses on L1 of that set at its corner
+  // `victim` and takes way 0, and B, taken in the next cycle, has L0 at
+  // corner `corner` and three new lines at the others. A's other corners lie
+  // on as few new lines in other sets as its shape allows, so that A and B
+  // together need at most the eight MSHRs. B's lookup saw L0 resident, so
+  // the move into D must turn that corner into a miss that reads L0 again.
+  // A hit kept there would replay after L1 has landed in way 0, because B's
+  // own lines are read after A's and return in order, and it would read L1.
   task automatic case_victim_into_lookup(int entry);
-    for (int corner = 0; corner < 4; corner++) begin
+    for (int variant = 0; variant < 16; variant++) begin
+      int victim, corner;
       int line_x = 9, line_y = 93;
+      int first_x, first_y;
       longint first_serial;
       int waited;
-      request_t lookup;
-      subtest($sformatf("victim_into_lookup_corner_%0d", corner));
-      failure_context = $sformatf("victim_into_lookup, corner %0d", corner);
+      request_t miss, lookup;
+      victim = variant / 4;
+      corner = variant % 4;
+      subtest($sformatf("victim_into_lookup_v%0d_c%0d", victim, corner));
+      failure_context = $sformatf("victim_into_lookup, A's corner %0d, B's corner %0d", victim, corner);
       set_rsp_ready(100);
       set_memory(10, 20, 100, 100);
 
@@ -2481,9 +2487,15 @@ module ppc_tb;
       wait_quiet("victim_into_lookup load", QUICK_DRAIN);
       clear_read_counts();
 
+      // A covers one tile, two or four, with L1 at its corner `victim`
+      first_x = line_x - victim % 2;
+      first_y = line_y + 16 - victim / 2;
+      miss = stimulus::quad_request(1, entry, victim % 2 ? 16 * first_x + 15 : 16 * first_x + 7,
+                                    victim / 2 ? 4 * first_y + 3 : 4 * first_y + 1, 128, 128);
+
       // A and B back to back
       first_serial = serial;
-      send_all_lanes(stimulus::tile(1, entry, line_x, line_y + 16));
+      send_all_lanes(miss);
       lookup = stimulus::quad_request(2, entry, 16 * (line_x - corner % 2) + 15,
                                       4 * (line_y - corner / 2) + 3, 128, 128);
       send_all_lanes(lookup);
@@ -2507,11 +2519,14 @@ module ppc_tb;
       end
       wait_quiet("victim_into_lookup", QUICK_DRAIN);
 
-      // L0 read again, L1 and the other lines of B once
+      // L0 read again, every line of A and the other lines of B once
       for (int lane = 0; lane < LANES; lane++) begin
         int column = lane_column(lane) + line_x;
         expect_tile_reads($sformatf("lane %0d, L0 replaced", lane), entry, column, line_y, 1);
-        expect_tile_reads($sformatf("lane %0d, L1", lane), entry, column, line_y + 16, 1);
+        for (int dy = 0; dy <= victim / 2; dy++)
+          for (int dx = 0; dx <= victim % 2; dx++)
+            expect_tile_reads($sformatf("lane %0d, line of A at tile offset (%0d, %0d)", lane, dx, dy),
+                              entry, column - victim % 2 + dx, first_y + dy, 1);
         for (int c = 0; c < 4; c++)
           if (c != corner)
             expect_tile_reads($sformatf("lane %0d, line of B's corner %0d", lane, c), entry,
