@@ -12,16 +12,17 @@ memory port. What the ports do is given in the interface document
 (*Interface of the pyramid patch cache*), and how the block is built in the
 specification.
 
-Every figure below was measured on the routed top of ``top-route-58`` with the
-slices of ``slice-route-7``, unless its row names another run. Revision A's
-slice is that layout with its spare pool (``slice-pool-2``), whose timing
-views differ from it by at most 0.32 ps in any port arc. Revision B is the
-slice of ``slice-revb-metal-2`` in the same top (see Revisions). Where a figure comes from a sign-off run, the run is named with
-the layout that it judged.
+Every figure below was measured on the routed top of ``top-route-64`` with the
+slices of ``slice-route-8``, unless its row names another run. Revision A's
+slice is that layout with its spare pool (``slice-pool-4``), and revision B
+is the slice of ``slice-revb-metal-4`` in the same top (see Revisions). The
+top was laid out over the views of the slice before its pool and is signed
+off over those of the pooled slice. Where a figure comes from a sign-off
+run, the run is named with the layout that it judged.
 
-The top of revision A signs off: the sign-off of ``top-route-58`` is
-``SIGNOFF PASS``, 29 passed, and the section Open items gives what stays
-open outside it. The views that chip integration
+The top does not sign off in release 1.6. The sign-off of ``top-route-64``
+passes 28 groups and fails ``electrical`` at one pin over the slew limit,
+in both revisions (section Open items). The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -32,8 +33,8 @@ Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has no signal pin. Coordinates are
 the pin centres in um from the block's origin, read from the routed DEF of
 ``top-route-26``; the pins of ``top-route-28``, ``top-route-41``,
-``top-route-52`` and ``top-route-58`` are the same (their DEFs place every
-pin alike).
+``top-route-52``, ``top-route-58`` and ``top-route-61`` to ``top-route-64``
+are the same (their DEFs place every pin alike).
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +175,8 @@ drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
 the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
-that ``make handoff`` wrote for ``top-route-58`` in the release run of
-release 1.5, on the sign-off's parasitics, which read the tree 8 to 16 ps
+that ``make handoff`` wrote for ``top-route-64`` in the release run of
+release 1.6, on the sign-off's parasitics, which read the tree 8 to 16 ps
 later than the router's own extraction did. Each register counts with
 the middle of its early and late arrival for the mean; the latest register
 and the slice pins are given with their late arrival, the slice pins from
@@ -191,19 +192,19 @@ early to late.
      - Slice clock pins
    * - ``clk``
      - slow
-     - 414 ps
-     - 470 ps
-     - 141 to 187 ps
+     - 376 ps
+     - 427 ps
+     - 139 to 177 ps
    * - ``clk``
      - typical
-     - 311 ps
-     - 357 ps
-     - 110 to 153 ps
+     - 284 ps
+     - 322 ps
+     - 108 to 144 ps
    * - ``clk``
      - fast
-     - 252 ps
-     - 292 ps
-     - 93 to 133 ps
+     - 230 ps
+     - 264 ps
+     - 91 to 125 ps
    * - ``clk_cfg``
      - slow
      - 76 ps
@@ -211,8 +212,8 @@ early to late.
      - none
    * - ``clk_cfg``
      - typical
-     - 56 ps
-     - 68 ps
+     - 55 ps
+     - 67 ps
      - none
    * - ``clk_cfg``
      - fast
@@ -222,23 +223,21 @@ early to late.
 
 The port budgets count from the mean as the constraints see it, with the
 ``BUFx4`` in front of the pin. With that driver the sign-off of
-``top-route-58`` reads the top's registers of ``clk`` at 442.3 to 493.1 ps
-(mean 469.6 ps) at the slow corner, 319.7 to 364.6 ps (mean 343.0 ps) at the
-typical corner and 251.3 to 293.0 ps (mean 272.3 ps) at the fast corner.
+``top-route-64`` reads the mean at 427.5 ps at the slow corner, 313.0 ps at
+the typical corner and 249.0 ps at the fast corner, and its earliest port
+register of ``clk`` 17.4, 14.8 and 13.9 ps before it (``u_lane1.pin_valid``,
+against a limit of 41.65 ps).
 With the chip's own clock driver in its place, the mean and the budgets move
 by the difference between that driver and a ``BUFx4`` into 41 fF.
 
-At every corner the earliest register of ``clk`` in the sign-off is in lane
-0's return FIFO (west strip, south row), and the latest a fill register of
-row 1's repeater (east strip). Inside a
-slice the clock takes about another 244 ps (slow), 183 ps (typical) or
-148 ps (fast) from its pin to the mean of its registers, with a ``BUFx4``
-driving the pin (the slice's sign-off on ``slice-route-7``).
+Inside a slice the clock takes about another 211 ps (slow), 157 ps
+(typical) or 126 ps (fast) from its pin to the mean of its port registers,
+with a ``BUFx4`` driving the pin (the slice's sign-off on ``slice-pool-4``).
 
 Read flat with the constraints' drivers (``make clock_targets`` on
-``top-route-58`` and ``slice-route-7``), the slices' leaves lie at 456 to
-474 ps at the slow corner and 267 to 287 ps at the fast corner, and the
-strips' registers that face a slice lie within 31.2 ps of that slice's
+``top-route-64`` and ``slice-pool-4``), the slices' leaves lie at 413 to
+434 ps at the slow corner and 240 to 260 ps at the fast corner, and the
+strips' registers that face a slice lie within 34.0 ps of that slice's
 leaves. The timing views carry the
 block's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 each clock pin, and no source latency. The constraints add 25 ps of setup
@@ -288,7 +287,7 @@ output. The lengths below are those of the chain reports of both layouts.
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-58``, ``slice-route-7``)
+     - Flops (``top-route-64``, ``slice-route-8``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -312,7 +311,7 @@ Power
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
 are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
 VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
-from ``top-route-58`` also list the ends of the 2.0 um M8 straps on the east
+from ``top-route-64`` also list the ends of the 2.0 um M8 straps on the east
 and west edges as pins, slivers of 0.04 um that the chip should not join. The
 sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
 34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
@@ -320,10 +319,10 @@ pad at the south west corner. The first pad's centre is at (20.36, 18.36) um.
 The pads are a plan for the chip. They are not drawn in the block's GDS, and
 the pad layer above M9 is left to the chip.
 
-The power and drop figures below come from the release run of release 1.5
-(``make signoff`` from a clean clone of commit 3df5571, ``runs/release.rst``),
-on the layouts of ``top-route-58`` and the slice with its spare pool
-(``slice-pool-2``). Each counts every SRAM once, by its Liberty model, which
+The power and drop figures below come from the release run of release 1.6
+(``make signoff`` from a clean clone of commit 07ff745, the run record
+*Release run*), on the layouts of ``top-route-64`` and the slice with its
+spare pool (``slice-pool-4``). Each counts every SRAM once, by its Liberty model, which
 charges every clock edge and so gives one access a cycle (3.37 mW).
 
 .. list-table::
@@ -334,29 +333,26 @@ charges every clock edge and so gives one access a cycle (3.37 mW).
      - Current at 0.7 V
      - Run
    * - Whole block
-     - 133.97 mW
-     - 191.4 mA, 4.7 mA for each VDD pad
+     - 136.12 mW
+     - 194.5 mA, 4.7 mA for each VDD pad
      - sign-off of ``ppc_top``
    * - One slice
-     - 19.87 mW, of which 13.47 mW in its four SRAMs
-     - 28.4 mA
+     - 20.37 mW, of which 13.47 mW in its four SRAMs
+     - 29.1 mA
      - sign-off of ``ppc_slice``
    * - Top logic without the slices
-     - 14.73 mW
-     - 21.0 mA
+     - 13.89 mW
+     - 19.8 mA
      - sign-off of ``ppc_top``
    * - One slice at an activity of 0.2 a cycle
-     - 40.90 mW
-     - 58.4 mA
+     - 39.60 mW
+     - 56.6 mA
      - ``make flat_ir``
 
 The sign-off's power follows the activity of the bench's workload test, and
 the top counts each slice with the power of the slice's own run. Revision B
-draws 19.91 mW a slice. Release 1.4's sign-off gave 211.5 mW for the block
-and 32.87 mW a slice, because it counted every SRAM twice (12.0 mW of a
-slice, 72.0 mW of the block). The rest of the difference comes from the
-bench's workload, which has since grown to 7,684 cycles with the tracker
-returns also held by a toggling and a random ``trk_rsp_ready``.
+draws 20.41 mW a slice. Release 1.5 gave 19.87 mW a slice; the slice of
+release 1.6 is larger (the specification, section Sizes).
 
 The static drop is limited to 3% of the supply on each rail, of which the
 slice takes 1.0% and the top 2.0%.
@@ -370,31 +366,33 @@ slice takes 1.0% and the top 2.0%.
      - Run
    * - Slice
      - 1.0%
-     - 0.29% VDD, 0.30% VSS, with ideal supplies on the slice's M5 pins
+     - 0.47% VDD, 0.49% VSS, with ideal supplies on the slice's M5 pins
      - sign-off of ``ppc_slice``
    * - Slice, the project's own check
      - 1.0%
-     - 0.82% VDD, 0.78% VSS, fed only where the top's M6 straps cross the
+     - 0.83% VDD, 0.76% VSS, fed only where the top's M6 straps cross the
        slice's M5 pins, at an activity of 0.2 a cycle
      - ``make flat_ir``
    * - Top
      - 2.0%
-     - 0.72% VDD, 0.81% VSS
+     - 0.73% VDD, 0.83% VSS
      - sign-off of ``ppc_top``
    * - Top, the project's own check
      - 2.0%
-     - 1.49% VDD, 1.67% VSS, with each slice at 40.90 mW
+     - 1.44% VDD, 1.62% VSS, with each slice at 39.60 mW
      - ``make flat_ir``
    * - Sum at the worst SRAM
      - 3.0%
-     - 1.94% (VSS) in the own check
+     - 1.88% (VSS) in the own check
      - ``make flat_ir``
 
-Revision B reads the same drops in its slice and at its top. The sum at
+Revision B reads the same drops in its slice and at its top in the sign-off, and
+0.83% and 0.82% (slice), 1.45% and 1.63% (top) and 1.90% at the worst SRAM
+in the own check (``make revb_flat_ir``). The sum at
 each SRAM was not measured with the sign-off's top figure. Adding the worst
-figures of the two levels gives at most 1.59% (VSS, 0.81% and 0.78%). The
+figures of the two levels gives at most 1.32% (VSS, 0.83% and 0.49%). The
 own check reads the top higher than the sign-off, because it draws each
-slice at 40.90 mW against the sign-off's 19.87 mW and takes M8 and M9 at
+slice at 39.60 mW against the sign-off's 20.37 mW and takes M8 and M9 at
 M7's resistance, since the flow gives them none of their own, where the
 sign-off takes the kit's. The sign-off's figure is the one that counts.
 
@@ -448,11 +446,11 @@ pins.
 Revisions
 ---------
 
-Revision A is frozen. Its routed slice (``slice-route-7``) carries a spare
-pool designed from revision B's change (``slice-pool-2``), and revision B
+Revision A is frozen. Its routed slice (``slice-route-8``) carries a spare
+pool designed from revision B's change (``slice-pool-4``), and revision B
 applies the edge-replicate rule of the interface document by metal alone on
-those spares (``slice-revb-metal-2``, the run record *Slice revision B by
-metal alone*). Revision B wires 196 gates at 58 existing register inputs to
+those spares (``slice-revb-metal-4``, the run records *Slice revision B by
+metal alone* and *Stage D allocation*). Revision B wires 196 gates at 58 existing register inputs to
 spares, with no flop, and adds, removes, moves or resizes no cell of
 revision A, fill and decaps included. The hand-off keeps revision A's top
 layout for both revisions and replaces only the slice inside it, which holds
@@ -487,15 +485,15 @@ because the slice's pins are unchanged.
      - every corner line of a quad, the padded tiles too
      - no line outside the image
    * - Slice sign-off
-     - +0.023 ns setup, +0.004 ns hold, 19.87 mW, drop 0.29% and 0.30%
-     - +0.023 ns setup, +0.004 ns hold, 19.91 mW, drop 0.29% and 0.30%
+     - +0.029 ns setup, +0.005 ns hold, 20.37 mW, drop 0.47% and 0.49%
+     - +0.029 ns setup, +0.005 ns hold, 20.41 mW, drop 0.47% and 0.49%
    * - Timing of the top
      - as in this document
-     - setup +0.0029 ns, hold +0.0053 ns, worst slew 0.3185 ns, as for
-       revision A
+     - setup +0.0045 ns, hold +0.0072 ns, 136.33 mW, drop 0.73% and 0.83%,
+       and the same pin over the slew limit as revision A
 
-The figures are those of the release run (``runs/release.rst``), in which
-all four sign-offs passed. The hand-off of revision B (``make
+The figures are those of the release run (the run record *Release run*),
+in which both slices signed off and both tops failed ``electrical`` alone. The hand-off of revision B (``make
 handoff_revb``) reads the sign-off folders that ``make signoff`` writes
 (``build/revb/signoff_slice`` and ``build/revb/signoff_top``), and stops
 with a list of what is missing until they exist.
@@ -528,9 +526,9 @@ levels, since the kit has no layout of it, and the chip must supply one.
 Open items
 ----------
 
-This stands in ``signoff/pending``. It is not a group of the sign-off,
-which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` over
-``slice-pool-2``).
+These stand in ``signoff/pending``. The first is a group of the sign-off,
+so the top of either revision does not sign off in release 1.6: its
+sign-off on ``top-route-64`` fails only ``electrical``, at that pin.
 
 .. list-table::
    :header-rows: 1
@@ -538,22 +536,29 @@ which passes (``SIGNOFF PASS``, 29 passed, on ``top-route-58`` over
    * - Item
      - Figure
      - Run
+   * - Slew at ``u_slice2/fill_data[17]``
+     - 0.3363 ns against the pin's 0.3199 ns at the slow corner (0.3312
+       typical, 0.3285 fast), in both modes and both revisions. Its net
+       runs from an edge driver in the east strip to slice 2's north edge.
+       Routed again alone on M6 and M7, in a trial on the routed database,
+       it read 0.2596 ns with no router violation; no sign-off has judged
+       that repair.
+     - sign-off of ``ppc_top`` and ``ppc_top_revb``
    * - Setup of the placed top
-     - -0.064 ns with ideal clocks (``top-route-41``, whose placement
-       ``top-route-58`` keeps), two ends: slice 5's scan output through
-       the placement's buffers into a top scan segment, and ``axi_arready``
-       into the AXI read port's outstanding count (-0.006 ns). The routed
-       top and the sign-off meet setup. Two layouts with the first end's
-       cause removed (``top-route-59``, ``-60``) met it at placement but
-       broke the slew limit after routing.
+     - -0.165 ns with ideal clocks (``top-route-61``, whose placement
+       ``top-route-64`` keeps), four ends: slice 5's scan output through
+       the placement's buffers into a top scan segment, slice 5's miss line
+       into the miss arbiter (-0.040 ns), ``axi_arready`` into the AXI read
+       port's outstanding count (-0.006 ns) and the AXI read table's
+       pointer into the coalescer (-0.005 ns). The routed top and the
+       sign-off meet setup.
      - ``make report`` on the placed top
 
-The sign-off of ``top-route-58`` passes setup (+0.0029 ns at the slow
-corner), hold (+0.0053 ns at the fast corner), the port skew (22.7 ps
-against 41.65 ps) and slew, with the worst pin 0.3185 ns against 0.32 ns, a
-margin of 1.5 ps. The flat timing with the slices' hold budget and the clock
-targets, open on ``top-route-28``, pass on ``top-route-41``,
-``top-route-52`` and ``top-route-58``.
+The sign-off of ``top-route-64`` passes setup (+0.0045 ns at the slow
+corner), hold (+0.0072 ns at the fast corner) and the port skew (17.4 ps
+against 41.65 ps); only the one pin above breaks the slew limit. The flat
+timing with the slices' hold budget and the clock targets pass on
+``top-route-64`` for both revisions (the release run).
 
 Hand-off views
 --------------
@@ -592,7 +597,8 @@ in a session of its own on that corner's SPEF.
        of each corner.
 
 ``make handoff_ports`` times each view alone against the port budgets,
-beside the sign-off (``handoff-views-1``). The views' clock-to-output arcs
+beside the sign-off (``handoff-views-1``, on release 1.5's layouts; it was
+not run on those of release 1.6, so the figures below are release 1.5's). The views' clock-to-output arcs
 carry no on-chip-variation derate, so an output path reads up to 23 ps
 better than in the sign-off at the slow corner. With a ``BUFx4`` on ``clk``,
 the top's view reads input setup about 13 ps better and input hold about

@@ -1013,3 +1013,102 @@ placed design (macros and slices excluded).
      - 0
      - 5,300
      - ``slice_revb_metal.rst``
+   * - ``slice-route-8``
+     - e42cbae
+     - slice, stage D allocating every new line in one cycle
+     - GDS
+     - +0.029
+     - 0.000
+     - +0.006
+     - 72
+     - 0
+     - 5,468
+     - ``stage_d.rst``
+   * - ``slice-pool-3``
+     - e42cbae
+     - slice, spare pool on ``slice-route-8``, two cells given the fast flavour by stale names
+     - routed (incremental)
+     - +0.029
+     - 0.000
+     - +0.006
+     - not run
+     - 0
+     - 5,468
+     - ``stage_d.rst``
+   * - ``slice-pool-4``
+     - ccd5ab9
+     - slice, spare pool on ``slice-route-8`` with no fast cells
+     - routed (incremental)
+     - +0.029
+     - 0.000
+     - +0.006
+     - not run
+     - 0
+     - 5,468
+     - ``stage_d.rst``
+   * - ``slice-revb-metal-3``
+     - e42cbae
+     - slice revision B by metal alone on ``slice-pool-3``
+     - routed (incremental)
+     - +0.027
+     - 0.000
+     - +0.006
+     - not run
+     - 0
+     - 5,468
+     - ``stage_d.rst``
+   * - ``slice-revb-metal-4``
+     - ccd5ab9
+     - slice revision B by metal alone on ``slice-pool-4``
+     - routed (incremental)
+     - +0.027
+     - 0.000
+     - +0.006
+     - not run
+     - 0
+     - 5,468
+     - ``stage_d.rst``
+   * - ``top-route-61``
+     - e42cbae
+     - top over the views of ``slice-route-8``
+     - GDS
+     - -0.001
+     - -0.001
+     - +0.007
+     - 339
+     - 0
+     - not kept
+     - ``stage_d.rst``
+   * - ``top-route-62``
+     - see its record
+     - top, the route repair's wide rule and a flavour swap on OpenROAD's extraction
+     - GDS
+     - -0.001
+     - -0.001
+     - +0.007
+     - 339
+     - 0
+     - not kept
+     - ``stage_d.rst``
+   * - ``top-route-63``
+     - b89a57c
+     - top, each load of a strip-to-strip net still over the threshold split, flavour swap on the router's extraction
+     - GDS
+     - not kept
+     - not kept
+     - not kept
+     - 339
+     - 0
+     - not kept
+     - ``stage_d.rst``
+   * - ``top-route-64``
+     - 07ff745
+     - top, nets to slice pins drawn wide on M5 to M7 (release run)
+     - GDS
+     - +0.002
+     - 0.000
+     - +0.007
+     - 339
+     - 0
+     - not kept
+     - ``stage_d.rst``
