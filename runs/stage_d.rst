@@ -188,4 +188,5 @@ and the case allocated on corner 0 only. With the case run over every
 allocating corner and every hit corner, ``directed`` fails on the sign-off's
 own mutated model of the slice with that mutant (``victim_into_lookup``
 v1_c2, wrong samples in all six lanes) and passes with none; that bench
-came after the release run.
+came after the release run, and the slice's mutants check in a CI dry run
+of its commit (d940cd3) left only the two equivalent survivors.
