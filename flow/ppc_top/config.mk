@@ -134,6 +134,11 @@ export PPC_SLEW_SPLIT ?= 1
 # end at slice pins; empty leaves them
 export PPC_SLEW_WIDE ?= M4:M7 *2
 export PPC_SLEW_WIDE_LAYERS ?= M5-M7
+# nets still over the limit less the margin after the wide rule: routed again
+# one at a time, worst first, on these layers, at most this many nets; empty
+# layers leave them
+export PPC_SLEW_ALONE_LAYERS ?= M6-M7
+export PPC_SLEW_ALONE_NETS ?= 8
 # last setup misses after the rounds: cells on paths with less slack than
 # this (ns) at the slow corner take the fast flavour; empty leaves them
 export PPC_SETUP_SWAP_SLACK ?= 0.005

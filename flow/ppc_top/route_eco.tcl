@@ -373,6 +373,62 @@ if {[info exists ::env(PPC_SLEW_WIDE)] && $::env(PPC_SLEW_WIDE) ne ""} {
     puts "slew after the wide rule: [llength [ppc_nets_of [ppc_slew_pins $slew_limit]]] nets over [format %.0f $slew_limit] ps"
 }
 
+# Nets still over the threshold after the wide rule are routed again one at a
+# time, worst first, on PPC_SLEW_ALONE_LAYERS and with the rule that they
+# have, each judged on a new extraction after the one before it; a net is
+# taken once, at most PPC_SLEW_ALONE_NETS of them, and a net that an earlier
+# one took under the threshold is left.
+# The wide step routes its nets together, and the same net came out of it at
+# 0.3231 ns on top-route-63 and 0.3363 ns on top-route-64, where it had taken
+# a longer path on M5. In a trial on the routed design of top-route-64, that
+# net (slew_split_crossing_43512671_net, to slice 2's fill_data[17]) routed
+# again alone on M6 and M7 read 0.2596 ns in the sign-off's extraction, and
+# the router reported no violation. On top-route-65 that net, routed alone
+# first, came under the threshold and pushed others over it (6 nets over
+# after it); seven nets routed alone left none, and the sign-off's worst
+# slew was 0.2999 ns.
+proc ppc_slew_worst_net {limit skip} {
+    set_max_transition $limit [current_design]
+    with_output_to_variable report { report_check_types -max_slew -violators -corner slow }
+    set_max_transition 320 [current_design]
+    set worst ""
+    set worst_slack 0
+    foreach line [split $report \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)} $line -> name slack]} {
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            if {[lsearch -exact $skip $net] < 0 && $slack < $worst_slack} {
+                set worst $net
+                set worst_slack $slack
+            }
+        } elseif {[string match *VIOLATED* $line]} {
+            error "slew report line not read: $line"
+        }
+    }
+    return $worst
+}
+if {[info exists ::env(PPC_SLEW_ALONE_LAYERS)] && $::env(PPC_SLEW_ALONE_LAYERS) ne ""} {
+    set slew_limit [expr {(0.32 - $::env(PPC_SLEW_REROUTE_MARGIN)) * 1000}]
+    set block [ord::get_db_block]
+    set alone {}
+    ppc_slew_parasitics
+    while {[llength $alone] < $::env(PPC_SLEW_ALONE_NETS)
+           && [set name [ppc_slew_worst_net $slew_limit $alone]] ne ""} {
+        lappend alone $name
+        global_route -start_incremental
+        set net [$block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        set_net_routing -layers $::env(PPC_SLEW_ALONE_LAYERS) [list $name]
+        ppc_route_changed
+        ppc_slew_parasitics
+        set left [ppc_nets_of [ppc_slew_pins $slew_limit]]
+        puts "slew: $name routed alone, [expr {[lsearch -exact $left $name] < 0 ? {now under} : {still over}}]\
+            [format %.0f $slew_limit] ps; [llength $left] nets over"
+    }
+    puts "slew after routing alone: [llength [ppc_nets_of [ppc_slew_pins $slew_limit]]] nets over\
+        [format %.0f $slew_limit] ps, [llength $alone] nets routed alone"
+}
+
 # Last setup misses. The slew rounds route nets again after the setup repair,
 # and on top-route-61 they left trk_rsp_ready[5] 0.7 ps short of u_lane5's
 # return head. A cell on a path with less than PPC_SETUP_SWAP_SLACK at the
