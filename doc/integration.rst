@@ -12,17 +12,19 @@ memory port. What the ports do is given in the interface document
 (*Interface of the pyramid patch cache*), and how the block is built in the
 specification.
 
-Every figure below was measured on the routed top of ``top-route-64`` with the
-slices of ``slice-route-8``, unless its row names another run. Revision A's
+Every figure below was measured on the routed top of ``top-route-65`` with the
+slices of ``slice-route-8``, unless its row names another run.
+``top-route-65`` keeps the placement, clock tree and global routing of
+``top-route-64`` and routes a few nets again after it (section Open items). Revision A's
 slice is that layout with its spare pool (``slice-pool-4``), and revision B
 is the slice of ``slice-revb-metal-4`` in the same top (see Revisions). The
 top was laid out over the views of the slice before its pool and is signed
 off over those of the pooled slice. Where a figure comes from a sign-off
 run, the run is named with the layout that it judged.
 
-The top does not sign off in release 1.6. The sign-off of ``top-route-64``
-passes 28 groups and fails ``electrical`` at one pin over the slew limit,
-in both revisions (section Open items). The views that chip integration
+The top signs off in release 1.7: the sign-off of ``top-route-65`` gives
+``SIGNOFF PASS`` (29 passed) in both revisions, in the release run (the run
+record *Release run*). The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -33,7 +35,7 @@ Every signal pin sits on the die edge, on M4 on the west and east edges and
 on M5 on the south edge. The north edge has no signal pin. Coordinates are
 the pin centres in um from the block's origin, read from the routed DEF of
 ``top-route-26``; the pins of ``top-route-28``, ``top-route-41``,
-``top-route-52``, ``top-route-58`` and ``top-route-61`` to ``top-route-64``
+``top-route-52``, ``top-route-58`` and ``top-route-61`` to ``top-route-65``
 are the same (their DEFs place every pin alike).
 
 .. list-table::
@@ -175,8 +177,8 @@ drives only the ``clk_cfg`` side of the register bridge, on a tree of its own.
 The insertion delay below runs from the clock pin, taken with an ideal edge,
 to the register clock pins, with propagated clocks on the extracted wires and
 the constraints' derates. It comes from ``reports/clock_insertion_CORNER.rpt``
-that ``make handoff`` wrote for ``top-route-64`` in the release run of
-release 1.6, on the sign-off's parasitics, which read the tree 8 to 16 ps
+that ``make handoff`` wrote for ``top-route-65`` in the release run of
+release 1.7, on the sign-off's parasitics, which read the tree 8 to 16 ps
 later than the router's own extraction did. Each register counts with
 the middle of its early and late arrival for the mean; the latest register
 and the slice pins are given with their late arrival, the slice pins from
@@ -223,7 +225,7 @@ early to late.
 
 The port budgets count from the mean as the constraints see it, with the
 ``BUFx4`` in front of the pin. With that driver the sign-off of
-``top-route-64`` reads the mean at 427.5 ps at the slow corner, 313.0 ps at
+``top-route-65`` reads the mean at 427.5 ps at the slow corner, 313.0 ps at
 the typical corner and 249.0 ps at the fast corner, and its earliest port
 register of ``clk`` 17.4, 14.8 and 13.9 ps before it (``u_lane1.pin_valid``,
 against a limit of 41.65 ps).
@@ -235,9 +237,9 @@ Inside a slice the clock takes about another 211 ps (slow), 157 ps
 with a ``BUFx4`` driving the pin (the slice's sign-off on ``slice-pool-4``).
 
 Read flat with the constraints' drivers (``make clock_targets`` on
-``top-route-64`` and ``slice-pool-4``), the slices' leaves lie at 413 to
+``top-route-65`` and ``slice-pool-4``), the slices' leaves lie at 413 to
 434 ps at the slow corner and 240 to 260 ps at the fast corner, and the
-strips' registers that face a slice lie within 34.0 ps of that slice's
+strips' registers that face a slice lie within 34.1 ps of that slice's
 leaves. The timing views carry the
 block's insertion as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
 each clock pin, and no source latency. The constraints add 25 ps of setup
@@ -287,7 +289,7 @@ output. The lengths below are those of the chain reports of both layouts.
 
    * - Chains
      - Scan in and out
-     - Flops (``top-route-64``, ``slice-route-8``)
+     - Flops (``top-route-65``, ``slice-route-8``)
    * - ``clk`` 0, 1, 3, 4, 6, 8, 9, 11, 12, 14
      - ``scan_in[j]``, ``scan_out[j]``
      - 3,706 each (3 x 919 in the slices, 949 at the top)
@@ -311,7 +313,7 @@ Power
 The block has one supply pair, ``VDD`` at 0.7 V and ``VSS``. Its power pins
 are the M9 straps of the top's mesh (grid ``top-grid-2``), 3.0 um wide, with
 VDD and VSS alternating every 4.32 um. The routed DEF and an abstract written
-from ``top-route-64`` also list the ends of the 2.0 um M8 straps on the east
+from ``top-route-65`` also list the ends of the 2.0 um M8 straps on the east
 and west edges as pins, slivers of 0.04 um that the chip should not join. The
 sign-off feeds the mesh from a planned array of 81 bump pads of 16 um on a
 34.56 um pitch, nine by nine, 41 VDD and 40 VSS in a checkerboard with a VDD
@@ -319,9 +321,9 @@ pad at the south west corner. The first pad's centre is at (20.36, 18.36) um.
 The pads are a plan for the chip. They are not drawn in the block's GDS, and
 the pad layer above M9 is left to the chip.
 
-The power and drop figures below come from the release run of release 1.6
-(``make signoff`` from a clean clone of commit 07ff745, the run record
-*Release run*), on the layouts of ``top-route-64`` and the slice with its
+The power and drop figures below come from the release run of release 1.7
+(``make signoff`` from a clean clone of commit 99f2cd1, the run record
+*Release run*), on the layouts of ``top-route-65`` and the slice with its
 spare pool (``slice-pool-4``). Each counts every SRAM once, by its Liberty model, which
 charges every clock edge and so gives one access a cycle (3.37 mW).
 
@@ -489,11 +491,11 @@ because the slice's pins are unchanged.
      - +0.029 ns setup, +0.005 ns hold, 20.41 mW, drop 0.47% and 0.49%
    * - Timing of the top
      - as in this document
-     - setup +0.0045 ns, hold +0.0072 ns, 136.33 mW, drop 0.73% and 0.83%,
-       and the same pin over the slew limit as revision A
+     - setup +0.0053 ns, hold +0.0072 ns, 136.33 mW, drop 0.73% and 0.83%,
+       worst slew 0.2999 ns
 
 The figures are those of the release run (the run record *Release run*),
-in which both slices signed off and both tops failed ``electrical`` alone. The hand-off of revision B (``make
+in which both slices and both tops signed off. The hand-off of revision B (``make
 handoff_revb``) reads the sign-off folders that ``make signoff`` writes
 (``build/revb/signoff_slice`` and ``build/revb/signoff_top``), and stops
 with a list of what is missing until they exist.
@@ -526,9 +528,8 @@ levels, since the kit has no layout of it, and the chip must supply one.
 Open items
 ----------
 
-These stand in ``signoff/pending``. The first is a group of the sign-off,
-so the top of either revision does not sign off in release 1.6: its
-sign-off on ``top-route-64`` fails only ``electrical``, at that pin.
+This stands in ``signoff/pending``. It is a figure of the project's own
+flow, not a group of the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -536,17 +537,9 @@ sign-off on ``top-route-64`` fails only ``electrical``, at that pin.
    * - Item
      - Figure
      - Run
-   * - Slew at ``u_slice2/fill_data[17]``
-     - 0.3363 ns against the pin's 0.3199 ns at the slow corner (0.3312
-       typical, 0.3285 fast), in both modes and both revisions. Its net
-       runs from an edge driver in the east strip to slice 2's north edge.
-       Routed again alone on M6 and M7, in a trial on the routed database,
-       it read 0.2596 ns with no router violation; no sign-off has judged
-       that repair.
-     - sign-off of ``ppc_top`` and ``ppc_top_revb``
    * - Setup of the placed top
      - -0.165 ns with ideal clocks (``top-route-61``, whose placement
-       ``top-route-64`` keeps), four ends: slice 5's scan output through
+       ``top-route-65`` keeps), four ends: slice 5's scan output through
        the placement's buffers into a top scan segment, slice 5's miss line
        into the miss arbiter (-0.040 ns), ``axi_arready`` into the AXI read
        port's outstanding count (-0.006 ns) and the AXI read table's
@@ -554,11 +547,16 @@ sign-off on ``top-route-64`` fails only ``electrical``, at that pin.
        sign-off meet setup.
      - ``make report`` on the placed top
 
-The sign-off of ``top-route-64`` passes setup (+0.0045 ns at the slow
-corner), hold (+0.0072 ns at the fast corner) and the port skew (17.4 ps
-against 41.65 ps); only the one pin above breaks the slew limit. The flat
-timing with the slices' hold budget and the clock targets pass on
-``top-route-64`` for both revisions (the release run).
+The sign-off of ``top-route-65`` passes setup (+0.0053 ns at the slow
+corner), hold (+0.0072 ns at the fast corner), the port skew (17.4 ps
+against 41.65 ps) and the slew limit (worst 0.2999 ns against 0.32 ns, at
+``rebuffer6113/A``). Release 1.6's top (``top-route-64``) failed
+``electrical`` at one pin, ``u_slice2/fill_data[17]`` at 0.3363 ns against
+0.3199 ns; the route repair now routes the nets still over its threshold
+again one at a time, and ``top-route-65`` is that route stage run on the
+same global routing. The flat timing with the slices' hold budget and the
+clock targets pass on ``top-route-65`` for both revisions (the release
+run).
 
 Hand-off views
 --------------
@@ -597,10 +595,10 @@ in a session of its own on that corner's SPEF.
        of each corner.
 
 ``make handoff_ports`` times each view alone against the port budgets,
-beside the sign-off (``handoff-views-1``, on release 1.5's layouts; it was
-not run on those of release 1.6, so the figures below are release 1.5's). The views' clock-to-output arcs
+beside the sign-off (``handoff-views-2``, on release 1.7's layouts, both
+revisions; the run record *Hand-off views on the sign-off's parasitics*). The views' clock-to-output arcs
 carry no on-chip-variation derate, so an output path reads up to 23 ps
 better than in the sign-off at the slow corner. With a ``BUFx4`` on ``clk``,
-the top's view reads input setup about 13 ps better and input hold about
-10 ps worse (-6.0 ps at ``trk_rsp_ready[4]``, fast corner) than the
-sign-off.
+the top's view reads input setup about 11 ps better and input hold 3.6 ps
+worse (5.9 ps against the sign-off's 9.5 ps at ``axi_rdata[156]``, fast
+corner) than the sign-off. Every port slack of the views is positive.

@@ -282,3 +282,143 @@ Not checked
   router's. All drive no load: spare cells, unused carry outputs, and the
   unread inputs ``axi_rlast`` and ``cfg_addr[1:0]``, which the router's
   extraction annotates.
+
+
+Release 1.7 (``handoff-views-2``)
+---------------------------------
+
+``handoff-views-2`` ran ``make handoff_ports`` and ``make handoff_ports
+HANDOFF_PORTS_REV=B`` in the clone of the release run of release 1.7
+(commit 99f2cd1), on the hand-off that its ``make signoff`` wrote for
+``slice-pool-4``, ``slice-revb-metal-4`` and ``top-route-65``. Each took
+about 20 s. Slack in ps, at each level's worst port path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Path
+     - Sign-off, A / B
+     - Routed level, A / B
+     - View, A / B
+     - Port of the view's path (A)
+   * - slice
+     - slow
+     - setup, input
+     - 28.9 / 29.0
+     - 29.7 / 29.7
+     - 30.1 / 30.0
+     - ``ctl_wr_valid``
+   * - slice
+     - slow
+     - setup, output
+     - 82.2 / 81.9
+     - 84.4 / 84.3
+     - 105.4 / 105.2
+     - ``miss_valid``
+   * - slice
+     - fast
+     - hold, input
+     - 10.9 / 11.4
+     - 11.5 / 11.0
+     - 11.5 / 11.1
+     - ``req_x[3]``
+   * - slice
+     - fast
+     - hold, output
+     - 74.5 / 74.0
+     - 72.1 / 72.6
+     - 82.5 / 83.0
+     - ``scan_out[1]``
+   * - slice
+     - typical
+     - setup, input
+     - 72.8 / 73.3
+     - 72.5 / 72.5
+     - 72.8 / 72.7
+     - ``ctl_wr_valid``
+   * - slice
+     - typical
+     - setup, output
+     - 149.5 / 148.9
+     - 152.9 / 152.8
+     - 168.1 / 168.1
+     - ``miss_valid``
+   * - slice
+     - typical
+     - hold, input
+     - 10.6 / 11.2
+     - 10.4 / 10.4
+     - 10.4 / 10.4
+     - ``ctl_wr_height[2]``
+   * - slice
+     - typical
+     - hold, output
+     - 100.4 / 99.8
+     - 98.0 / 98.0
+     - 111.1 / 111.1
+     - ``scan_out[1]``
+   * - top
+     - slow
+     - setup, input
+     - 5.3 / 5.3
+     - 5.6 / 5.6
+     - 16.0 / 16.0
+     - ``trk_req_valid[3]``
+   * - top
+     - slow
+     - setup, output
+     - 77.2 / 77.2
+     - 76.8 / 76.8
+     - 98.0 / 98.0
+     - ``trk_rsp_track[6]``
+   * - top
+     - fast
+     - hold, input
+     - 9.5 / 9.5
+     - 9.5 / 9.5
+     - 5.9 / 5.9
+     - ``axi_rdata[156]``
+   * - top
+     - fast
+     - hold, output
+     - 27.6 / 27.6
+     - 27.6 / 27.6
+     - 31.9 / 31.9
+     - ``cfg_ack``
+   * - top
+     - typical
+     - setup, input
+     - 82.7 / 82.7
+     - 82.2 / 82.2
+     - 91.9 / 91.9
+     - ``trk_req_valid[3]``
+   * - top
+     - typical
+     - setup, output
+     - 133.4 / 133.4
+     - 133.9 / 133.9
+     - 146.7 / 146.7
+     - ``trk_rsp_sample[49]``
+   * - top
+     - typical
+     - hold, input
+     - 16.5 / 16.5
+     - 16.5 / 16.5
+     - 14.3 / 14.3
+     - ``axi_rdata[156]``
+   * - top
+     - typical
+     - hold, output
+     - 41.1 / 41.1
+     - 41.1 / 41.1
+     - 46.8 / 46.8
+     - ``cfg_ack``
+
+Every slack is positive. The differences are those that the section *Where
+the views differ from the sign-off* gives: output paths read up to 23.3 ps better in the view than in the
+sign-off (no derate on the clock-to-output arcs), and with the ``BUFx4`` on
+``clk`` the top's view reads input setup 10.7 ps better and input hold 3.6
+ps worse at the fast corner (``axi_rdata[156]``, 5.9 ps against the
+sign-off's 9.5 ps). Table generated from the two runs' printed tables.

@@ -1,6 +1,115 @@
 Release run
 ===========
 
+Release 1.7
+-----------
+
+Release 1.7 was rebuilt from a clean clone of commit 99f2cd1 by ``make
+signoff``, run once as one command, in a folder of its own with no
+``build/``, an empty ``HOME`` and the locked limits beside it. The run took
+120.8 minutes on 15 cores, the first 54 of them beside a dry run of CI, and
+ended with exit status 0. Its top is identical, byte for byte, to that of
+the CI dry run of the same commit (``ci: 26 passed, 0 failed``, 54.3
+minutes) and to ``top-route-65``, on which the sign-off's ``electrical``,
+``slack``, ``parasitics`` and ``corners`` groups were first run; its slice,
+pool and revision B are those of release 1.6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run it repeats
+     - DEF, sha256
+   * - ``ppc_slice`` before its pool (the top was routed over its views)
+     - ``slice-route-8``
+     - 7cf69ec57fe3e1d1...
+   * - ``ppc_slice``, revision A with its spare pool
+     - ``slice-pool-4``
+     - 0b783c29e37577a6...
+   * - ``ppc_slice_revb``, by metal alone
+     - ``slice-revb-metal-4``
+     - 7b15269bd8963e11...
+   * - ``ppc_top``
+     - ``top-route-65``
+     - 78559c06403a72ab...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``ppc_slice``
+     - ``SIGNOFF PASS``, 28 passed
+     - setup +0.028868 ns, hold +0.005226 ns, 20.371 mW, utilization
+       62.8%, drop 0.47% (VDD) and 0.49% (VSS)
+   * - ``ppc_top``
+     - ``SIGNOFF PASS``, 29 passed
+     - setup +0.005258 ns, hold +0.007196 ns, worst slew 0.2999 ns
+       (``rebuffer6113/A``, limit 0.32 ns), port skew 17.4 ps (limit 41.65
+       ps), 136.12 mW, drop 0.73% (VDD) and 0.83% (VSS)
+   * - ``ppc_slice_revb``
+     - ``SIGNOFF PASS``, 29 passed
+     - setup +0.028982 ns, hold +0.005226 ns, 20.406 mW; cells added,
+       removed, moved and resized 0, base layers kept
+   * - ``ppc_top_revb``
+     - ``SIGNOFF PASS``, 29 passed
+     - setup +0.005258 ns, hold +0.007196 ns, 136.33 mW, drop 0.73% (VDD)
+       and 0.83% (VSS)
+
+Each run's ``record`` wrote its figures to ``runs/signoff.csv``, which is
+that file as committed. The mutants checks of all four left only the
+survivors that the bench's notes give as equivalent or not visible in
+Verilator (13 and 104 at the slice, 1 and 8 at the top); this is the first
+release run with the bench of commit d940cd3.
+
+The own checks in the same run all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - ``spare_pool_check``
+     - 196 mapped spares in 10 kinds and groups, 41 tie cells and a reserve
+       of 6 kinds, as the specification gives them
+     - 
+   * - ``scan_check``, ``revb_scan_check``
+     - slice 8 of 8 chains, top 17 of 17 (59,389 scan flops)
+     - slice 8 of 8 chains
+   * - ``xcheck``, ``revb_xcheck``
+     - control outputs known from clock edge 6, at both levels
+     - the same, on the netlists that the layouts hold
+   * - ``targets``, ``revb_targets``
+     - every target met; SLVT 19.7% (slice) and 3.9% (top)
+     - the same
+   * - ``flat_timing``, ``revb_flat_timing``
+     - both modes: setup +0.002 ns (SS), hold +0.006 ns (FF), hold into the
+       slices +0.041 ns, earliest slice input +10.9 ps from the budget
+     - the same
+   * - ``clock_targets``, ``revb_clock_targets``
+     - port registers within -17.6 ps of the mean (limit 36.7 ps),
+       slice-facing registers within +34.1 ps of their slice's leaves
+       (limit 41.7 ps)
+     - -17.6 ps and +34.0 ps
+   * - ``flat_ir``, ``revb_flat_ir``
+     - at an activity of 0.2 a cycle (a slice at 39.60 mW): slice 0.83%
+       and 0.76%, top 1.44% and 1.62%, worst SRAM 1.88%
+     - slice at 40.00 mW: 0.83% and 0.82%, top 1.45% and 1.63%, worst SRAM
+       1.90%
+   * - ``revb_bench``, ``revb_equiv``, ``revb_grid_check``
+     - 
+     - 14 of 14 bench runs, equivalent, grid unchanged
+   * - ``handoff``
+     - views of both levels written
+     - views of both levels written
+
+The run does not contain the project's own equivalence check of the routed
+top (``make equiv LEVEL=ppc_top``), which CI runs and passed in the dry run
+above. The targets check holds slice utilization to its band (55 to 65%);
+the 60% for which the outline was sized is not met (62.8%).
+
 Release 1.6
 -----------
 

@@ -1112,3 +1112,14 @@ placed design (macros and slices excluded).
      - 0
      - not kept
      - ``stage_d.rst``
+   * - ``top-route-65``
+     - 99f2cd1
+     - top, nets still over the slew threshold after the wide rule routed again one at a time on M6 and M7 (release run)
+     - GDS
+     - +0.002
+     - 0.000
+     - +0.007
+     - 339
+     - 0
+     - not kept
+     - ``stage_d.rst``

@@ -58,10 +58,10 @@ ppc_top,hold_slack_ns,0.007196
 ppc_top,max_delays_ns,0.833
 ppc_top,period_ns,0.833
 ppc_top,power_mw,136.119
-ppc_top,setup_slack_ns,0.004519
+ppc_top,setup_slack_ns,0.005258
 ppc_top,synth_cells,34679
 ppc_top,timed_endpoints,70540
-ppc_top,wire_length_um,926439
+ppc_top,wire_length_um,926513
 ppc_top_revb,bench_hit_latency_cycles,13
 ppc_top_revb,bench_hit_latency_cycles_ready_random,13
 ppc_top_revb,bench_hit_latency_cycles_ready_toggle,13
@@ -78,7 +78,7 @@ ppc_top_revb,hold_slack_ns,0.007196
 ppc_top_revb,max_delays_ns,0.833
 ppc_top_revb,period_ns,0.833
 ppc_top_revb,power_mw,136.331
-ppc_top_revb,setup_slack_ns,0.004519
+ppc_top_revb,setup_slack_ns,0.005258
 ppc_top_revb,synth_cells,34679
 ppc_top_revb,timed_endpoints,70540
-ppc_top_revb,wire_length_um,926439
+ppc_top_revb,wire_length_um,926513

@@ -106,6 +106,14 @@ spare pool, revision B by metal alone, and the top over the slice's views.
      - +0.007
      - 0
      - sign-off: 1 pin over the slew limit (0.3363 ns)
+   * - ``top-route-65``
+     - nets still over the threshold after the wide rule routed again one
+       at a time on M6 and M7 (commit 99f2cd1)
+     - +0.002
+     - +0.007
+     - 0
+     - ``SIGNOFF PASS``, 29 passed, both revisions (release run); worst
+       slew 0.2999 ns
 
 Setup and hold are the flow's routed reports, at the slow and fast corner.
 The report of ``top-route-63`` was not kept; CI's routed slack check passed
@@ -155,9 +163,32 @@ this one took a longer path::
 
 Routed again alone on M6 and M7 with its wide rule, in a trial on the routed
 database of ``top-route-64``, it read 0.2596 ns with no router violation.
-That repair is not a stage of the flow yet, and no sign-off has judged it,
-so the top of release 1.6 does not sign off. ``signoff/pending`` lists the
-pin.
+That repair was not a stage of the flow in release 1.6, so its top did not
+sign off.
+
+The route repair now ends its slew steps with it: after the wide rule, the
+net worst over 0.30 ns is routed alone on M6 and M7, the design is
+extracted again, and the next worst net not yet taken follows, up to eight
+nets. ``top-route-65`` ran that route stage on the global routing of
+``top-route-64``. The route log::
+
+    slew after the wide rule: 5 nets over 300 ps
+    slew: slew_split_crossing_43512671_net routed alone, now under 300 ps; 6 nets over
+    slew: crossing_1274_net13510 routed alone, now under 300 ps; 3 nets over
+    ...
+    slew: crossing_454_net12690 routed alone, now under 300 ps; 0 nets over
+    slew after routing alone: 0 nets over 300 ps, 7 nets routed alone
+
+Routing the first net alone pushed others over the threshold, and each net
+taken after it brought the count down again; the step is bounded, not
+proven to converge. The sign-off's ``electrical``, ``slack``,
+``parasitics`` and ``corners`` groups, run on that top alone (``--only``,
+so no sign-off), passed: worst slew ``rebuffer6113/A`` at 0.2999 ns against
+0.32 ns at the slow corner, setup +0.0053 ns, hold +0.0072 ns. It reported
+that nothing failed under the top's slew row of ``signoff/pending``, which
+was then taken out. The release run of release 1.7 built the same top from a
+clean clone, byte for byte, and signed off both revisions of it (the run
+record *Release run*).
 
 The top's setup. The flow's routed report of ``top-route-61`` read -0.7 ps
 from ``trk_rsp_ready[5]`` into ``u_lane5``'s return head, through three hold
