@@ -752,13 +752,19 @@ routing, each net over 0.29 ns at the slow corner whose driver is a buffer
 takes a BUFx16f_SL, ahead of the hold repair, and up to eight rounds route
 the nets still over 0.30 ns again on M4 to M7, away from M2 (46 Ohm/um
 against 12 on M6), with the driver swapped and, for a net between the
-strips, the strips' rule and layers. A net to two slices' pins still over
-0.30 ns after the rounds gives its far pin a driver of its own. Slew is
-judged there on the same extraction as the sign-off's (OpenROAD's), which
-keeps a straight wire as one resistor with its coupling at the far end and
-reads a long run up to 0.1 ns slower than the router's own. On
-``top-route-52``, judged on the router's extraction, 4 pins stayed over the
-limit in the sign-off; on ``top-route-58`` none does.
+strips, the strips' rule and layers. A net still over 0.30 ns after the
+rounds is split: a net to two slices' pins gives its far pin a driver of its
+own, and a net between the strips gives each of its loads one. Nets still
+over after that are drawn twice as wide and spaced, and routed again
+together, on M5 to M7 where they end at slice pins and on the strips'
+layers otherwise. Nets still over after that are routed again one at a
+time, worst first, on M6 and M7 (at most eight). A flavour swap on the paths
+with less than 5 ps of setup slack ends the repair. Slew is judged in these
+steps on the same extraction as the sign-off's (OpenROAD's), which keeps a
+straight wire as one resistor with its coupling at the far end and reads a
+long run up to 0.1 ns slower than the router's own. On ``top-route-52``,
+judged on the router's extraction, 4 pins stayed over the limit in the
+sign-off; on ``top-route-65`` none does (worst 0.2999 ns against 0.32 ns).
 
 RTL freeze. The RTL of revision A is frozen at commit 51495fb. From then on,
 an RTL change needs a reason from a report, a review or a failing test; the
