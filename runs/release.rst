@@ -110,6 +110,14 @@ top (``make equiv LEVEL=ppc_top``), which CI runs and passed in the dry run
 above. The targets check holds slice utilization to its band (55 to 65%);
 the 60% for which the outline was sized is not met (62.8%).
 
+After the run, ``make xcheck`` was run in the same clone on the netlists
+that revision A's layouts hold (``NETLIST_FOR_SIM`` at the pooled slice's
+database, and at the routed top's with the pooled slice beside it), as
+``revb_xcheck`` runs for revision B. It passed at both levels: control
+outputs known from clock edge 6 (through edge 208 at the slice, 237 at the
+top). ``make handoff_ports`` ran there as well, for both revisions (the run
+record *Hand-off views on the sign-off's parasitics*, ``handoff-views-2``).
+
 Release 1.6
 -----------
 
