@@ -305,7 +305,7 @@ def main():
     args = parser.parse_args()
 
     settings = read_config(args.config)
-    low, high = (float(value) / 100 for value in settings.get("CHECK_UTILIZATION", "55 65").split())
+    low, high = (float(value) / 100 for value in settings.get("CHECK_UTILIZATION", "55 60").split())
     edges = [(entry.split(":")[0], entry.split(":")[1].split(","))
              for entry in settings.get("PIN_EDGES", "").split()]
     masters = read_lef_masters(LEFS)

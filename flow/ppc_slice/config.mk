@@ -40,7 +40,7 @@ export POST_FLOORPLAN_TCL = $(PPC_ROOT)/flow/ppc_slice/floorplan.tcl
 export PDN_TCL = $(PPC_ROOT)/flow/ppc_slice/pdn.tcl
 
 # floorplan check: utilization band (%), pin edges, least channel, top layer
-export CHECK_UTILIZATION = 55 65
+export CHECK_UTILIZATION = 55 60
 export PIN_EDGES = west:req_*,rsp_*,rst_n north_west:ctl_*,sts_idle north_east:miss_*,fill_* south:scan_*,clk
 export CHECK_CHANNEL_UM = 18
 export CHECK_TOP_LAYER = M5
