@@ -1,11 +1,20 @@
 # Scan chains stitched by location after global placement. The scan flops are cut
-# into equal vertical strips, one chain each, which runs north through the west half
-# of its strip and back south through the east half, so that it starts and ends
-# near its pins on the south edge.
+# into equal vertical strips, one chain each. Within a strip the chain takes the
+# flops of one clock gate after another, west to east, running north and south by
+# turns. Flops behind different gates differ in clock arrival by the OCV of their
+# own branches of the tree, so a chain that mixes them needs hold buffers at most
+# of its scan inputs.
 
 proc ppc_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# net on a flop's clock pin: before the tree, one net a clock gate
+proc ppc_clock_net {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return "" }
+    return [$net getName]
 }
 
 proc ppc_port_net {block name} {
@@ -36,11 +45,25 @@ proc ppc_scan_stitch {count in_port out_port report {avoid_last *stage1_q*}} {
     for {set i 0} {$i < $count} {incr i} {
         set strip [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
 
-        # north through the west half, south through the east half
-        set half [expr {[llength $strip] / 2}]
-        set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-        set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-        set chain [lmap entry [concat $west $east] { lindex $entry 2 }]
+        # the strip's flops by clock net, each group in one pass
+        set groups [dict create]
+        foreach entry $strip {
+            dict lappend groups [ppc_clock_net [lindex $entry 2]] $entry
+        }
+        set passes {}
+        dict for {net members} $groups {
+            set x [::tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]]
+            lappend passes [list [expr {$x / [llength $members]}] $members]
+        }
+        set chain {}
+        set north 1
+        foreach pass [lsort -real -index 0 $passes] {
+            set order [expr {$north ? "-increasing" : "-decreasing"}]
+            foreach entry [lsort -integer $order -index 1 [lindex $pass 1]] {
+                lappend chain [lindex $entry 2]
+            }
+            set north [expr {!$north}]
+        }
 
         # A chain must not end on a synchronizer's first stage, whose output is the
         # asynchronous sample: take the last flop of another kind for the end.
