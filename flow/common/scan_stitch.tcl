@@ -1,9 +1,13 @@
 # Scan chains stitched by location after global placement. The scan flops are cut
-# into equal vertical strips, one chain each. Within a strip the chain takes the
-# flops of one clock gate after another, west to east, running north and south by
-# turns. Flops behind different gates differ in clock arrival by the OCV of their
-# own branches of the tree, so a chain that mixes them needs hold buffers at most
-# of its scan inputs.
+# into equal vertical strips, one chain each, which runs north through the west half
+# of its strip and back south through the east half, so that it starts and ends
+# near its pins on the south edge.
+#
+# With the order "gate", each strip takes the flops of one clock gate after
+# another instead, west to east, running north and south by turns. Flops behind
+# different gates share the tree only down to the gates, and hold takes the OCV
+# of both branches below, so a chain that mixes them needs hold buffers at most of
+# its scan inputs. Such a chain starts wherever its first group lies.
 
 proc ppc_center {inst} {
     set box [$inst getBBox]
@@ -28,7 +32,7 @@ proc ppc_port_net {block name} {
     return $net
 }
 
-proc ppc_scan_stitch {count in_port out_port report {avoid_last *stage1_q*}} {
+proc ppc_scan_stitch {count in_port out_port report {order location} {avoid_last *stage1_q*}} {
     set block [ord::get_db_block]
     set flops {}
     foreach inst [$block getInsts] {
@@ -45,24 +49,14 @@ proc ppc_scan_stitch {count in_port out_port report {avoid_last *stage1_q*}} {
     for {set i 0} {$i < $count} {incr i} {
         set strip [lrange $flops [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
 
-        # the strip's flops by clock net, each group in one pass
-        set groups [dict create]
-        foreach entry $strip {
-            dict lappend groups [ppc_clock_net [lindex $entry 2]] $entry
-        }
-        set passes {}
-        dict for {net members} $groups {
-            set x [::tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]]
-            lappend passes [list [expr {$x / [llength $members]}] $members]
-        }
-        set chain {}
-        set north 1
-        foreach pass [lsort -real -index 0 $passes] {
-            set order [expr {$north ? "-increasing" : "-decreasing"}]
-            foreach entry [lsort -integer $order -index 1 [lindex $pass 1]] {
-                lappend chain [lindex $entry 2]
-            }
-            set north [expr {!$north}]
+        if {$order eq "gate"} {
+            set chain [ppc_chain_by_gate $strip]
+        } else {
+            # north through the west half, south through the east half
+            set half [expr {[llength $strip] / 2}]
+            set west [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+            set east [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+            set chain [lmap entry [concat $west $east] { lindex $entry 2 }]
         }
 
         # A chain must not end on a synchronizer's first stage, whose output is the
@@ -95,6 +89,29 @@ proc ppc_scan_stitch {count in_port out_port report {avoid_last *stage1_q*}} {
     }
     close $out
     puts "Scan: $total flops in $count chains"
+}
+
+# a strip's flops by clock net, each group in one pass
+proc ppc_chain_by_gate {strip} {
+    set groups [dict create]
+    foreach entry $strip {
+        dict lappend groups [ppc_clock_net [lindex $entry 2]] $entry
+    }
+    set passes {}
+    dict for {net members} $groups {
+        set x [::tcl::mathop::+ {*}[lmap entry $members { lindex $entry 0 }]]
+        lappend passes [list [expr {$x / [llength $members]}] $members]
+    }
+    set chain {}
+    set north 1
+    foreach pass [lsort -real -index 0 $passes] {
+        set direction [expr {$north ? "-increasing" : "-decreasing"}]
+        foreach entry [lsort -integer $direction -index 1 [lindex $pass 1]] {
+            lappend chain [lindex $entry 2]
+        }
+        set north [expr {!$north}]
+    }
+    return $chain
 }
 
 # Move an output port onto a net, and remove the tie cell that drove it before.

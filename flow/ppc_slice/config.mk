@@ -55,6 +55,11 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS = 8
+# Chain order within a strip: location, or gate (one clock gate after another).
+# gate took 1,951 hold cells and 1.6 points of utilization off the slice
+# (slice-route-9), but its chains start far from their pins, and the top then
+# read 0.3077 ns of slew at u_slice4/scan_in[2] against the pin's 0.2981 ns.
+export PPC_SCAN_ORDER ?= location
 export POST_GLOBAL_PLACE_TCL = $(PPC_ROOT)/flow/ppc_slice/place.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0

@@ -15,7 +15,7 @@ ppc_add_spares miss [ppc_centroid {u_miss_unit.u_mshr_file.* u_miss_unit.u_miss_
 # supply pins of the new cells
 global_connect
 
-ppc_scan_stitch $::env(SCAN_CHAINS) scan_in scan_out $::env(REPORTS_DIR)/scan_chains.rpt
+ppc_scan_stitch $::env(SCAN_CHAINS) scan_in scan_out $::env(REPORTS_DIR)/scan_chains.rpt $::env(PPC_SCAN_ORDER)
 
 # scan outputs buffered at the pins
 set block [ord::get_db_block]
