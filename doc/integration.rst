@@ -22,9 +22,12 @@ top was laid out over the views of the slice before its pool and is signed
 off over those of the pooled slice. Where a figure comes from a sign-off
 run, the run is named with the layout that it judged.
 
-The top signs off in release 1.7: the sign-off of ``top-route-65`` gives
-``SIGNOFF PASS`` (29 passed) in both revisions, in the release run (the run
-record *Release run*). The views that chip integration
+In release 1.8 the sign-off of ``top-route-65`` gives ``SIGNOFF PASS`` (29
+passed) in both revisions, in the release run (the run record *Release
+run*). The block is not signed off, because the slice misses the
+specification's 60% utilization (62.8%, section Open items). The slice's
+outline is the locked one, so the miss changes nothing at the block's edge.
+The views that chip integration
 takes are written by ``make handoff`` into ``build/handoff/A/ppc_top/`` (the
 README, section *Hand-off views*).
 
@@ -528,8 +531,8 @@ levels, since the kit has no layout of it, and the chip must supply one.
 Open items
 ----------
 
-This stands in ``signoff/pending``. It is a figure of the project's own
-flow, not a group of the sign-off.
+These stand in ``signoff/pending``. They are figures of the project's own
+flow and checks, not groups of the sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -546,6 +549,11 @@ flow, not a group of the sign-off.
        pointer into the coalescer (-0.005 ns). The routed top and the
        sign-off meet setup.
      - ``make report`` on the placed top
+   * - Slice utilization
+     - 62.8% of the slice's 11,199 um2 core against 60% (cells and macros
+       7,032 um2). Scan chains ordered by clock gate reached 61.2%, but the
+       top over that slice missed the slew limit at one slice's scan input.
+     - ``make targets`` on the pooled slice (``slice-pool-4``)
 
 The sign-off of ``top-route-65`` passes setup (+0.0053 ns at the slow
 corner), hold (+0.0072 ns at the fast corner), the port skew (17.4 ps

@@ -803,9 +803,15 @@ frozen design measures as follows on its first full layout pass
 
 Stage D's allocation of every new line in one cycle made the slice larger.
 It synthesizes to 28,437 cells (5,720 um2), and the routed slice with its
-spare pool holds 5,542 um2 of standard cells. The sign-off reads 62.8%
-utilization of the locked outline's core, against the 60% for which the
-outline was sized (``slice-route-8`` and ``slice-pool-4``).
+spare pool holds 5,542 um2 of standard cells. That is 62.8% utilization of
+the locked outline's core, against the 60% for which the outline was sized
+(``slice-route-8`` and ``slice-pool-4``), so the slice misses that target.
+The scan flops take 48% of the standard-cell area. Hold cells take 214 um2,
+most of them on scan paths between flops of different clock gates, which see
+the OCV of both branches of the tree. Chains that take one gate's flops after
+another cut them to 67 um2, but start far from their scan inputs, and the
+top then missed the slew limit at one slice's scan input (the run record
+*Slice utilization*).
 
 Routing adds cells mainly as hold buffers (about 10,000 at the top, most on
 scan paths) and clock buffers; fill and decap cells are not counted.

@@ -1123,3 +1123,113 @@ placed design (macros and slices excluded).
      - 0
      - not kept
      - ``stage_d.rst``
+   * - ``slice-route-9``
+     - bafc1d1
+     - slice, scan chains ordered by clock gate within each strip
+     - GDS
+     - +0.026
+     - 0.000
+     - +0.007
+     - 97
+     - 0
+     - 5,148
+     - ``slice_utilization.rst``
+   * - ``slice-route-10``
+     - see its record
+     - slice, hold delay cells HB2xp67 to HB4xp67 freed for the layout
+     - GDS
+     - +0.026
+     - 0.000
+     - +0.007
+     - not kept
+     - 0
+     - not kept
+     - ``slice_utilization.rst``
+   * - ``slice-route-11``
+     - see its record
+     - slice, slack given back to area after the clock tree
+     - GDS
+     - +0.024
+     - 0.000
+     - +0.006
+     - 102
+     - 0
+     - 5,148
+     - ``slice_utilization.rst``
+   * - ``slice-route-12``
+     - see its record
+     - slice, slack spent on area from the floorplan on (stopped)
+     - global route
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+     - ``slice_utilization.rst``
+   * - ``slice-route-13``
+     - see its record
+     - slice, clock tree leaves at a higher load (4 threads)
+     - GDS
+     - +0.020
+     - 0.000
+     - +0.008
+     - 76
+     - 0
+     - 5,148
+     - ``slice_utilization.rst``
+   * - ``slice-route-14``
+     - see its record
+     - slice, setup repair after the tree on failing paths alone (4 threads)
+     - GDS
+     - +0.012
+     - 0.000
+     - +0.007
+     - 99
+     - 0
+     - 5,148
+     - ``slice_utilization.rst``
+   * - ``slice-route-15``
+     - see its record
+     - slice, no padding of narrowly met hold (4 threads)
+     - GDS
+     - +0.026
+     - 0.000
+     - 0.000
+     - 102
+     - 0
+     - 5,148
+     - ``slice_utilization.rst``
+   * - ``slice-route-16``
+     - see its record
+     - slice, chains by clock gate, each starting with its strip's southernmost group
+     - GDS
+     - +0.026
+     - 0.000
+     - +0.007
+     - not kept
+     - 0
+     - not kept
+     - ``slice_utilization.rst``
+   * - ``slice-pool-5``
+     - bafc1d1
+     - slice, spare pool on ``slice-route-9``
+     - routed (incremental)
+     - +0.019
+     - 0.000
+     - +0.007
+     - not run
+     - 0
+     - 5,148
+     - ``slice_utilization.rst``
+   * - ``top-route-66``
+     - bafc1d1
+     - top over the views of ``slice-route-9`` (sign-off: one pin over the slew limit)
+     - GDS
+     - 0.000
+     - 0.000
+     - +0.008
+     - not kept
+     - 0
+     - not kept
+     - ``slice_utilization.rst``
