@@ -1,6 +1,75 @@
 Release run
 ===========
 
+Release 1.8
+-----------
+
+Release 1.8 was rebuilt from a clean clone of commit 0379c3c by ``make
+signoff``, run once as one command, in a folder of its own with no
+``build/``, an empty ``HOME`` and the locked limits beside it. The run took
+149.2 minutes on 15 cores, the first 66 of them beside a dry run of CI of the
+same commit (``ci: 26 passed, 0 failed``, 66.0 minutes). It failed on one own
+check, the slice's floorplan targets, in both revisions::
+
+       * - check_floorplan.py
+         - utilization 62.8% of a 11199 um2 core (cells and macros 7032 um2), band 55% to 60%
+         - FAIL
+    FAIL  1 targets missed
+    make[1]: *** [Makefile:295: targets] Error 1
+    make[1]: *** [eco/eco.mk:197: revb_targets] Error 2
+    make: *** [Makefile:316: signoff] Error 1
+
+The check's band was 55 to 65% in release 1.7, and is 55 to 60% now. Every
+layout is release 1.7's, byte for byte, and so is the CI dry run's top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run it repeats
+     - DEF, sha256
+   * - ``ppc_slice`` before its pool (the top was routed over its views)
+     - ``slice-route-8``
+     - 7cf69ec57fe3e1d1...
+   * - ``ppc_slice``, revision A with its spare pool
+     - ``slice-pool-4``
+     - 0b783c29e37577a6...
+   * - ``ppc_slice_revb``, by metal alone
+     - ``slice-revb-metal-4``
+     - 7b15269bd8963e11...
+   * - ``ppc_top``
+     - ``top-route-65``
+     - 78559c06403a72ab...
+
+All four sign-offs passed with release 1.7's figures, and their ``record``
+wrote ``runs/signoff.csv`` unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``ppc_slice``
+     - ``SIGNOFF PASS``, 28 passed
+   * - ``ppc_top``
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``ppc_slice_revb``
+     - ``SIGNOFF PASS``, 29 passed
+   * - ``ppc_top_revb``
+     - ``SIGNOFF PASS``, 29 passed
+
+The other own checks passed in both revisions, with release 1.7's figures:
+the spare pool as the specification gives it; scan shift through 8 of 8
+slice chains and 17 of 17 top chains; control outputs known from clock edge
+6; the top's floorplan targets (SLVT 3.9%, slice 19.7%); flat timing in both
+modes (setup +0.002 ns, hold +0.006 ns, earliest slice input +10.9 ps from
+the budget); the clock targets (-17.6 ps and +34.1 ps); the flat drop (slice
+0.83% and 0.76%, top 1.44% and 1.62%, every SRAM within 3.0%); and revision
+B's bench (14 of 14), equivalence and grid check. The hand-off views of both
+revisions were written. ``make handoff_ports`` and the reset check on
+revision A's layout netlists were not run again, since the layouts are those
+on which they ran for release 1.7.
+
 Release 1.7
 -----------
 
