@@ -1626,6 +1626,7 @@ module ppc_tb;
     for (int k = 0; k < 8; k++) expect_reads("lines kept after refused INVALIDATE", lines[k], 0);
 
     case_invalidate_race();
+    case_idle_held_returns();
   endtask
 
   // INVALIDATE written after the block has been idle for at least 14 cycles,
@@ -1705,6 +1706,81 @@ module ppc_tb;
     bit acknowledged;
     realtime ack_time;
     cfg_transfer(1'b1, address, data, unused, acknowledged, ack_time);
+  endtask
+
+  // One lane's hits held with trk_rsp_ready low, first one sample and then
+  // four, while every slice and the east strip are quiet. The held samples
+  // alone must keep IDLE low, so a table write and INVALIDATE are refused.
+  task automatic case_idle_held_returns();
+    int entry;
+    int spare;
+    int counts[2];
+    logic [39:0] lines[4];
+    logic [31:0] kept;
+    entry = entry_index(2, 7);
+    spare = entry_index(0, 3);
+    counts = '{1, 4};
+    program_level(entry, 40'h0E_5550_0000, 512, 64, 33);
+    set_memory(10, 20, 100, 100);
+    set_rsp_ready(100);
+
+    // Warm lines
+    for (int k = 0; k < 4; k++) lines[k] = tile_line(entry, 8 + k, 4);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int k = 0; k < 4; k++) send(lane, stimulus::tile(k, entry, 8 + k, 4));
+    wait_quiet("held returns load");
+
+    for (int lane = 0; lane < LANES; lane++)
+      foreach (counts[pass]) begin
+        int held;
+        int waited;
+        held = counts[pass];
+        subtest($sformatf("idle_held_returns_lane_%0d_count_%0d", lane, held));
+        failure_context = $sformatf("idle_held_returns, lane %0d, %0d held", lane, held);
+        clear_read_counts();
+
+        // Hits with the lane's returns held
+        rsp_ready_percent[lane] = 0;
+        wait_clk(2);
+        for (int k = 0; k < held; k++) send(lane, stimulus::tile(20 + k, entry, 8 + k, 4));
+        waited = 0;
+        while (expected[lane].items.size() < held && waited < 100) begin
+          @(posedge clk);
+          waited++;
+        end
+        wait_clk(80);
+        if (expected[lane].items.size() != held || trk_rsp_valid[lane] !== 1'b1)
+          fail($sformatf("%0d of %0d samples pending, trk_rsp_valid %b", expected[lane].items.size(),
+                         held, trk_rsp_valid[lane]));
+
+        // Writes refused
+        expect_register("IDLE low", ADDR_STATUS, 0);
+        kept = shadow_value(spare, FIELD_SIZE);
+        cfg_write_raw(level_address(spare, FIELD_SIZE),
+                      {3'b0, 13'(40 + 8 * lane + held), 3'b0, 13'(80 + 8 * lane + held)});
+        expect_register("BUSY_ERR from LEVEL_SIZE", ADDR_STATUS, STATUS_BUSY_ERR);
+        expect_register("spare entry kept", level_address(spare, FIELD_SIZE), kept);
+        register_write(ADDR_STATUS, STATUS_BUSY_ERR);
+        expect_register("BUSY_ERR cleared, IDLE still low", ADDR_STATUS, 0);
+        cfg_write_raw(ADDR_COMMAND, 32'h1);
+        expect_register("BUSY_ERR from INVALIDATE", ADDR_STATUS, STATUS_BUSY_ERR);
+        if (expected[lane].items.size() != held)
+          fail($sformatf("%0d of %0d held samples taken with trk_rsp_ready low",
+                         held - expected[lane].items.size(), held));
+
+        // Release and drain
+        rsp_ready_percent[lane] = 100;
+        wait_quiet("held returns");
+        expect_register("IDLE back", ADDR_STATUS, STATUS_IDLE | STATUS_BUSY_ERR);
+        register_write(ADDR_STATUS, STATUS_BUSY_ERR);
+        expect_register("IDLE alone", ADDR_STATUS, STATUS_IDLE);
+
+        // Lines kept
+        for (int k = 0; k < 4; k++) send(lane, stimulus::tile(30 + k, entry, 8 + k, 4));
+        wait_quiet("held returns, lines again");
+        for (int k = 0; k < 4; k++) expect_reads("line kept after refused INVALIDATE", lines[k], 0);
+      end
+    failure_context = "";
   endtask
 
   // Random traffic on every lane, from tracks first_track and up
