@@ -439,7 +439,9 @@ entries, indexed by ``e = {image[1:0], level[2:0]}``.
 Bits outside the fields are ignored, by the range checks too, and read 0.
 
 ``IDLE`` is high when no tracker request is held anywhere between the request
-pins and the return pins, no line is outstanding and no fill is pending.
+pins and the return pins, no line is outstanding and no fill is pending. A
+sample offered on a lane whose ``trk_rsp_ready`` is low is held, so it keeps
+``IDLE`` low even when the rest of the block is quiet.
 
 A write to ``LEVEL_*`` or ``COMMAND`` is performed only while ``IDLE`` is high.
 Otherwise it is ignored and sets ``BUSY_ERR``. A ``LEVEL_SIZE`` write with a
