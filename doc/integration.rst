@@ -22,8 +22,8 @@ top was laid out over the views of the slice before its pool and is signed
 off over those of the pooled slice. Where a figure comes from a sign-off
 run, the run is named with the layout that it judged.
 
-In release 1.8 the sign-off of ``top-route-65`` gives ``SIGNOFF PASS`` (29
-passed) in both revisions, in the release run (the run record *Release
+In releases 1.8 and 1.9 the sign-off of ``top-route-65`` gives ``SIGNOFF PASS``
+(29 passed) in both revisions, in the release run (the run record *Release
 run*). The block is not signed off, because the slice misses the
 specification's 60% utilization (62.8%, section Open items). The slice's
 outline is the locked one, so the miss changes nothing at the block's edge.

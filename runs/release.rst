@@ -1,6 +1,38 @@
 Release run
 ===========
 
+Release 1.9
+-----------
+
+Release 1.9 was rebuilt from a clean clone of commit 05e3c66 by ``make
+signoff``, run once as one command, in a folder of its own with no
+``build/``, an empty ``HOME`` and the locked limits beside it. It took 121.5
+minutes on 15 cores, the first 57 of them beside a dry run of CI of the same
+commit (``ci: 26 passed, 0 failed``, 56.7 minutes). The commit changes the
+bench alone, and the run failed as release 1.8's did, on the slice's
+floorplan targets in both revisions (utilization 62.8% of the core, band 55
+to 60%).
+
+Every DEF equals release 1.8's (``slice-route-8``, ``slice-pool-4``,
+``slice-revb-metal-4``, ``top-route-65``), and the four sign-offs wrote
+``runs/signoff.csv`` unchanged. Each gave ``SIGNOFF PASS`` with 28, 29, 29
+and 29 passed. The tops' bench, gatesim and mutants groups ran the new case::
+
+    PASS  bench        16 of 16 items passed, 416 s
+    PASS  gatesim      24 of 24 items passed, 973 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+            note: survivor 1 (all): rtl/ppc_miss_unit.sv:365: bit 3 of a constant inverted in 'd_way[2*corner +: 2]', ...
+            note: survivor 8 (all): rtl/ppc_coalescer.sv:91: u_coalescer.last_target[4] stuck at 0 in 'index == 6'(k)', ...
+
+The other own checks passed with release 1.8's figures: the spare pool,
+scan shift through 8 of 8 slice chains and 17 of 17 top chains, control
+outputs known from clock edge 6, the top's floorplan targets, flat timing
+(setup +0.002 ns, hold +0.006 ns, earliest slice input +10.9 ps from the
+budget), the clock targets, the flat drop (every SRAM within 3.0%), and
+revision B's bench (14 of 14 in the simulator), equivalence and grid check.
+``make handoff_ports`` and the reset check on revision A's layout netlists
+were not run again, since the layouts are unchanged.
+
 Release 1.8
 -----------
 
